@@ -1,0 +1,143 @@
+Graffias-MIR design review
+==========================
+
+The plan was read against the block owner's requirements, with concrete
+cases worked through it step by step: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Each row gives a failing case, its severity, the
+fix taken into the plan or the interface specification, and the test or run
+that covers it. Bench runs are named ``BENCH +test=NAME``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset alone after ``csr_ack`` rose dropped it while ``csr_req`` was high, and the reissued access answered the master's next request. A register reset alone let the old acknowledge answer the next access.
+     - high
+     - The ``reg_clk`` side owns the handshake, and each side lowers its signal only after seeing the other's fall. A synchronized core-reset status holds or reissues the access, and an acknowledge from before a register reset is discarded.
+     - ``mir_top_tb +test=core_reset``, ``mir_top_tb +test=reg_reset``
+   * - R2
+     - Session 5 sampled at edges 10 and 11 took its elapsed time from stale memory, because the last-update time was forwarded only from distance 3 on. A one-session stream was refilled about three times over.
+     - high
+     - Last-update time forwarded at S3 from S4, S5, S6 and the recent-write buffer, youngest first.
+     - ``mir_part_tb +test=policer``
+   * - R3
+     - The top's logic in the whole 380 by 46 um strip is 19% utilization, and a strip at 52% would be 16.5 um tall, under the 42 um macros.
+     - high
+     - The top's logic is placed in two regions sized at 52%, and both figures are reported.
+     - floorplan check in CI
+   * - R4
+     - With a trigger in every cycle, a session write never got a slot and the register port hung.
+     - high
+     - Staging register and one-entry pending buffer, substituted at S2 and acknowledged once pending. Other accesses take idle slots and end after 4,096 cycles with a time-out bit.
+     - ``mir_part_tb +test=tables``
+   * - R5
+     - The credit count reloaded from a register that reset with it, so a 16-entry packet buffer was sent 32 words after every core reset.
+     - high
+     - An outstanding count against a limit register. A new limit applies at once, and a credit at a count of 0 is flagged.
+     - ``mir_top_tb +test=credits``
+   * - R6
+     - A 32-bit write into a 64-bit session macro word, which has no write mask, overwrote the other field of that word.
+     - medium
+     - The 128-bit staging register commits all four words together.
+     - ``mir_part_tb +test=tables``
+   * - R7
+     - A session drained at timestamp 0x1230 and triggered again 65,552 ticks later was refilled for 1 unit instead of to its burst.
+     - medium
+     - A 2-bit age per session counts half-wraps since the last bucket write (see also S1).
+     - ``mir_part_tb +test=idle``
+   * - R8
+     - A maximal LFSR never draws 0, so with a test of draw below threshold, all ones still skipped one trigger in 2\ :sup:`32` - 1, and thresholds 0 and 1 both meant never.
+     - medium
+     - Sample when the draw is at or below the threshold.
+     - ``mir_part_tb +test=sampling``
+   * - R9
+     - After reset the session and encapsulation memories hold random data, yet every valid trigger was used at once.
+     - medium
+     - A stream enable per direction, reset to 0.
+     - ``mir_part_tb +test=enable``, ``mir_top_tb +test=enable``, and the four-state reset simulation (not yet written)
+   * - R10
+     - The kit's register-file models have single-port pins and OR each write into the old word, so a bucket write that lowers tokens kept the old ones.
+     - medium
+     - The project's own behavioural models with the Liberty pins, the write mask and the old word on a same-edge read.
+     - every bench run, on RTL and on netlists, and ``mir_part_tb +test=policer`` on the paired session
+   * - R11
+     - With the partition clock pin read as on its south edge, the trunk grows to 519 um and insertion reaches 653 ps against 595.
+     - medium
+     - The partition clock pin at the centre of its north edge, the trunk on upper metal, budgets of 250 ps to the pins and 280 ps inside.
+     - the flat-timing script after clock tree synthesis (not yet run)
+   * - R12
+     - At 1.9 W/mm\ :sup:`2` of partition power the top's grid dropped 1.55 to 3.2% against a 1.7% share.
+     - medium
+     - 0.5% to the partition and 2.0% to the top, with bumps at 50 um or less per rail and sources on the straps.
+     - ``signoff`` ir at each level and the sum in the README (not yet run)
+   * - R13
+     - 547 to 674 wires had to pass the 42 um output macros in the strip against about 636 horizontal tracks.
+     - medium
+     - One AND-OR bus per output along the strip, and an allocator that sees only the valid bits.
+     - global route of the top with its congestion map (not yet run)
+   * - R14
+     - Under the sustained workload a contended stream waits about 32 cycles in its queue, so trigger to output exceeds 8.
+     - medium
+     - The 8-cycle bound covers the pipeline: every descriptor that finds its queue empty and its output ready. Queue wait is reported apart.
+     - ``FIGURE latency_cycles`` in every ``mir_part_tb`` run, held to at most 8 by the sign-off goal
+   * - R15
+     - Macro inputs need about five hold buffers each, about 2,900 per partition and 3,300 at the top, which the cell plan left out.
+     - medium
+     - The size table counts placed cells with those buffers, and the depth is set from synthesis plus the expected buffers.
+     - cell counts at synthesis and placement in runs/
+
+Second review
+-------------
+
+These cases were found later by reading the plan and the requirements. Each
+held for the plan, and each fix is in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A session with burst 1,000,000 and rate 10 per unit is emptied and triggered again 4,100 units later. Its age is 2 or more, so it was refilled to its burst although it had earned 41,000 tokens. Traffic that bursts once a wrap passed about 24 times the rate.
+     - medium
+     - The elapsed time is ``age * 2048 + U[10:0] - last[10:0]``, exact up to about 6,000 units and a lower bound beyond, so no session is refilled by more than it earned. A per-stream ``TIME_SCALE`` lets software keep ``burst <= 4096 * rate``, so that a long-idle session still refills to its burst.
+     - ``mir_part_tb +test=idle``
+   * - S2
+     - A session-table read waits in the core under full load while ``reg_rst_n`` pulses. Its late acknowledge then answered the master's next write, which was never done.
+     - high
+     - A synchronized core-busy level returns to the ``reg_clk`` side, which raises no new request after a register reset until busy is low and the synchronizers have settled.
+     - ``mir_top_tb +test=reg_reset``
+   * - S3
+     - With every stream disabled and a trigger in every cycle, the pending session word never reached the macros, so no session could be loaded until the pipeline paused.
+     - high
+     - Every cycle of a disabled stream is an idle slot. Its triggers are counted at S0 and make no table or bucket access.
+     - ``mir_part_tb +test=tables``
+   * - S4
+     - A commit cut off by a core reset was reissued alone after the reset and committed three zero words.
+     - medium
+     - Each staging word has a written flag, cleared by reset. A commit without all four flags commits nothing and sets the staging error. Software rewrites the tables after a core reset.
+     - ``mir_top_tb +test=core_reset``, ``mir_part_tb +test=tables``
+   * - S5
+     - A reset falling just before a ``reg_clk`` edge caught the internal request flop but missed some held address flops, so the core completed a write to a mixed address. Timing analysis and zero-delay simulation both miss this.
+     - medium
+     - Two more flops without asynchronous reset after each reset synchronizer, so that assertion is clock-aligned too.
+     - the reset structure in ``signoff`` crossings (not yet run at layout); no simulation shows it
+   * - S6
+     - Port delays had no stated clock reference. Counted from the ``clk`` pin, a mirror output was due before its register was clocked, and every trigger input needed about 500 ps of hold delay.
+     - medium
+     - Port delays count from the mean clock arrival at the port registers, and the integration notes require the neighbours' clocks to match that latency.
+     - ``signoff`` sdc and clocks checks (``--early`` in CI, the whole run later)

@@ -1,0 +1,314 @@
+Graffias-MIR plan
+=================
+
+Graffias-MIR is the mirror session copy generator of the switch ASIC. It
+takes one mirror trigger per direction per cycle from each of four packet
+pipelines, decides for each whether a copy is made (sampling, then a
+per-session token bucket), and sends truncated copy descriptors to the packet
+buffer on two 112-bit mirror outputs. The switch carries two of these blocks,
+one per die half.
+
+The block has two levels. The partition ``mir_part`` serves one pipeline and
+is hardened once and placed four times (``u_part0`` to ``u_part3``, west to
+east). The top ``mir_top`` holds the merge crossbar, the encapsulation
+tables, the output queues and the register port. The target is ASAP7 at
+1.1 GHz in the SS corner (0.63 V, 100 C). What is seen at the ports is in
+the interface specification (doc/interface.rst); this document is the
+specification of how the block is built, with its floorplan and clocking.
+
+Levels, clocks and modes
+------------------------
+
+=============== ============= =========================================================
+Item            Name          Value
+=============== ============= =========================================================
+Partition       ``mir_part``  4 instances, one per pipeline
+Top             ``mir_top``   the block
+Core clock      ``clk``       0.909 ns (1.1 GHz), enters at the northwest corner
+Register clock  ``reg_clk``   5.0 ns (200 MHz), asynchronous to ``clk``
+Functional      ``func``      both clocks at speed, ``scan_en`` = 0, ``test_mode`` = 0
+Scan shift      ``shift``     both clocks at 10 ns, ``scan_en`` = 1, ``test_mode`` = 1
+Core reset      ``rst_n``     asynchronous assert, synchronized and aligned release
+Register reset  ``reg_rst_n`` the same, in the ``reg_clk`` domain
+=============== ============= =========================================================
+
+Setup uncertainty is 27 ps on ``clk`` and 150 ps on ``reg_clk``, and hold
+uncertainty is 8 ps, in both modes. Timing is signed off at the slow corner
+with maximum RC and at the fast corner with minimum RC, with 5% on-chip
+variation on cells and nets. The SRAM views are typical only, so paths
+through them take a 10% derate and results that rest on them are estimates.
+
+Registers use synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. Each reset pin goes through a two-flop synchronizer with
+asynchronous assert, and then through two more flops without asynchronous
+reset. The two extra flops make the assertion clock-aligned as well as the
+release. Without them, a reset that falls just before an edge can catch one
+register of a transfer and miss another (for example the internal request of
+the register port against its held address), which static timing cannot see.
+The partition gets ``rst_n`` from a register in the top, so its reset is an
+ordinary synchronous input.
+
+Partition pipeline
+------------------
+
+Each partition has two identical stream pipelines, ingress and egress. S0 is
+the input register at the partition's port.
+
+===== ========================================================================
+Stage Work
+===== ========================================================================
+S0    Port registers for valid, session, length, handle and timestamp.
+S1    Session word read from both 256x64 macros at ``session``. Bucket word
+      read from the 128x64 register file at ``session[7:1]``. The LFSR takes
+      its 32 steps and the draw is kept.
+S2    Macro read data registered as it leaves the macros. The pending session
+      word replaces the macro data on a matching session.
+S3    Sample test (draw at or below threshold). Half-word select of the
+      bucket word. Last-update time forwarded from S4, S5, S6 and the
+      recent-write buffer, youngest first. Age applied, elapsed time, first
+      half of the refill product.
+S4    Second half of the refill product and its saturation. Tokens forwarded
+      from the S6 register and the recent-write buffer (distances 2 to 5).
+      Operands for S5 precomputed from refill, cost and burst.
+S5    Bucket update, the one-cycle loop. Tokens come from S5's own result for
+      a back-to-back hit on the same session, else from S4. Parallel adds,
+      sign tests and saturation give the new tokens and the conform bit.
+S6    Bucket write with a 32-bit mask on the session's half-word. Descriptor
+      build and queue write, or drop when the queue is full.
+S7    Descriptor in the partition's output register.
+===== ========================================================================
+
+A trigger sampled at edge 0 has its descriptor at the partition's output
+after edge 7, so the latency is 7 cycles against the bound of 8. We keep the
+eighth cycle as closure margin. The bound covers the pipeline, so it holds
+for every descriptor that finds its queue empty and its output ready. Time
+spent behind earlier descriptors or behind the merge is measured apart
+(design review R14).
+
+The session word is split so that the low macro holds the threshold and the
+truncation length, and the high macro holds the rate and the burst. Sampling
+then reads one macro and policing the other, and only the truncation length
+crosses between them. Both macros are read at S1 and registered at S2, so the
+two read paths are each one macro clock-to-output and a flop setup.
+
+Bucket hazards. The bucket is read at S1 and written at S6, so a trigger on
+the same session that follows at a distance of 1 to 5 cycles reads stale
+memory. Tokens at distance 1 come from the S5 loop itself, and at distances
+2 to 5 from the S6 register and a four-entry buffer of recent writes,
+compared at S4. The last-update time is forwarded at S3 from every older
+stage. The write mask keeps the paired session's half of the word intact.
+A read and a write of one word on the same edge return the old word, which
+the forwarding covers. Only sampled triggers and bucket operations from the
+register port touch the bucket.
+
+Time and age. The last-update time is 12 bits of the stream's unit time
+(the 16-bit timestamp extended by a 15-bit wrap count, shifted right by
+``4 + TIME_SCALE``). A 2-bit age per session, in flops, counts the changes of
+bit 11 of the unit time since the session's last bucket write, saturating at
+3. The elapsed time is ``age * 2048 + U[10:0] - last[10:0]``, which is exact
+up to about 6,000 units and a lower bound beyond. A long-idle session is
+therefore refilled by at least ``rate * 4097`` and never by more than it has
+earned. Software picks ``TIME_SCALE`` so that ``burst <= 4096 * rate``, and
+a long-idle session is then refilled to its burst. Refill-to-burst at a
+saturated age, which the first version of the plan used, let a session that
+bursts once a wrap pass many times its rate when ``burst > 4096 * rate``.
+
+Sampling. The LFSR is a 32-bit maximal-length Fibonacci register that
+advances 32 steps per accepted trigger of an enabled stream, computed as one
+32-bit linear map in a single cycle. A trigger is sampled when its draw is at
+or below the threshold, so 0 never samples and all ones always samples.
+
+Configuration slave. The 128-bit session word is written through a staging
+register per stream. Word 3 commits it, but only when all four words were
+written since the last commit or reset. The committed word waits in a
+one-entry pending buffer, which S2 substitutes for the macro data, and goes
+to the macros in the next idle slot. Every cycle of a disabled stream is an
+idle slot, so a pipeline that sends a trigger in every cycle can still be
+configured once its stream is disabled. Other table accesses run as
+operations in idle slots and end after 4,096 cycles with a time-out.
+
+Descriptor queue. A flop FIFO of ``DESC_QUEUE_DEPTH`` entries per stream,
+each entry behind its own clock gate, followed by the output register. The
+depth is 8, inside the allowed 4 to 12. It is chosen from the cell count at
+synthesis (see Size).
+
+Top
+---
+
+Above each partition stream sits a two-entry skid buffer, so a registered
+``desc_<dir>_ready`` still passes one descriptor per cycle. The merge
+allocator at the centre of the strip sees only the eight valid bits and
+grants up to two streams per cycle, one per output with room, round-robin.
+The granted descriptors reach the centre over one AND-OR bus per output that
+runs along the strip past every skid buffer, registered once in each half.
+Only two 97-bit buses then cross each half of the strip (design review R13).
+
+Each output reads its own copy of the encapsulation table (256x32) at the
+descriptor's session, attaches the 16-bit pointer, and writes the 112-bit
+word into a 64-entry queue made of a pair of 64x64 register files. The queue
+sends while the output's outstanding count is below its limit register.
+Credits from the packet buffer lower the count.
+
+Register port. The ``reg_clk`` side owns the four-phase handshake with the
+master. Each access crosses to the core over an internal request and
+acknowledge pair, each through a two-flop synchronizer, with the held
+address and data sampled under the synchronized request. Two status levels
+come back to the ``reg_clk`` side through synchronizers. The core-reset
+status lets it hold ``csr_ack`` low while the core is in reset and reissue an
+access that the reset cut off. The core-busy level, high from the core's
+first sight of a request until its acknowledge has fallen, keeps a new access
+waiting after a register reset until the old one has finished in the core.
+The configuration bus (``cfg_*``) runs on ``clk`` and is registered at every
+level boundary.
+
+Memories and the release change
+-------------------------------
+
+========== ================================== ======================== ============================
+Level      Instances                          Macro                    Use
+========== ================================== ======================== ============================
+partition  ``u_ig_cfg_lo``, ``u_ig_cfg_hi``   ``fakeram_256x64``       ingress session table halves
+partition  ``u_eg_cfg_lo``, ``u_eg_cfg_hi``   ``fakeram_256x64``       egress session table halves
+partition  ``u_ig_bucket``, ``u_eg_bucket``   ``fakeregfile_128x64``   bucket state
+top        ``u_encap0``, ``u_encap1``         ``fakeram7_256x32``      encapsulation table copies
+top        ``u_oq0_lo``, ``u_oq0_hi``         ``fakeregfile_64x64``    output 0 queue
+top        ``u_oq1_lo``, ``u_oq1_hi``         ``fakeregfile_64x64``    output 1 queue
+========== ================================== ======================== ============================
+
+That is 6 macros per partition and 6 at the top, 30 in all. The memory
+release withdraws the 256x128 macro that the session table was first planned
+on. The flow builds its macro list from the installed platform and leaves
+that shape out, so the kit's views and decks still apply, and a project
+script shows that no netlist or DEF holds it. Each 128-bit session word now
+spans a pair of 256x64 macros read in the same cycle, so the latency does
+not change. Every macro sits behind a wrapper (``mir_sram_256x64``,
+``mir_rf_128x64``, ``mir_sram_256x32``, ``mir_rf_64x64``). The kit's models
+of the register files have single-port pins and OR each write into the old
+word, so the project has its own behavioural models with the Liberty pin
+names, the write mask, and the old word returned on a same-edge read of a
+word being written (sim/).
+
+Floorplan
+---------
+
+The block is about 380 by 190 um, close to 2:1. The four partitions, about
+84 by 140 um each, sit in a row along the south edge with 10 um plain
+channels (the limit is 12 um) and a 5 um south margin for the trigger port
+buffers. The strip above them, about 46 um tall, is the top's own area. Its
+height is set by the 42 um session and encapsulation macros.
+
+Inside a partition, the ingress macros form a column at the west edge and
+the egress macros a column at the east edge. In each column the session pair
+is to the south and the bucket register file above it, with the pins facing
+the logic between the columns. Triggers enter on the south edge and
+descriptors leave on the north edge, so the data flow runs south to north.
+Macro area is 4 x 702 + 2 x 281 = 3,371 um\ :sup:`2` of the partition's
+11,760 um\ :sup:`2`.
+
+In the strip, the merge allocator sits at the centre with the encapsulation
+tables and output queues beside it, output 0 to the west and output 1 to the
+east, and the mirror pins on the north edge above them. The register port,
+the ``reg_clk`` domain and the synchronizers sit at the west end. The top's
+own logic is placed in two regions sized at 52% utilization, the centre
+cluster and the register corner. Elsewhere the strip holds only port
+buffers, repeaters and the skid buffers above their partitions, so measured
+over the whole strip the top's utilization is about 20%. A strip packed to
+52% everywhere would be about 16.5 um tall, under the 42 um macros (design
+review R3). The floorplan check reports both figures.
+
+============= ===================== ===========================================
+Edge          Level                 Pins
+============= ===================== ===========================================
+south         top                   triggers, each pipeline under its partition, in order
+north         top                   mirror outputs above their output's macros
+west          top                   register port, resets, test ports
+northwest     top                   ``clk``
+south         partition             triggers
+north         partition             ``clk`` at the centre, descriptors, configuration, reset, test
+============= ===================== ===========================================
+
+Partitions route on M1 to M6 with their power pins on M6. The top routes
+signals up to M7 and builds its grid on M8 and M9.
+
+Clock tree
+----------
+
+The ``clk`` tree runs from the northwest pin along the strip to its centre on
+wide upper-metal wires, and then splits in a balanced tree to the four
+partition clock pins (each at the centre of its partition's north edge) and
+to the top's own registers. The insertion limit is 595 ps from the corner
+pin and the skew limit 100 ps across both levels. We budget, with derates:
+
+================================ ========
+Segment                          Budget
+================================ ========
+corner pin to partition pins     250 ps
+partition pin to its registers   280 ps
+margin                           65 ps
+total                            595 ps
+================================ ========
+
+With the partition clock pin read as on its south edge, the trunk grows to
+about 519 um and the insertion to about 653 ps, so the pin stays on the
+north edge (design review R11). The top's registers are balanced against the
+partitions' internal latency from their timing views. Macro clock pins are
+taken off the macro tree that the tree builder would make and joined to the
+register tree after it is built, so they are clocked with their neighbours.
+
+Port budgets are counted from the mean clock arrival at the port registers
+(the sign-off's ``at_mean_arrival``), not from the clock pin. With a 530 ps
+tree and delays counted from the pin, a mirror output would have to be valid
+427 ps after the pin edge, before its own register has been clocked, and
+every trigger input would need about 500 ps of hold delay. Chip integration
+must therefore clock this block's neighbours with the same latency as this
+block's port registers, which the integration notes state.
+
+Test
+----
+
+Full scan, with chains per clock domain and none mixing domains: 8 chains in
+each partition, 4 chains of the top's ``clk`` registers and one of its
+``reg_clk`` registers, 37 in all. No chain ends on a synchronizer's first
+stage. Clock gates are explicit in the RTL behind ``mir_clock_gate``, which
+wraps the kit's ICG cell with its test enable on ``scan_en``. In test mode
+the reset synchronizers take the pin directly. The scan ports stand in the
+RTL with their outputs tied low until the flow stitches the chains after
+global placement, by location.
+
+Power
+-----
+
+The static drop limit of 2.5% per rail is split between the levels, because
+their drops add: 0.5% inside a partition, fed over its whole M6 grid, and
+2.0% in the top's grid, which carries the partitions' power. The top's grid
+on M8 and M9 is fed from bumps at 50 um or less per rail, with the sources on
+the straps under each bump. For drop analysis each macro draws 3.0 mW
+(256x64), 2.5 mW (128x64), 2.0 mW (256x32) or 1.5 mW (64x64).
+
+Size
+----
+
+============ ================ ============ ======
+Level        Placed cells     Flops, about Macros
+============ ================ ============ ======
+``mir_part`` 21,000 each      4,400        6
+``mir_top``  12,000           2,000        6
+block        96,000           19,600       30
+============ ================ ============ ======
+
+Placed cells include the hold buffers on macro inputs (about five on each of
+the 584 partition and 652 top macro inputs, since each needs 50 ps of hold),
+the clock tree and repair buffers (design review R15). The partition's flops
+include 1,024 session-age bits. The queue depth moves the partition's count
+most, at about 200 flops and 600 cells per entry for both streams together.
+
+Cycle budget
+------------
+
+At 909 ps with 27 ps of setup uncertainty, a register-to-register path has
+about 880 ps, less the flop's clock-to-output and setup (about 60 ps at SS)
+and the 5% derate, which leaves about 780 ps of logic and wire. A macro read
+path has the macro's 218 ps clock-to-output plus its 10% derate, about
+240 ps, and ends on the S2 register, so it has wide margin. The tight paths
+are the S5 bucket loop (a 21-bit add, a sign test and a select, looped on
+itself) and the refill product, which is split over S3 and S4.
