@@ -96,9 +96,12 @@ Port                           Dir    Width Meaning
 ``scan_in``, ``scan_out``      in/out 8     the partition's eight chains
 ============================== ====== ===== ===============================================
 
-Every input and output of the partition is registered at its edge. A
-descriptor moves when ``desc_<dir>_valid`` and ``desc_<dir>_ready`` are both
-high at an edge. ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` are valid in
+Every input and output of the partition is registered at its edge, except
+``desc_<dir>_ready``. The ready comes from a register in the top's skid
+buffer and enables the partition's output register directly, because a
+second register on it would need a third skid entry to keep one descriptor
+per cycle. A descriptor moves when ``desc_<dir>_valid`` and
+``desc_<dir>_ready`` are both high at an edge. ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` are valid in
 the cycle of ``cfg_req``, and a new ``cfg_req`` is sent only after the
 ``cfg_ack`` of the previous one.
 

@@ -60,22 +60,22 @@ Stage Work
 S0    Port registers for valid, session, length, handle and timestamp.
 S1    Session word read from both 256x64 macros at ``session``. Bucket word
       read from the 128x64 register file at ``session[7:1]``. The LFSR takes
-      its 32 steps and the draw is kept.
+      its 32 steps and the draw is kept. The wrap count is stepped.
 S2    Macro read data registered as it leaves the macros. The pending session
-      word replaces the macro data on a matching session.
+      word replaces the macro data on a matching session. Unit time, the
+      session's age, and the youngest older bucket writer at distances 2 to 6.
 S3    Sample test (draw at or below threshold). Half-word select of the
-      bucket word. Last-update time forwarded from S4, S5, S6 and the
-      recent-write buffer, youngest first. Age applied, elapsed time, first
-      half of the refill product.
-S4    Second half of the refill product and its saturation. Tokens forwarded
-      from the S6 register and the recent-write buffer (distances 2 to 5).
-      Operands for S5 precomputed from refill, cost and burst.
-S5    Bucket update, the one-cycle loop. Tokens come from S5's own result for
-      a back-to-back hit on the same session, else from S4. Parallel adds,
+      bucket word. Last-update time taken from the youngest older writer,
+      distance 1 included. Elapsed units.
+S4    Refill product, in two halves.
+S5    Refill sum and saturation, loop operands from cost and burst, tokens
+      forwarded from the youngest older writer at distances 2 to 6.
+S6    Bucket update, the one-cycle loop. Tokens come from S6's own result for
+      a back-to-back hit on the same session, else from S5. Parallel adds,
       sign tests and saturation give the new tokens and the conform bit.
-S6    Bucket write with a 32-bit mask on the session's half-word. Descriptor
-      build and queue write, or drop when the queue is full.
-S7    Descriptor in the partition's output register.
+S7    Bucket write with a 32-bit mask on the session's half-word. Descriptor
+      into the output register, into the queue, or dropped when the queue is
+      full.
 ===== ========================================================================
 
 A trigger sampled at edge 0 has its descriptor at the partition's output
@@ -91,12 +91,14 @@ then reads one macro and policing the other, and only the truncation length
 crosses between them. Both macros are read at S1 and registered at S2, so the
 two read paths are each one macro clock-to-output and a flop setup.
 
-Bucket hazards. The bucket is read at S1 and written at S6, so a trigger on
-the same session that follows at a distance of 1 to 5 cycles reads stale
-memory. Tokens at distance 1 come from the S5 loop itself, and at distances
-2 to 5 from the S6 register and a four-entry buffer of recent writes,
-compared at S4. The last-update time is forwarded at S3 from every older
-stage. The write mask keeps the paired session's half of the word intact.
+Bucket hazards. The bucket is read at S1 and written at S7, so a trigger on
+the same session that follows at a distance of 1 to 6 cycles reads stale
+memory. Tokens at distance 1 come from the S6 loop itself, and at distances
+2 to 6 from the stages ahead and a four-entry buffer of recent writes. The
+last-update time is forwarded from every older stage and the buffer,
+youngest first. The refill product needs two stages, so the loop sits at S6
+and the bucket write at S7, one stage later than the first version of the
+plan, and the latency is unchanged. The write mask keeps the paired session's half of the word intact.
 A read and a write of one word on the same edge return the old word, which
 the forwarding covers. Only sampled triggers and bucket operations from the
 register port touch the bucket.
@@ -310,5 +312,5 @@ about 880 ps, less the flop's clock-to-output and setup (about 60 ps at SS)
 and the 5% derate, which leaves about 780 ps of logic and wire. A macro read
 path has the macro's 218 ps clock-to-output plus its 10% derate, about
 240 ps, and ends on the S2 register, so it has wide margin. The tight paths
-are the S5 bucket loop (a 21-bit add, a sign test and a select, looped on
-itself) and the refill product, which is split over S3 and S4.
+are the S6 bucket loop (a 21-bit add, a sign test and a select, looped on
+itself) and the refill product, which is split over S4 and S5.
