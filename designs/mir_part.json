@@ -10,7 +10,19 @@
     "inc": [],
     "data": [],
     "seconds": 20,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=sampling",
+      "+test=policer",
+      "+test=idle",
+      "+test=tables",
+      "+test=ages",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=enable",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mir_model_pkg.sv",

@@ -48,6 +48,7 @@
       "+test=encap",
       "+test=fairness",
       "+test=enable",
+      "+test=ages",
       "+test=random +seed=3"
     ]
   },

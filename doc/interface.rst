@@ -147,8 +147,8 @@ from 0 after reset, and wraps at 2\ :sup:`16`. A dropped descriptor takes no
 number. The drop field counts the descriptors dropped for a full queue since
 the previous descriptor that was written (or since reset).
 
-The queue holds ``DESC_QUEUE_DEPTH`` descriptors, and the partition's output
-register holds one more. A trigger sampled at edge 0 whose descriptor finds
+The queue holds ``DESC_QUEUE_DEPTH`` descriptors (4), and the partition's
+output register holds one more. A trigger sampled at edge 0 whose descriptor finds
 the queue and output register empty gives ``desc_<dir>_valid`` high after
 edge 7, so its latency is 7 cycles. The latency bound is 8 cycles. Time spent
 waiting behind earlier descriptors, or for ``desc_<dir>_ready``, is not part

@@ -131,8 +131,8 @@ operations in idle slots and end after 4,096 cycles with a time-out.
 
 Descriptor queue. A flop FIFO of ``DESC_QUEUE_DEPTH`` entries per stream,
 each entry behind its own clock gate, followed by the output register. The
-depth is 8, inside the allowed 4 to 12. It is chosen from the cell count at
-synthesis (see Size).
+depth is 4, the smallest of the allowed 4 to 12, chosen from the cell count
+at first synthesis (see Size).
 
 Top
 ---

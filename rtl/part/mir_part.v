@@ -4,7 +4,7 @@
 // except desc_<dir>_ready, which must act in the cycle that it is seen to
 // move the descriptor held in the output register.
 module mir_part #(
-  parameter DESC_QUEUE_DEPTH = 8
+  parameter DESC_QUEUE_DEPTH = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -5,7 +5,7 @@
 // bucket write take its last-update time and tokens from the stages ahead.
 module mir_stream #(
   parameter DIRECTION = 0,
-  parameter DESC_QUEUE_DEPTH = 8
+  parameter DESC_QUEUE_DEPTH = 4
 ) (
   input  wire        clk,
   input  wire        reset_n,
