@@ -21,3 +21,24 @@ sdc = ["constraints/mir_part_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mir_part_shift.sdc"]
+
+# Port budgets, derived in the partition's constraints from the plan's
+# registered boundary; the first entry that matches binds
+[[timing.port]]
+name = "trig_*"
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.303]
+output_ns = [0.0, 0.303]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops before global placement and stitches the chains after it"

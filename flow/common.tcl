@@ -1,0 +1,273 @@
+# Steps shared by the OpenROAD stages
+
+source [file join [file dirname [info script]] config.tcl]
+set reports $build_dir/reports
+file mkdir $reports
+set_thread_count $threads
+
+proc read_libraries {corner} {
+  foreach lib [liberty_files $corner] {
+    read_liberty $lib
+  }
+  foreach name $::used_macros($::level) {
+    read_liberty [macro_view $name lib]
+  }
+  if {$::level eq "mir_top"} {
+    read_liberty [part_view [string tolower $corner] lib]
+  }
+}
+
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  foreach vt $::cell_vts {
+    read_lef [dict get $::cell_lefs $vt]
+  }
+  foreach name $::used_macros($::level) {
+    read_lef [macro_view $name lef]
+  }
+  if {$::level eq "mir_top"} {
+    read_lef [part_view ss lef]
+  }
+}
+
+# Views of the placed partition, as the top reads them
+proc part_view {corner kind} {
+  set folder $::build_root/mir_part
+  if {$kind eq "lef"} {
+    set path $folder/mir_part.lef
+  } else {
+    set path $folder/mir_part_$corner.lib
+  }
+  if {![file exists $path]} {
+    error "flow: the top needs $path from the partition's abstract step"
+  }
+  return $path
+}
+
+proc load_stage {odb {corner SS}} {
+  read_db $odb
+  read_libraries $corner
+  read_constraints
+  source $::platform_dir/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which the top's grid needs
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer($::level)
+  set_dont_use [get_lib_cells $::dont_use]
+}
+
+# The functional SDC; a warning while it is read (a name that matches nothing) stops the stage
+proc read_constraints {{mode func}} {
+  set sdc $::flow_root/constraints/${::level}_$mode.sdc
+  utl::teeStringBegin
+  read_sdc $sdc
+  set log [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $log]
+  if {[llength $warnings]} {
+    error "flow: [llength $warnings] warnings while reading $sdc"
+  }
+}
+
+# check_setup must report nothing: no unclocked register, unconstrained
+# endpoint, missing port delay or loop. Two kinds of item may stand: the
+# asynchronous resets, which are bounded by set_max_delay instead of a port
+# delay, and before the stitch the open scan inputs of the scan flops.
+proc require_constrained {{open_pins ""}} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set log [string trim [utl::teeStringEnd]]
+  set out [open $::reports/check_setup.txt w]
+  puts $out $log
+  close $out
+  set problems {}
+  set section ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} {
+      continue
+    }
+    set item [string trim $line]
+    if {$item eq ""} {
+      continue
+    }
+    if {$section eq "unconstrained endpoints" && $open_pins ne "" && [string match $open_pins $item]} {
+      continue
+    }
+    if {$section eq "input ports missing set_input_delay" && $item in $::async_inputs($::level)} {
+      continue
+    }
+    lappend problems "$section: $item"
+  }
+  if {[llength $problems]} {
+    error "flow: check_setup is not clean ([llength $problems] items, first [lindex $problems 0]), see $::reports/check_setup.txt"
+  }
+}
+
+# Macros must lie inside the core, on the manufacturing grid, and apart
+proc require_legal_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set placed [block_instances]
+  foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "flow: [$inst getName] lies off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "flow: [$inst getName] lies outside the core"
+    }
+    foreach other $placed {
+      if {$other eq $inst} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "flow: [$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+}
+
+# Every supply pin must be on its net
+proc require_supplies {} {
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $unconnected]} {
+    error "flow: [llength $unconnected] supply pins unconnected, first [lindex $unconnected 0]"
+  }
+}
+
+# Buffers and resized cells that repair left inside a fence join its group,
+# so that legalization keeps them there instead of pushing them out
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP" || ![$inst isPlaced]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      foreach box [$region getBoundaries] {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+  }
+  if {$joined} {
+    puts "flow: $joined cells joined a fence"
+  }
+}
+
+# The global placer spreads a fence's cells over its bounding box, macros
+# included. Each member left over a macro moves to the nearest point of
+# its fence, from where legalization finds it a site.
+proc pull_into_fences {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        set cell [$inst getBBox]
+        set width [expr {[$cell xMax] - [$cell xMin]}]
+        set height [expr {[$cell yMax] - [$cell yMin]}]
+        set x [expr {[$cell xMin] + $width / 2}]
+        set y [expr {[$cell yMin] + $height / 2}]
+        set best ""
+        foreach box $boxes {
+          set nx [expr {min(max($x, [$box xMin] + $width / 2), [$box xMax] - $width / 2)}]
+          set ny [expr {min(max($y, [$box yMin] + $height / 2), [$box yMax] - $height / 2)}]
+          set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $nx $ny]
+          }
+        }
+        lassign $best distance nx ny
+        if {$distance > 0} {
+          $inst setLocation [expr {$nx - $width / 2}] [expr {$ny - $height / 2}]
+          incr moved
+        }
+      }
+    }
+  }
+  if {$moved} {
+    puts "flow: $moved fence members moved off the macros into their fence"
+  }
+}
+
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+  puts "flow: wrote $::build_dir/$name.odb"
+}
+
+# Instances whose master is a block (macros and the partition)
+proc block_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc instances_matching {pattern} {
+  set found {}
+  foreach inst [block_instances] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc report_figures {stage} {
+  set out [open $::reports/${stage}_figures.txt w]
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set flops 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match {*DFF*} [$master getName]] || [string match {SDF*} [$master getName]]} {
+      incr flops
+    }
+  }
+  puts $out "cells $cells"
+  puts $out "flops $flops"
+  puts $out [format "cell_area_um2 %.1f" $cell_area]
+  foreach vt {L R SL} {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match "*_ASAP7_75t_$vt" [[$inst getMaster] getName]] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+        incr count
+      }
+    }
+    puts $out "cells_$vt $count"
+  }
+  puts $out [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts $out [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  close $out
+  puts "flow: [join [split [string trim [read [set file [open $::reports/${stage}_figures.txt]]]] \n] {, }]"
+  close $file
+}

@@ -1,0 +1,131 @@
+# Flow settings for both levels, by stage
+
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+set level $::env(LEVEL)
+if {$level ni {mir_part mir_top}} {
+  error "config: LEVEL must be mir_part or mir_top, not $level"
+}
+# BUILD_ROOT moves a trial run's outputs away from build/
+set build_root $flow_root/build
+if {[info exists ::env(BUILD_ROOT)] && $::env(BUILD_ROOT) ne ""} {
+  set build_root [file normalize $::env(BUILD_ROOT)]
+}
+set build_dir $build_root/$level
+source $build_root/platform/platform.tcl
+
+# Design
+set used_macros(mir_part) {fakeram_256x64 fakeregfile_128x64}
+set used_macros(mir_top) {fakeram7_256x32 fakeregfile_64x64}
+set part_master mir_part
+set async_inputs(mir_part) {}
+set async_inputs(mir_top) {rst_n reg_rst_n}
+
+# RTL sources; RTL_DIR points a trial run at another copy of the sources
+set rtl_root $flow_root/rtl
+if {[info exists ::env(RTL_DIR)] && $::env(RTL_DIR) ne ""} {
+  set rtl_root [file normalize $::env(RTL_DIR)]
+}
+proc rtl_files {level} {
+  set folders {common part}
+  if {$level eq "mir_top"} {
+    lappend folders top
+  }
+  set files {}
+  foreach folder $folders {
+    lappend files {*}[lsort [glob -nocomplain $::rtl_root/$folder/*.v $::rtl_root/$folder/*.sv]]
+  }
+  if {![llength $files]} {
+    error "config: no RTL under $::rtl_root"
+  }
+  return $files
+}
+
+# Libraries
+# The first flavour gives flops, ties, buffers and the clock tree.
+set cell_vts {L R SL}
+set primary_vt L
+proc liberty_files {corner {vts ""}} {
+  if {$vts eq ""} {
+    set vts $::cell_vts
+  }
+  set files {}
+  foreach vt $vts {
+    lappend files {*}[dict get $::cell_libs $vt $corner]
+  }
+  return $files
+}
+proc macro_view {name view} {
+  if {![dict exists $::macros $name]} {
+    error "config: $name is not in the run-time macro list"
+  }
+  return [dict get $::macros $name $view]
+}
+
+# Synthesis
+set synth_vts {L}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* TAPCELL* FILLER* DECAP*}
+set abc_load 3.898
+
+# Floorplan
+set site asap7sc7p5t
+set core_margin 1.08
+set macro_halo 2.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+set part_die_width 84.0
+set part_target_util 0.53
+set part_macro_gap 1.08
+set part_macro_pattern {
+  west {*u_ig_cfg_lo* *u_ig_cfg_hi* *u_ig_bucket*}
+  east {*u_eg_cfg_lo* *u_eg_cfg_hi* *u_eg_bucket*}
+}
+
+set top_die_width 380.0
+set top_south_margin 5.0
+set top_channel 10.0
+set top_region_util 0.52
+# From the centre outward, with orientations
+set top_macro_row {
+  west {u_encap0.* MY u_oq0_hi.* R0 u_oq0_lo.* MY}
+  east {u_encap1.* R0 u_oq1_hi.* MY u_oq1_lo.* R0}
+}
+set top_back_gap 1.08
+# Mirror pins sit above their output queue macros and the channel between them
+set top_mirror_macros {
+  0 {u_oq0_lo.* u_oq0_hi.*}
+  1 {u_oq1_hi.* u_oq1_lo.*}
+}
+set top_min_channel_rows 2.16
+# Instances by pattern for the two regions of the strip
+set top_centre_pattern {u_alloc.* u_queue0.* u_queue1.*}
+set top_corner_pattern {u_reg_port.* u_cfg.* u_core_reset.* u_register_reset.*}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+
+# Placement
+set place_density 0.62
+set repair_setup 1
+# Routing layers: partitions to M6 and the top to M7
+set min_routing_layer M2
+set max_routing_layer(mir_part) M6
+set max_routing_layer(mir_top) M7
+set threads 8
+
+# Scan
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_chains(mir_part) {clk 8}
+set scan_chains(mir_top) {clk 4 reg_clk 1}
+# First scan port of each chain group at each level
+set scan_first(mir_part) {clk 0}
+set scan_first(mir_top) {clk 32 reg_clk 36}
+# Synchronizer stages, by register name: a first stage is followed in its chain by its second
+set sync_first_pattern {*_sync.stage1*}

@@ -1,0 +1,53 @@
+# Port buffers, electrical repair and detailed placement
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $build_dir/3_2_scan.odb
+require_constrained
+estimate_parasitics -placement
+
+# Port buffers
+# buffer_ports skips inputs under case analysis, so scan enable and test
+# mode get theirs from insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_vt
+foreach port {scan_en test_mode} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_$primary_vt \
+    -buffer_name ${port}_input_buffer -net_name ${port}_buffered
+}
+
+# Electrical repair
+repair_design -slew_margin 20 -cap_margin 20
+
+# Legalize
+# The wider search lets the densest fence channels spill along the rows.
+join_regions
+detailed_placement -max_displacement {1000 200}
+
+# Setup repair on legal places, then legalize what it added or resized
+estimate_parasitics -placement
+if {$repair_setup} {
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 200
+  join_regions
+  detailed_placement -max_displacement {1000 200}
+}
+check_placement -verbose
+optimize_mirroring
+
+# Supplies
+global_connect
+require_supplies
+require_legal_macros
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+report_figures 3_place
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $reports/3_place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.txt
+report_tns -digits 1
+report_wns -digits 1
+report_design_area
+write_stage 3_place
+write_def $build_dir/3_place.def

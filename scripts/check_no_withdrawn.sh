@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# No instance of the withdrawn fakeram_256x128 in any netlist or DEF under a folder
+set -uo pipefail
+
+root=${1:-build}
+shape=fakeram_256x128
+
+if [ ! -d "$root" ]; then
+  echo "check_no_withdrawn: FAIL, no folder $root"
+  exit 1
+fi
+
+mapfile -t files < <(find -L "$root" -type f \( -name '*.v' -o -name '*.sv' -o -name '*.def' -o -name '*.v.gz' -o -name '*.def.gz' \) | sort)
+if [ "${#files[@]}" -eq 0 ]; then
+  echo "check_no_withdrawn: FAIL, no netlist or DEF under $root"
+  exit 1
+fi
+
+# A Verilog instance or module of the shape, or a DEF component of it
+found=0
+for file in "${files[@]}"; do
+  case "$file" in
+    *.gz) reader=zcat ;;
+    *) reader=cat ;;
+  esac
+  hits=$($reader "$file" | grep -nE "^[[:space:]]*(module[[:space:]]+)?\\\\?$shape[[:space:]]|^[[:space:]]*-[[:space:]]+[^[:space:]]+[[:space:]]+$shape([[:space:]]|;|$)")
+  status=$?
+  if [ "$status" -eq 1 ]; then
+    continue
+  elif [ "$status" -ne 0 ]; then
+    echo "check_no_withdrawn: FAIL, could not read $file"
+    exit 1
+  fi
+  found=$((found + $(wc -l <<<"$hits")))
+  sed "s|^|$file:|" <<<"$hits" | head -n 5
+done
+
+if [ "$found" -ne 0 ]; then
+  echo "check_no_withdrawn: FAIL, $found uses of $shape in ${#files[@]} files"
+  exit 1
+fi
+echo "check_no_withdrawn: PASS, no $shape in ${#files[@]} netlists and DEFs"
