@@ -16,12 +16,16 @@ step() {
   fi
 }
 
-# Function checks run beside the partition's placement
-mutants=${CI_MUTANTS:+,mutants}
-step part_function signoff run signoff/mir_part.toml --only lock,design,bench$mutants --out build/ci/part_function &
-step top_function signoff run signoff/mir_top.toml --only lock,design,bench$mutants --out build/ci/top_function &
+# Function checks on 7 cores beside the partition's placement on 8 threads
+function_checks=lock,design,bench,coverage,mutants
+(
+  step part_function signoff run signoff/mir_part.toml -j 7 --only $function_checks --out build/ci/part_function
+  step top_function signoff run signoff/mir_top.toml -j 7 --only $function_checks --out build/ci/top_function
+) &
 step part_place make ci-place
 step top_synth make ci-top-synth
+step xcheck bash scripts/xcheck.sh
+step xcheck_fails_without_reset bash -c '! bash scripts/xcheck.sh -DNO_RESET'
 wait
 
 step part_early signoff run signoff/mir_part.toml --early build/mir_part/3_place.odb
