@@ -26,7 +26,7 @@ TOP := $(BUILD)/mir_top
 # Run one stage: $(call stage,LEVEL,SCRIPT,LOG)
 stage = mkdir -p $(BUILD)/$(1)/logs && LEVEL=$(1) $(OPENROAD) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log > /dev/null
 
-.PHONY: all platform part top synth-part synth-top floorplan-part floorplan-top place-part place-top abstract \
+.PHONY: picture all platform part top synth-part synth-top floorplan-part floorplan-top place-part place-top abstract \
 	ci ci-place ci-top-synth check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad clean
 
 all: place-top
@@ -128,3 +128,8 @@ check-withdrawn-bad:
 clean:
 	rm -rf $(PART) $(TOP) $(BUILD)/platform
 
+
+# Layout picture of the placed top for the README (a generated file, committed)
+picture: $(TOP)/3_place.odb flow/picture.tcl flow/picture_view.tcl
+	PICTURE_DB=$(TOP)/3_place.odb PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
