@@ -64,7 +64,7 @@ First review
      - After reset the session and encapsulation memories hold random data, yet every valid trigger was used at once.
      - medium
      - A stream enable per direction, reset to 0.
-     - ``mir_part_tb +test=enable``, ``mir_top_tb +test=enable``, and the four-state reset simulation (not yet written)
+     - ``mir_part_tb +test=enable``, ``mir_top_tb +test=enable``, and the four-state reset simulation in CI (``scripts/xcheck.sh``, triggers from the first cycle)
    * - R10
      - The kit's register-file models have single-port pins and OR each write into the old word, so a bucket write that lowers tokens kept the old ones.
      - medium
@@ -135,7 +135,7 @@ held for the plan, and each fix is in the interface specification.
      - A reset falling just before a ``reg_clk`` edge caught the internal request flop but missed some held address flops, so the core completed a write to a mixed address. Timing analysis and zero-delay simulation both miss this.
      - medium
      - Two more flops without asynchronous reset after each reset synchronizer, so that assertion is clock-aligned too.
-     - the reset structure in ``signoff`` crossings (not yet run at layout); no simulation shows it
+     - static timing of the aligned reset as an ordinary path from the alignment flops (placement runs part-3 and top-2), and the reset structure in ``signoff`` crossings (not yet run at layout); zero-delay simulation cannot show it
    * - S6
      - Port delays had no stated clock reference. Counted from the ``clk`` pin, a mirror output was due before its register was clocked, and every trigger input needed about 500 ps of hold delay.
      - medium
