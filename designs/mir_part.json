@@ -17,6 +17,7 @@
       "+test=idle",
       "+test=tables",
       "+test=ages",
+      "+test=sessions",
       "+test=backpressure",
       "+test=reset",
       "+test=enable",

@@ -38,7 +38,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=csr",
@@ -49,6 +49,7 @@
       "+test=fairness",
       "+test=enable",
       "+test=ages",
+      "+test=sessions",
       "+test=random +seed=3"
     ]
   },

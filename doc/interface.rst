@@ -210,7 +210,7 @@ units have passed. At an age of 3 it is a lower bound of at least 4,097
 units, so a long-idle session is refilled by ``rate * 4097`` or more and
 never by more than it has earned. When ``burst <= 4096 * rate`` for every
 session, which software can arrange with ``TIME_SCALE``, a long-idle session
-is refilled to its burst. The core reset sets every age to 3. A register
+is refilled to its burst, whatever tokens its bucket held. The core reset sets every age to 3. A register
 write of a bucket word sets that session's age to 0, so software writes the
 current unit time with it.
 
@@ -353,7 +353,8 @@ and writes both copies. A descriptor granted in a later cycle reads the new
 entry, so every descriptor whose trigger was accepted after the write's
 ``csr_ack`` carries the new pointer. A descriptor granted earlier carries the
 old one, and one whose trigger came before the ``csr_ack`` may carry either.
-A read returns output 0's copy.
+A read returns output 0's copy. An entry that was never written gives an
+undefined pointer.
 
 Register port protocol
 ----------------------

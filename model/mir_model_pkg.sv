@@ -210,15 +210,14 @@ package mir_model_pkg;
       return length;
     endfunction
 
-    // Refill and charge, returns 1 when the trigger conforms
-    function bit police(bit [7:0] session, bit [127:0] word, bit [13:0] cost);
+    // Bucket level after refill, for a trigger at the current unit time
+    function longint bucket_level(bit [7:0] session, bit [127:0] word);
       bit [19:0] rate;
       bit [19:0] burst;
       bit [30:0] unit;
       longint elapsed;
       longint refill;
       longint level;
-      bit conform;
       rate = word[83:64];
       burst = word[115:96];
       unit = unit_time();
@@ -231,6 +230,16 @@ package mir_model_pkg;
       level = longint'(tokens[session]) + refill;
       if (level > burst)
         level = burst;
+      return level;
+    endfunction
+
+    // Refill and charge, returns 1 when the trigger conforms
+    function bit police(bit [7:0] session, bit [127:0] word, bit [13:0] cost);
+      bit [30:0] unit;
+      longint level;
+      bit conform;
+      unit = unit_time();
+      level = bucket_level(session, word);
       conform = level >= cost;
       tokens[session] = conform ? 20'(level - cost) : 20'(level);
       last_unit[session] = unit[11:0];

@@ -104,10 +104,12 @@ module mir_part_tb;
   endfunction
 
   // Stimulus state, owned by the edge process
+  // With take_all set the length is the bucket level that the model expects
   typedef struct {
     bit valid;
     bit [7:0] session;
     bit [13:0] length;
+    bit take_all;
   } trigger_t;
 
   trigger_t directed [2][$];
@@ -189,11 +191,19 @@ module mir_part_tb;
 
   function automatic trigger_t next_trigger(int d);
     trigger_t t;
+    longint level;
     t.valid = 0;
     t.session = 0;
     t.length = 14'($urandom_range(length_max, length_min));
-    if (directed[d].size() > 0)
-      return directed[d].pop_front();
+    t.take_all = 0;
+    if (directed[d].size() > 0) begin
+      t = directed[d].pop_front();
+      if (t.take_all) begin
+        level = model.streams[d].bucket_level(t.session, model.streams[d].current_word(t.session));
+        t.length = 14'(level < 1 ? 1 : level > 16383 ? 16383 : level);
+      end
+      return t;
+    end
     if (traffic_mode[d] == 1 || (traffic_mode[d] == 2 && $urandom_range(99) < traffic_percent[d])) begin
       t.valid = 1;
       t.session = traffic_sessions[d][$urandom_range(traffic_sessions[d].size() - 1)];
@@ -492,6 +502,7 @@ module mir_part_tb;
     t.valid = valid;
     t.session = session;
     t.length = length;
+    t.take_all = 0;
     directed[d].push_back(t);
   endtask
 
@@ -890,6 +901,74 @@ module mir_part_tb;
     write_register(PART_TIME_SCALE, 0);
     write_register(PART_TIME_SCALE + 1, 0);
     latency_probe();
+  endtask
+
+  // Every session of both streams, with the ages that the bucket sees after
+  // zero to five changes of the unit time's bit 11 and after a core reset.
+  // Each probe costs the bucket level that the model expects, and a second
+  // probe of cost 1 follows it, so a level that is lower loses the
+  // descriptor and one that is higher gains the second one. With a rate of
+  // 4 and a burst of 16383 the ages 0 to 3 give four different levels as
+  // long as the unit time's low 11 bits stand below those of the last update.
+  task automatic test_sessions();
+    // unit time of each pass, with the bit-11 changes since the previous
+    // pass and the level expected
+    longint passes [7] = '{3584,    // after reset  16383
+                           3840,    // 0            1024
+                           5376,    // 1            6144
+                           9216,    // 2            15360
+                           15104,   // 3            16383
+                           23040,   // 4            16383
+                           33024};  // 5            16383
+    time_step = 0;
+    for (int s = 0; s < 256; s++)
+      for (int d = 0; d < 2; d++)
+        write_session(d, 8'(s), session_word(ALWAYS, 0, 4, 16383));
+    set_enable(2'b11);
+
+    foreach (passes[n]) begin
+      advance_ticks(passes[n] * 16 + 8 - absolute_time);
+      if (n == 2)
+        read_all_buckets();
+      probe_all_sessions();
+    end
+
+    // ages after a core reset, with the buckets kept from the last pass
+    drain();
+    check_counters();
+    set_enable(2'b00);
+    wait_cycles(10);
+    reset_pulse(4);
+    wait_cycles(10);
+    time_step = 0;
+    set_enable(2'b11);
+    advance_ticks(128 * 16 + 8 - absolute_time);
+    probe_all_sessions();
+    latency_probe();
+  endtask
+
+  // Two probes of each session on both streams, in a different order on each
+  task automatic probe_all_sessions();
+    trigger_t t;
+    t.valid = 1;
+    t.length = 1;
+    for (int pass = 0; pass < 2; pass++)
+      for (int j = 0; j < 256; j++)
+        for (int d = 0; d < 2; d++) begin
+          t.session = 8'(37 * j + 128 * d);
+          t.take_all = pass == 0;
+          directed[d].push_back(t);
+        end
+    wait_directed();
+    wait_cycles(20);
+  endtask
+
+  // An idle stream carries the session of the last register access down its
+  // pipeline, and that must leave the session's age alone
+  task automatic read_all_buckets();
+    for (int s = 0; s < 256; s++)
+      for (int d = 0; d < 2; d++)
+        check_register(bucket_address(d, 8'(s)));
   endtask
 
   // R4, R6, table access on a disabled stream under load, staging error
@@ -1335,6 +1414,7 @@ module mir_part_tb;
       "idle": test_idle();
       "tables": test_tables();
       "ages": test_ages();
+      "sessions": test_sessions();
       "backpressure": test_backpressure();
       "reset": test_reset();
       "enable": test_enable();

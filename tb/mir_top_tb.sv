@@ -112,9 +112,10 @@ module mir_top_tb;
     forever #2.5 reg_clk = ~reg_clk;
   end
 
-  // Watchdog
+  // Watchdog, longer for the run that writes every session
   initial begin
-    #(period_ns * 300000.0);
+    #1;
+    #(period_ns * (test_name == "sessions" ? 900000.0 : 300000.0));
     $display("ERROR watchdog expired in test %s", test_name);
     $display("BENCH FAIL");
     $finish;
@@ -139,6 +140,14 @@ module mir_top_tb;
   int traffic_percent [8];
   bit [7:0] traffic_sessions [8][$];
   bit [7:0] directed [8][$];
+
+  // Age probes: a trigger that costs the whole expected bucket level, or 1
+  typedef struct {
+    bit [7:0] session;
+    bit take_all;
+  } probe_t;
+  probe_t probes [8][$];
+  int probe_spacing;
   int length_min;
   int length_max;
   longint time_step;
@@ -391,6 +400,8 @@ module mir_top_tb;
     bit [7:0] session;
     bit [13:0] length;
     bit next_credit [2];
+    probe_t probe;
+    longint level;
 
     edge_count++;
     observe_output(0, mirror0_valid === 1'b1, mirror0_data);
@@ -417,7 +428,18 @@ module mir_top_tb;
       valid = 0;
       session = 0;
       length = 14'($urandom_range(length_max, length_min));
-      if (directed[i].size() > 0) begin
+      if (probes[i].size() > 0) begin
+        if (edge_count % probe_spacing == 0) begin
+          probe = probes[i].pop_front();
+          valid = 1;
+          session = probe.session;
+          length = 1;
+          if (probe.take_all) begin
+            level = model.stream(i).bucket_level(session, model.stream(i).current_word(session));
+            length = 14'(level < 1 ? 1 : level > 16383 ? 16383 : level);
+          end
+        end
+      end else if (directed[i].size() > 0) begin
         valid = 1;
         session = directed[i].pop_front();
         length = 14'(1 + session % 3);
@@ -1329,6 +1351,95 @@ module mir_top_tb;
     end
   endtask
 
+  // Every session of every stream, with the ages that the bucket sees after
+  // zero to five changes of the unit time's bit 11 and after a core reset.
+  // Each probe costs the bucket level that the model expects, and a second
+  // probe of cost 1 follows it, so a level that is lower loses the
+  // descriptor and one that is higher gains the second one. With a rate of
+  // 4 and a burst of 16383 the ages 0 to 3 give four different levels as
+  // long as the unit time's low 11 bits stand below those of the last update.
+  task automatic test_sessions();
+    bit [127:0] word;
+    // unit time of each pass, with the bit-11 changes since the previous
+    // pass and the level expected
+    longint passes [7] = '{3584,    // after reset  16383
+                           3840,    // 0            1024
+                           5376,    // 1            6144
+                           9216,    // 2            15360
+                           15104,   // 3            16383
+                           23040,   // 4            16383
+                           33024};  // 5            16383
+    time_step = 0;
+    word = session_word(ALWAYS, 0, 4, 16383);
+    for (int s = 0; s < 256; s++) begin
+      write_encap(8'(s));
+      for (int i = 0; i < 8; i++)
+        write_session(i, 8'(s), word);
+    end
+    for (int p = 0; p < 4; p++)
+      set_enable(p, 2'b11);
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    probe_spacing = 5;
+
+    foreach (passes[n]) begin
+      move_to_unit(passes[n]);
+      if (n == 2)
+        read_all_buckets();
+      probe_all_sessions();
+    end
+
+    // ages after a core reset, with the buckets kept from the last pass
+    drain();
+    check_counters();
+    core_reset_pulse(10);
+    wait_cycles(20);
+    time_step = 0;
+    for (int p = 0; p < 4; p++)
+      set_enable(p, 2'b11);
+    move_to_unit(128);
+    probe_all_sessions();
+  endtask
+
+  // Two probes of each session on all eight streams, in a different order on each
+  task automatic probe_all_sessions();
+    probe_t probe;
+    for (int pass = 0; pass < 2; pass++)
+      for (int j = 0; j < 256; j++)
+        for (int i = 0; i < 8; i++) begin
+          probe.session = 8'(37 * j + 32 * i);
+          probe.take_all = pass == 0;
+          probes[i].push_back(probe);
+        end
+    wait_probes();
+  endtask
+
+  // A bucket read of every session in every partition, ingress and egress in
+  // turn. An idle stream carries the session of its partition's last register
+  // access down its pipeline, and that must leave the session's age alone.
+  task automatic read_all_buckets();
+    for (int s = 0; s < 256; s++)
+      for (int p = 0; p < 4; p++)
+        check_register({3'(p), bucket_address((s + p) % 2, 8'(s))});
+  endtask
+
+  // Scale 0: sixteen ticks to the unit, at most 8192 ticks a cycle
+  task automatic move_to_unit(longint unit);
+    advance_ticks(unit * 16 + 8 - absolute_time);
+  endtask
+
+  task automatic wait_probes();
+    bit busy;
+    do begin
+      @(negedge clk);
+      busy = 0;
+      for (int i = 0; i < 8; i++)
+        if (probes[i].size() > 0)
+          busy = 1;
+    end while (busy);
+    wait_cycles(40);
+  endtask
+
   task automatic advance_ticks(longint ticks);
     while (ticks > 0) begin
       @(negedge clk);
@@ -1467,6 +1578,7 @@ module mir_top_tb;
     reg_reset_edges = 0;
     reg_low_edges = 0;
     encap_serial = 0;
+    probe_spacing = 1;
 
     // both resets, released apart
     repeat (4) @(negedge reg_clk);
@@ -1491,6 +1603,7 @@ module mir_top_tb;
       "enable": test_enable();
       "random": test_random();
       "ages": test_ages();
+      "sessions": test_sessions();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
