@@ -25,13 +25,14 @@ Closed:
 - interface specification, plan, design review table (doc/)
 - RTL of both levels, benches on RTL with 7-cycle latency, 8 triggers and
   2 mirror words per cycle
-- coverage at both levels, and mutants at the partition level
+- coverage and mutants at both levels (partition 30 of 30 and 20 of 20,
+  top 29 of 30 and 19 of 20)
+- scan shift simulation through all 8 chains of the placed partition
 - flow through placement at both levels, with scan chains stitched, within
   the -45 ps placement goal
 - floorplan, withdrawn-shape and four-state reset checks in CI
 
 Open:
-- mutants at the top level (listed in `signoff/pending`)
 - clock tree, hold repair, routing, GDS, hand-off views from a routed
   database, and every sign-off check beyond function and `--early`
 - the targets that need a routed database (insertion delay, skew, IR drop,
@@ -80,8 +81,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the function checks of `signoff` at both levels (lock, design,
 bench, coverage, mutants), the flow of the partition through placement,
 the top's synthesis, `signoff run --early` at both levels, the Icarus
-four-state reset check and its failing case, the floorplan check and its
-failing cases, and the withdrawn-shape check. It takes about 20 minutes on
+four-state reset check, the scan shift simulation of the placed partition,
+the floorplan check and the withdrawn-shape check. Each project check is
+also run once on a bad input, where it must fail. It takes about 20 minutes on
 15 cores. Other targets: `make place-part`, `make part` (with the views for
 the top), `make place-top`, `make picture`.
 
