@@ -141,3 +141,34 @@ held for the plan, and each fix is in the interface specification.
      - medium
      - Port delays count from the mean clock arrival at the port registers, and the integration notes require the neighbours' clocks to match that latency.
      - ``signoff`` sdc and clocks checks (``--early`` in CI, the whole run later)
+
+Changes after the review
+------------------------
+
+These changes to the plan came up while the RTL was written and placed. Each
+was worked through in the same way before it was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan's S4 held the second half of the refill product, its saturation and the loop operands, too deep for one cycle at SS. Moving the loop to S6 and the bucket write to S7 makes a trigger at distance 6 read the word on the edge it is written, which returns the old word.
+     - medium
+     - The refill product takes S4 and S5, the loop S6 and the write S7, with the latency still 7. Tokens and last-update time are forwarded at distances 1 to 6 from the stages ahead and the four-entry buffer.
+     - ``mir_part_tb +test=policer`` (distances 1 to 6 on one session and its paired session)
+   * - C2
+     - With ``desc_<dir>_ready`` registered at the partition edge as well as in the skid buffer, the ready reaches the output register two cycles after the skid buffer fills, and a two-entry skid buffer either loses a descriptor or stalls every other cycle.
+     - medium
+     - The ready comes from a register in the skid buffer and enables the partition's output register directly, with a port budget in the partition's constraints.
+     - ``mir_part_tb +test=backpressure``, ``mir_top_tb +test=workload`` (2.0 words per cycle)
+   * - C3
+     - At a queue depth of 8 the partition synthesized to 32,490 cells, so the block would be about 140,000 placed cells against about 96,000.
+     - low
+     - Depth 4, the smallest allowed, since trigger acceptance does not depend on it. The block stays about 35% over the planned size because the plan's flop count left out most pipeline registers and the skid buffers.
+     - runs part-2 and part-3 in runs/
