@@ -146,7 +146,7 @@ Changes after the review
 ------------------------
 
 These changes to the plan came up while the RTL was written and placed. Each
-was worked through in the same way before it was taken.
+row gives the case that made the plan as first written fail.
 
 .. list-table::
    :header-rows: 1
