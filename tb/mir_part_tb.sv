@@ -245,8 +245,8 @@ module mir_part_tb;
         message = monitor[d].observe(model.streams[d], data);
         if (message != "")
           fail(message);
+        transfers[d]++;
       end
-      transfers[d]++;
       last_transfer_edge[d] = edge_count;
     end
 
