@@ -17,73 +17,181 @@ export RTL_DIR := $(abspath $(RTL_DIR))
 RTL_PART := $(wildcard $(RTL_DIR)/common/*.v $(RTL_DIR)/common/*.sv $(RTL_DIR)/part/*.v $(RTL_DIR)/part/*.sv)
 RTL_TOP := $(RTL_PART) $(wildcard $(RTL_DIR)/top/*.v $(RTL_DIR)/top/*.sv)
 
-FLOW := flow/config.tcl flow/common.tcl $(PLATFORM)
 SDC_PART := constraints/mir_part_func.sdc constraints/mir_part_shift.sdc
 SDC_TOP := constraints/mir_top_func.sdc constraints/mir_top_shift.sdc
+FLOW_PART := flow/config.tcl flow/common.tcl $(PLATFORM) $(SDC_PART)
+FLOW_TOP := flow/config.tcl flow/common.tcl $(PLATFORM) $(SDC_TOP)
 PART := $(BUILD)/mir_part
 TOP := $(BUILD)/mir_top
+PART_VIEWS := $(PART)/mir_part_ss.lib $(PART)/mir_part_tt.lib $(PART)/mir_part_ff.lib
 
 # Run one stage: $(call stage,LEVEL,SCRIPT,LOG)
 stage = mkdir -p $(BUILD)/$(1)/logs && LEVEL=$(1) $(OPENROAD) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log > /dev/null
 
-.PHONY: picture all platform part top synth-part synth-top floorplan-part floorplan-top place-part place-top abstract \
-	ci ci-place ci-top-synth check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad clean
+# Content stamps
+# A checkout laid anew has new file dates, so a stage depends on a stamp
+# that holds a hash of its inputs' content instead of on the inputs
+# themselves. The stamp is rewritten only when that hash changes.
+STAMPS := $(BUILD)/stamps
+stamp_of = $(STAMPS)/$(subst /,_,$(patsubst $(BUILD)/%,%,$(1))).hash
+define hashed
+$(1): $(call stamp_of,$(1))
+$(call stamp_of,$(1)): $(2) FORCE
+	@scripts/stamp.sh $$@ $(2)
+endef
 
-all: place-top
+.PHONY: picture all platform part top synth-part synth-top floorplan-part floorplan-top place-part place-top \
+	cts-part route-part eco-part final-part cts-top route-top eco-top final-top abstract views signoff \
+	ci ci-place ci-top-synth check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad clean FORCE
+.DELETE_ON_ERROR:
+FORCE:
+
+all: final-top
 
 # Platform
 platform: $(PLATFORM)
-$(PLATFORM): flow/platform.tcl
+$(PLATFORM):
 	tclsh flow/platform.tcl $@
+$(eval $(call hashed,$(PLATFORM),flow/platform.tcl))
 
 # Partition
 synth-part: $(PART)/1_synth.v
 floorplan-part: $(PART)/2_floorplan.odb
 place-part: $(PART)/3_place.odb
-part: place-part abstract
+cts-part: $(PART)/4_cts.odb
+route-part: $(PART)/5_route.odb
+eco-part: $(PART)/5_3_eco.odb
+final-part: $(PART)/6_final.gds
+part: final-part views
 
-$(PART)/1_synth.v: flow/synth.tcl flow/config.tcl $(PLATFORM) $(RTL_PART)
+$(PART)/1_synth.v:
 	mkdir -p $(PART)/logs
 	LEVEL=mir_part $(YOSYS) -l $(PART)/logs/1_synth.log -c flow/synth.tcl > /dev/null
-$(PART)/2_1_floorplan.odb: $(PART)/1_synth.v flow/floorplan.tcl $(FLOW) $(SDC_PART)
+$(eval $(call hashed,$(PART)/1_synth.v,flow/synth.tcl flow/config.tcl $(PLATFORM) $(RTL_PART)))
+$(PART)/2_1_floorplan.odb:
 	$(call stage,mir_part,floorplan,2_1_floorplan)
-$(PART)/2_floorplan.odb: $(PART)/2_1_floorplan.odb flow/pdn.tcl
+$(eval $(call hashed,$(PART)/2_1_floorplan.odb,$(PART)/1_synth.v flow/floorplan.tcl $(FLOW_PART)))
+$(PART)/2_floorplan.odb:
 	$(call stage,mir_part,pdn,2_2_pdn)
-$(PART)/3_1_global_place.odb: $(PART)/2_floorplan.odb flow/global_place.tcl
+$(eval $(call hashed,$(PART)/2_floorplan.odb,$(PART)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_PART)))
+$(PART)/3_1_global_place.odb:
 	$(call stage,mir_part,global_place,3_1_global_place)
-$(PART)/3_2_scan.odb: $(PART)/3_1_global_place.odb flow/scan.tcl
+$(eval $(call hashed,$(PART)/3_1_global_place.odb,$(PART)/2_floorplan.odb flow/global_place.tcl $(FLOW_PART)))
+$(PART)/3_2_scan.odb:
 	$(call stage,mir_part,scan,3_2_scan)
-$(PART)/3_place.odb: $(PART)/3_2_scan.odb flow/place.tcl
+$(eval $(call hashed,$(PART)/3_2_scan.odb,$(PART)/3_1_global_place.odb flow/scan.tcl $(FLOW_PART)))
+$(PART)/3_place.odb:
 	$(call stage,mir_part,place,3_3_place)
+$(eval $(call hashed,$(PART)/3_place.odb,$(PART)/3_2_scan.odb flow/place.tcl $(FLOW_PART)))
+$(PART)/4_cts.odb:
+	$(call stage,mir_part,cts,4_cts)
+$(eval $(call hashed,$(PART)/4_cts.odb,$(PART)/3_place.odb flow/cts.tcl $(FLOW_PART)))
+$(PART)/5_1_global_route.odb:
+	$(call stage,mir_part,global_route,5_1_global_route)
+$(eval $(call hashed,$(PART)/5_1_global_route.odb,$(PART)/4_cts.odb flow/global_route.tcl $(FLOW_PART)))
+$(PART)/5_route.odb:
+	$(call stage,mir_part,detail_route,5_2_detail_route)
+$(eval $(call hashed,$(PART)/5_route.odb,$(PART)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_PART)))
+$(PART)/5_route.spef:
+	$(call stage,mir_part,extract,5_3_extract)
+$(eval $(call hashed,$(PART)/5_route.spef,$(PART)/5_route.odb flow/extract.tcl $(FLOW_PART)))
+$(PART)/5_3_eco.odb:
+	$(call stage,mir_part,eco,5_3_eco)
+$(eval $(call hashed,$(PART)/5_3_eco.odb,$(PART)/5_route.odb $(PART)/5_route.spef flow/eco.tcl $(FLOW_PART)))
+$(PART)/6_final.odb:
+	$(call stage,mir_part,final,6_final)
+$(eval $(call hashed,$(PART)/6_final.odb,$(PART)/5_3_eco.odb flow/final.tcl flow/stream_gds.py $(FLOW_PART)))
+$(PART)/6_final.gds $(PART)/6_final.def $(PART)/6_final.v $(PART)/6_final.spef $(PART)/6_final.sdc: $(PART)/6_final.odb ;
 
-# Views of the placed partition for the top, one corner a session
-abstract: $(PART)/mir_part.lef $(PART)/mir_part_ss.lib $(PART)/mir_part_tt.lib $(PART)/mir_part_ff.lib
-$(PART)/mir_part.lef: $(PART)/3_place.odb flow/abstract.tcl
+# Views of the partition for the top
+# The LEF comes from the placed partition, so that the top can be
+# floorplanned early; the routed partition must give the same LEF. The
+# Liberty views come from the routed partition, one corner a session.
+abstract: $(PART)/mir_part.lef
+views: $(PART)/mir_part.lef $(PART)/6_final.lef $(PART_VIEWS)
+$(PART)/mir_part.lef:
 	mkdir -p $(PART)/logs
 	LEVEL=mir_part VIEW=lef $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PART)/logs/4_abstract_lef.log > /dev/null
-$(PART)/mir_part_%.lib: $(PART)/3_place.odb flow/abstract.tcl
+$(eval $(call hashed,$(PART)/mir_part.lef,$(PART)/3_place.odb flow/abstract.tcl $(FLOW_PART)))
+$(PART)/6_final.lef: $(PART)/mir_part.lef
+	LEVEL=mir_part VIEW=lef LEF_SOURCE=$(PART)/6_final.odb LEF_FILE=$@ $(OPENROAD) flow/abstract.tcl 2>&1 \
+		| tee $(PART)/logs/6_abstract_lef.log > /dev/null
+	diff <($(LEF_OUTLINE) $(PART)/mir_part.lef) <($(LEF_OUTLINE) $@) \
+		|| { echo "views: the routed partition's LEF differs from the placed one"; rm -f $@; exit 1; }
+$(eval $(call hashed,$(PART)/6_final.lef,$(PART)/6_final.odb flow/abstract.tcl $(FLOW_PART)))
+# The SLVT clock buffers add implant obstructions, which do not change
+# what the top may route, so the comparison leaves implant layers out
+LEF_OUTLINE := awk '/LAYER (S?L|R)VT[NP] ;/ { implant = 1; next } implant && /RECT/ { next } { implant = 0; print }'
+define part_view
+$(PART)/mir_part_$(1).lib:
 	mkdir -p $(PART)/logs
-	LEVEL=mir_part VIEW=$* $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PART)/logs/4_abstract_$*.log > /dev/null
+	LEVEL=mir_part VIEW=$(1) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PART)/logs/6_abstract_$(1).log > /dev/null
+$(call hashed,$(PART)/mir_part_$(1).lib,$(PART)/6_final.odb $(PART)/6_final.spef flow/abstract.tcl $(FLOW_PART))
+endef
+$(foreach corner,ss tt ff,$(eval $(call part_view,$(corner))))
 
 # Top
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
-top: place-top
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_3_eco.odb
+final-top: $(TOP)/6_final.gds
+top: final-top
 
-$(TOP)/1_synth.v: flow/synth.tcl flow/config.tcl $(PLATFORM) $(RTL_TOP)
+$(TOP)/1_synth.v:
 	mkdir -p $(TOP)/logs
 	LEVEL=mir_top $(YOSYS) -l $(TOP)/logs/1_synth.log -c flow/synth.tcl > /dev/null
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(PART)/mir_part.lef flow/floorplan.tcl flow/top_regions.tcl $(FLOW) $(SDC_TOP)
+$(eval $(call hashed,$(TOP)/1_synth.v,flow/synth.tcl flow/config.tcl $(PLATFORM) $(RTL_TOP)))
+$(TOP)/2_1_floorplan.odb:
 	$(call stage,mir_top,floorplan,2_1_floorplan)
-$(TOP)/2_floorplan.odb: $(TOP)/2_1_floorplan.odb flow/pdn.tcl
+$(eval $(call hashed,$(TOP)/2_1_floorplan.odb,$(TOP)/1_synth.v $(PART)/mir_part.lef flow/floorplan.tcl flow/top_regions.tcl $(FLOW_TOP)))
+$(TOP)/2_floorplan.odb:
 	$(call stage,mir_top,pdn,2_2_pdn)
-$(TOP)/3_1_global_place.odb: $(TOP)/2_floorplan.odb $(PART)/mir_part_ss.lib flow/global_place.tcl
+$(eval $(call hashed,$(TOP)/2_floorplan.odb,$(TOP)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_TOP)))
+$(TOP)/3_1_global_place.odb:
 	$(call stage,mir_top,global_place,3_1_global_place)
-$(TOP)/3_2_scan.odb: $(TOP)/3_1_global_place.odb flow/scan.tcl
+$(eval $(call hashed,$(TOP)/3_1_global_place.odb,$(TOP)/2_floorplan.odb $(PART_VIEWS) flow/global_place.tcl $(FLOW_TOP)))
+$(TOP)/3_2_scan.odb:
 	$(call stage,mir_top,scan,3_2_scan)
-$(TOP)/3_place.odb: $(TOP)/3_2_scan.odb flow/place.tcl
+$(eval $(call hashed,$(TOP)/3_2_scan.odb,$(TOP)/3_1_global_place.odb flow/scan.tcl $(FLOW_TOP)))
+$(TOP)/3_place.odb:
 	$(call stage,mir_top,place,3_3_place)
+$(eval $(call hashed,$(TOP)/3_place.odb,$(TOP)/3_2_scan.odb flow/place.tcl $(FLOW_TOP)))
+$(TOP)/4_cts.odb:
+	$(call stage,mir_top,cts,4_cts)
+$(eval $(call hashed,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(PART_VIEWS) flow/cts.tcl $(FLOW_TOP)))
+$(TOP)/5_1_global_route.odb:
+	$(call stage,mir_top,global_route,5_1_global_route)
+$(eval $(call hashed,$(TOP)/5_1_global_route.odb,$(TOP)/4_cts.odb $(PART_VIEWS) flow/global_route.tcl $(FLOW_TOP)))
+$(TOP)/5_route.odb:
+	$(call stage,mir_top,detail_route,5_2_detail_route)
+$(eval $(call hashed,$(TOP)/5_route.odb,$(TOP)/5_1_global_route.odb $(PART_VIEWS) flow/detail_route.tcl $(FLOW_TOP)))
+$(TOP)/5_route.spef:
+	$(call stage,mir_top,extract,5_3_extract)
+$(eval $(call hashed,$(TOP)/5_route.spef,$(TOP)/5_route.odb flow/extract.tcl $(FLOW_TOP)))
+$(TOP)/5_3_eco.odb:
+	$(call stage,mir_top,eco,5_3_eco)
+$(eval $(call hashed,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(TOP)/5_route.spef $(PART_VIEWS) flow/eco.tcl $(FLOW_TOP)))
+$(TOP)/6_final.odb:
+	$(call stage,mir_top,final,6_final)
+$(eval $(call hashed,$(TOP)/6_final.odb,$(TOP)/5_3_eco.odb $(PART_VIEWS) $(PART)/6_final.lef $(PART)/6_final.gds flow/final.tcl flow/stream_gds.py $(FLOW_TOP)))
+$(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc: $(TOP)/6_final.odb ;
+
+# Sign-off
+# Every level from a clean checkout to GDS, then the sign-off command on
+# the partition and the top, and the project's own checks.
+signoff:
+	$(MAKE) clean
+	$(MAKE) final-part views final-top
+	signoff run signoff/mir_part.toml -j 7 --out $(BUILD)/so/mir_part
+	signoff run signoff/mir_top.toml -j 7 --out $(BUILD)/so/mir_top
+	$(MAKE) check-floorplan check-floorplan-bad check-withdrawn
+	bash scripts/scan_shift.sh
+	! bash scripts/scan_shift.sh 1
+	bash scripts/xcheck.sh
+	! bash scripts/xcheck.sh -DNO_RESET
 
 # Continuous integration
 ci:
@@ -126,7 +234,7 @@ check-withdrawn-bad:
 		|| { echo "check-withdrawn-bad: the withdrawn shape was not found"; exit 1; }
 
 clean:
-	rm -rf $(PART) $(TOP) $(BUILD)/platform
+	rm -rf $(PART) $(TOP) $(BUILD)/platform $(STAMPS)
 
 
 # Layout picture of the placed top for the README (a generated file, committed)

@@ -17,6 +17,23 @@ proc read_libraries {corner} {
   }
 }
 
+# Slow and fast corners in one session, for the repairs after the tree
+set timing_corners {SS FF}
+proc read_corner_libraries {} {
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach name $::used_macros($::level) {
+      read_liberty -corner $corner [macro_view $name lib]
+    }
+    if {$::level eq "mir_top"} {
+      read_liberty -corner $corner [part_view [string tolower $corner] lib]
+    }
+  }
+}
+
 proc read_physical_views {} {
   read_lef $::tech_lef
   foreach vt $::cell_vts {
@@ -46,7 +63,11 @@ proc part_view {corner kind} {
 
 proc load_stage {odb {corner SS}} {
   read_db $odb
-  read_libraries $corner
+  if {$corner eq "all"} {
+    read_corner_libraries
+  } else {
+    read_libraries $corner
+  }
   read_constraints
   source $::platform_dir/setRC.tcl
   # The platform gives M8 and M9 no resistance, which the top's grid needs
@@ -270,4 +291,20 @@ proc report_figures {stage} {
   close $out
   puts "flow: [join [split [string trim [read [set file [open $::reports/${stage}_figures.txt]]]] \n] {, }]"
   close $file
+}
+
+# Setup and hold slack at each loaded corner
+proc report_corner_slacks {stage} {
+  set out [open $::reports/${stage}_figures.txt a]
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    foreach {side key} {max setup min hold} {
+      set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts $out [format "%s_wns_ps_%s %.1f" $key $name $wns]
+      puts $out [format "%s_tns_ps_%s %.1f" $key $name $tns]
+      puts [format "flow: %s %s WNS %.1f ps, TNS %.1f ps" $name $key $wns $tns]
+    }
+  }
+  close $out
 }

@@ -110,6 +110,21 @@ set rail_pitch 0.54
 # Placement
 set place_density 0.62
 set repair_setup 1
+# Clock tree
+# The partition's tree runs on M5 and M6. The top's trunk from the corner
+# pin runs on M7, the widest layer that its signals may use.
+set clock_routing_layers(mir_part) M4-M6
+set clock_routing_layers(mir_top) M5-M7
+set clock_wire_layer(mir_part) M5
+set clock_wire_layer(mir_top) M7
+# SLVT clock buffers: in LVT the partition's tree took about 340 ps
+# against its 280 ps budget. They are about 2% of the cells.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Repair margins after the tree
+set setup_margin 10
+set hold_margin 12
+
 # Routing layers: partitions to M6 and the top to M7
 set min_routing_layer M2
 set max_routing_layer(mir_part) M6

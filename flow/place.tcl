@@ -16,7 +16,12 @@ foreach port {scan_en test_mode} {
 }
 
 # Electrical repair
+# repair_design leaves nets under case analysis alone, and scan enable
+# reaches every scan flop. Its case is lifted for the repair so that it
+# gets a buffer tree like any other net.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
 # The wider search lets the densest fence channels spill along the rows.

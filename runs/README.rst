@@ -2,10 +2,14 @@ Graffias-MIR runs
 =================
 
 Each row is one run of the flow, named by the level and a number. Timing is
-at the SS corner with 5% derates on cells and nets, 10% on the macros, the
-specified uncertainties and ideal clocks, on placement parasitics, so every
-figure here is an estimate until the levels are routed. Hold is before any
-hold repair. Overflow and DRC count wait for routing.
+at the SS corner with 5% derates on cells and nets, 10% on the macros and
+the specified uncertainties. Up to placement the clocks are ideal, the
+parasitics are estimated from placement and hold is before any hold repair.
+From the clock tree on the clocks are propagated, hold is the worse of SS
+and FF after repair, and parasitics come from placement, from global
+routing, or (final) from extraction of the routed layout. The DRC count is
+the detailed router's. The SRAM views are typical only, so every figure
+here is an estimate.
 
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 Run       Change                         Stage      WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells     Area (um2)
@@ -15,6 +19,13 @@ part-2    delay mapping script for ABC   placement  -4.1     -15.6    n/a       
 part-3    queue depth 4                  placement  +11.2    0.0      +9.0      n/a      n/a   29,454    4,340
 top-1     first RTL and partition views  placement  -379.8   -5,132   n/a       n/a      n/a   11,449    1,897
 top-2     views of part-3                placement  -2.5     -2.5     +25.2     n/a      n/a   11,488    1,901
+part-4    clock tree, LVT buffers        clock tree +6.7     0.0      +11.0     n/a      n/a   33,282    4,700
+part-5    SLVT clock buffers, scan tree  clock tree +5.1     0.0      +10.2     n/a      n/a   33,119    4,717
+part-6    as part-5                      global rt. +10.2    0.0      +12.0     0        n/a   33,239    4,727
+part-6    hold and clock ECO, routed     final      +20.5    0.0      +8.0      0        0     33,270    4,730
+part-6    as above                       sign-off   +20.5    0.0      +6.9      0        0     33,270    4,730
+top-3     views of part-6                clock tree -6.7     -14.3    -1.1      n/a      n/a   16,154    2,309
+top-3     as above, 5 extra iterations   global rt. n/a      n/a      n/a       12,649   n/a   16,154    2,309
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -22,7 +33,16 @@ counts once). The block holds four partitions and the top, so part-3 and
 top-2 give 4 x 29,454 + 11,488 = 129,304 placed cells before the clock tree
 and hold buffers. Figures marked n/a were not kept from that run.
 
+From part-4 on the cell counts include the clock tree and the hold
+buffers, and leave out taps and fillers.
+
 The records of the runs that decided something are in this folder:
 
 - ``first_placement.rst``: part-1 to part-3 and top-1 to top-2, the LFSR
   mapping and the queue depth.
+- ``partition_route.rst``: part-4 to part-6, the clock tree buffers, the
+  scan enable tree and the hold ECO on the routed partition.
+- ``partition_signoff.rst``: the sign-off runs of part-6 and what they
+  left open.
+- ``top_clock_tree.rst``: top-3, the top's clock tree against the
+  partitions' latency and its global route.

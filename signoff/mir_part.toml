@@ -42,3 +42,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops before global placement and stitches the chains after it"
+
+# Direction bit of each stream's descriptors, fixed by the stream's
+# DIRECTION parameter (ingress 0, egress 1)
+[[allow]]
+what = "constant_output"
+names = ["desc_ig_data[93]", "desc_eg_data[93]"]
+reason = "the descriptor's direction bit is a constant of each stream"
+
+# The partition's reset arrives already synchronized from the top, so
+# there is no synchronizer for test mode to bypass; the port keeps the
+# partition's test ports the same as the top's.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer for test mode to bypass"

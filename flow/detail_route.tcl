@@ -1,0 +1,39 @@
+# Detailed route and filler cells
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage $build_dir/5_1_global_route.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer($level)
+set_routing_layers -clock $clock_routing_layers($level)
+if {![grt::have_routes]} {
+  error "flow: $build_dir/5_1_global_route.odb holds no global route"
+}
+
+# Route
+detailed_route -output_drc $reports/5_2_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "flow: detailed route left $violations violations"
+
+# Fill
+# Plain fillers only. Decap cells placed after routing can break spacing
+# to the wires already drawn.
+set fillers {}
+foreach vt $cell_vts {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+require_supplies
+
+report_figures 5_route
+set out [open $reports/5_route_figures.txt a]
+puts $out "router_violations $violations"
+close $out
+if {$violations > 0} {
+  write_stage 5_route_failed
+  error "flow: detailed route left $violations violations, see $reports/5_2_route_drc.rpt"
+}
+write_stage 5_route

@@ -1,0 +1,130 @@
+# Timing ECO on the routed database, with the extracted parasitics
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage $build_dir/5_route.odb all
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer($level)
+set_routing_layers -clock $clock_routing_layers($level)
+set block [ord::get_db_block]
+
+# Parasitics
+# Extracted from the routed database in a session of its own, read once
+# for each corner.
+foreach corner $timing_corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+report_corner_slacks 5_3_eco_before
+
+# Nets and cells before the repair
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Clock leaf buffers
+# Sign-off holds the slew at clock pins to 60 ps at the typical corner. A
+# leaf buffer whose sinks see more than 55 ps at the slow corner gets the
+# largest buffer of its flavour.
+set leaf_drivers {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 55.0} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    lappend leaf_drivers [get_full_name [get_cells -of_objects $driver]]
+  }
+}
+foreach name [lsort -unique $leaf_drivers] {
+  set inst [$block findInst $name]
+  if {![regexp {^BUFx\d+f?_ASAP7_75t_(S?L|R)$} [[$inst getMaster] getName] -> vt]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+  puts "eco: $name is now BUFx16f_ASAP7_75t_$vt"
+}
+
+# Repair
+# Fillers come out so that new buffers find sites. Unchanged cells are
+# locked, so legalization moves only what the repair added or resized.
+remove_fillers
+global_route -start_incremental
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_$primary_vt]
+unset_dont_use $hold_cells
+set eco_setup_margin 5
+set eco_hold_margin 8
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -max_passes 100
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+set_dont_use $hold_cells
+
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed_insts $inst
+  }
+}
+join_regions
+detailed_placement -max_displacement {200 20}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed_insts] cells added or resized"
+
+# Wires of every net whose pins changed are redrawn
+set touched 0
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "eco: $touched nets to reroute"
+global_route -end_incremental -allow_congestion
+
+detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+
+set fillers {}
+foreach vt $cell_vts {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+require_supplies
+
+report_figures 5_3_eco
+set out [open $reports/5_3_eco_figures.txt a]
+puts $out "router_violations $violations"
+close $out
+if {$violations > 0} {
+  write_stage 5_3_eco_failed
+  error "eco: detailed route left $violations violations, see $reports/5_3_eco_drc.rpt"
+}
+write_stage 5_3_eco
