@@ -15,57 +15,65 @@ The picture is the placed top of run top-2 (`make picture`, a generated file).
 
 ## Status
 
-The RTL, the reference model and both benches are complete, and both levels
-are placed at full size with all 30 macros. Clock tree synthesis, routing,
-GDS and the sign-off runs of the whole block are not done yet, so the design
-is **not signed off**. Every timing figure below is an estimate from
-placement with ideal clocks, and the SRAM views are typical only.
+The RTL, the reference model and both benches are complete. The partition
+is placed, clock-tree synthesized, routed and streamed to GDS (run part-6),
+and its full `signoff` run passes every check but one: the static IR drop
+is 0.67% against its 0.5% share. The top has its clock tree (run top-3) but
+stops at global route with 12,649 overflow over the centre cluster, so it
+has no route, GDS or full sign-off run. The design is **not signed off**.
+The SRAM views are typical only, so every timing figure is an estimate.
 
 Closed:
 - interface specification, plan, design review table (doc/)
 - RTL of both levels, benches on RTL with 7-cycle latency, 8 triggers and
-  2 mirror words per cycle
+  2 mirror words per cycle, also from random and all-ones starting states
 - coverage and mutants at both levels (partition 30 of 30 and 20 of 20,
   top 29 of 30 and 19 of 20)
-- scan shift simulation through all 8 chains of the placed partition
-- flow through placement at both levels, with scan chains stitched, within
-  the -45 ps placement goal
-- floorplan, withdrawn-shape and four-state reset checks in CI
+- flow through placement at both levels within the -45 ps placement goal,
+  and through routing, GDS and hand-off views for the partition
+- partition sign-off: every check passes except `ir` (27 passed, 1 failed)
+- scan shift simulation through all 8 chains of the placed partition, the
+  four-state reset check, the floorplan and withdrawn-shape checks, all in CI
 
-Open:
-- clock tree, hold repair, routing, GDS, hand-off views from a routed
-  database, and every sign-off check beyond function and `--early`
-- the targets that need a routed database (insertion delay, skew, IR drop,
-  routing layers as drawn)
-- the top's worst placed path, -2.5 ps from a skid buffer's request to
-  output 1's room counter
-- the block's cell count, 35% over the planned 96,000
+Open (each miss stands in `signoff/pending`):
+- partition IR drop, 0.67% against 0.5%: the grid needs a denser M5 strap
+  set and the partition a new place and route
+- top global route overflow (design review R13 in practice), then the top's
+  route, GDS, hand-off views and full sign-off run
+- clock skew across both levels, about 153 ps against 100 ps, and two
+  partition clock pins at 252 to 254 ps against their 250 ps budget
+  (estimates from run top-3; flat timing across the hierarchy not run)
+- the top's worst path after its clock tree, -6.7 ps from a skid buffer's
+  request through the allocator to an output's room counter
+- `make signoff` end to end, flat timing, and RTL freeze
+- the block's cell count, about 35% over the planned 96,000
 
 ## Targets and results
 
-The figures come from commit 03ca0e8 (flow and RTL) with the benches of the
-commit that carries this README.
+The figures come from commit 4e0b173. Partition sign-off figures are from
+its full `signoff` run on run part-6 (also in `runs/signoff.csv`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.1 GHz (909 ps) at SS | partition WNS +11.2 ps, top -2.5 ps (placed, estimate) | part-3, top-2 |
-| Register clock | 200 MHz, asynchronous | timed in top-2, no violation | top-2 |
+| Core clock, partition | 1.1 GHz (909 ps), SS and FF | setup +20.5 ps, hold +6.9 ps, extracted, all modes and corners | part-6, sign-off |
+| Core clock, top | 1.1 GHz | setup -6.7 ps, hold -1.1 ps after the clock tree (estimate) | top-3 |
 | Trigger acceptance | 8 per cycle | 8.000 | `mir_top_tb +test=workload` |
 | Mirror output | up to 2 per cycle (goal 1.99) | 2.000 | `mir_top_tb +test=workload` |
 | Trigger to descriptor | at most 8 cycles | 7 in every run | `mir_part_tb`, all runs |
 | Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none | `make check-withdrawn` |
-| Macros | 30 | 30 (6 per partition, 6 at the top) | part-3, top-2 |
-| Placed cells | about 96,000 | 129,304 (4 x 29,454 + 11,488) before clock tree and hold buffers | part-3, top-2 |
+| Macros | 30 | 30 (6 per partition, 6 at the top) | part-6, top-3 |
+| Placed cells | about 96,000 | 4 x 33,270 + 16,154 = 149,234 with clock trees and hold buffers | part-6, top-3 |
 | Queue depth | 4 to 12 | 4 | part-3 |
-| SLVT share | at most 35% | 0% partition, 0.2% top | part-3, top-2 |
-| Partition utilization | 53% at start | 53.0% at start | part-3 |
+| Clock insertion | at most 595 ps from the corner pin | 240 to 254 ps to the partition pins, 125 to 205 ps inside (mean, FF to SS), top registers 444 to 547 ps (estimate) | top-3, part-6 |
+| Clock skew | at most 100 ps across the hierarchy | 25.9 ps inside the partition; about 153 ps across levels (estimate) | part-6, top-3 |
+| SLVT share | at most 35% | 2.1% of the partition (686 of 33,119 cells, the clock tree buffers) | part-5 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.67%; top not run | part-6 |
+| Partition utilization | 53% at start | 53.0% at start, 70.1% of the core after routing | part-3, part-6 |
 | Top regions | 52% | 50.3% centre, 50.8% register corner, 13.4% over the strip | top-2 |
 | Channels | at most 12 um | 10 um | top-2 |
 | Pin edges | triggers south, mirrors north, register port west | as specified | `make check-floorplan` |
-| Clock insertion | at most 595 ps | not yet measured (no clock tree) | |
-| Clock skew | at most 100 ps | not yet measured | |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | not yet measured | |
-| Routing layers | partition to M6, top to M7, grid M8 and M9 | set in the flow, not yet routed | |
+| Routing layers | partition to M6, top to M7, grid M8 and M9 | partition routed to M6, power pins on M6; top not routed | part-6 |
+| Partition power | for information | 55.9 mW on the workload, 41.5 mW of it in the macros | part-6, sign-off |
 
 ## Running
 
@@ -84,8 +92,11 @@ the top's synthesis, `signoff run --early` at both levels, the Icarus
 four-state reset check, the scan shift simulation of the placed partition,
 the floorplan check and the withdrawn-shape check. Each project check is
 also run once on a bad input, where it must fail. It takes about 20 minutes on
-15 cores. Other targets: `make place-part`, `make part` (with the views for
-the top), `make place-top`, `make picture`.
+15 cores. Other targets: `make place-part`, `make final-part`, `make views`
+(the partition's hand-off views), `make place-top`, `make final-top`,
+`make signoff` (every level from a clean build, then `signoff` and the
+project's checks, hours), `make picture`. Each stage is redone only when
+the content of its inputs changes.
 
 `build/` holds every result and is not committed.
 
