@@ -11,7 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # Rails on M1 and M2, straps on M5 and M6 every 5.4 um. The partition's
-# supply pins are its M6 straps, which the top reaches from M7.
+# supply pins are its M6 straps, which the top reaches from M7. Inside the
+# partition most of the static drop sat in the rails between M5 straps
+# (0.67% against its 0.5% share at 5.4 um), so its M5 straps are twice as
+# dense.
 if {$level eq "mir_part"} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
 } else {
@@ -19,7 +22,8 @@ if {$level eq "mir_part"} {
 }
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+set m5_pitch [expr {$level eq "mir_part" ? 2.7 : 5.4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -24,6 +24,8 @@ part-5    SLVT clock buffers, scan tree  clock tree +5.1     0.0      +10.2     
 part-6    as part-5                      global rt. +10.2    0.0      +12.0     0        n/a   33,239    4,727
 part-6    hold and clock ECO, routed     final      +20.5    0.0      +8.0      0        0     33,270    4,730
 part-6    as above                       sign-off   +20.5    0.0      +6.9      0        0     33,270    4,730
+part-7    M5 straps at 2.7 um            global rt. +10.2    0.0      +12.0     0        n/a   33,235    n/a
+part-7    as above                       sign-off   +19.3    0.0      +7.3      0        0     33,239    4,728
 top-3     views of part-6                clock tree -6.7     -14.3    -1.1      n/a      n/a   16,154    2,309
 top-3     as above, 5 extra iterations   global rt. n/a      n/a      n/a       12,649   n/a   16,154    2,309
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
@@ -46,3 +48,5 @@ The records of the runs that decided something are in this folder:
   left open.
 - ``top_clock_tree.rst``: top-3, the top's clock tree against the
   partitions' latency and its global route.
+- ``partition_ir.rst``: part-7, the denser M5 straps that brought the
+  partition's static drop under its share.

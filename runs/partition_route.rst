@@ -65,20 +65,20 @@ buffers and, after the first sign-off run, also gives the clock leaf buffers
 with slow clock pins a larger buffer (three of them). The incremental route
 converged to 0 violations in about 3 minutes.
 
-================================= ========== ========== =========== ==========
-Figure                            part-4     part-5     part-6      part-6
-                                  clock tree clock tree global route final
-================================= ========== ========== =========== ==========
-setup WNS at SS (ps)              +6.7       +5.1       +10.2       +20.5
-hold WNS at SS (ps)               +20.8      +22.2      +24.1       +18.6
-setup WNS at FF (ps)              +310.5     +314.3     +287.5      +305.9
-hold WNS at FF (ps)               +11.0      +10.2      +12.0       +8.0
-TNS, setup and hold (ps)          0.0        0.0        0.0         0.0
-latest clock pin at SS (ps)       343        295        n/a         257
-overflow                          n/a        n/a        0           0
-router violations                 n/a        n/a        n/a         0
-standard cells                    33,282     33,119     33,239      33,270
-================================= ========== ========== =========== ==========
+================================= ========== ========== ============ ==========
+Figure                            part-4     part-5     part-6       part-6
+                                  clock tree clock tree global route  final
+================================= ========== ========== ============ ==========
+setup WNS at SS (ps)              +6.7       +5.1       +10.2        +20.5
+hold WNS at SS (ps)               +20.8      +22.2      +24.1        +18.6
+setup WNS at FF (ps)              +310.5     +314.3     +287.5       +305.9
+hold WNS at FF (ps)               +11.0      +10.2      +12.0        +8.0
+TNS, setup and hold (ps)          0.0        0.0        0.0          0.0
+latest clock pin at SS (ps)       343        295        n/a          257
+overflow                          n/a        n/a        0            0
+router violations                 n/a        n/a        n/a          0
+standard cells                    33,282     33,119     33,239       33,270
+================================= ========== ========== ============ ==========
 
 The latest clock pin counts from the partition's ``clk`` port with the
 constraints' BUFx2 driver, whose input delay is about 60 ps at the
