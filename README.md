@@ -16,12 +16,13 @@ The picture is the placed top of run top-2 (`make picture`, a generated file).
 ## Status
 
 The RTL, the reference model and both benches are complete. The partition
-is placed, clock-tree synthesized, routed and streamed to GDS (run part-6),
-and its full `signoff` run passes every check but one: the static IR drop
-is 0.67% against its 0.5% share. The top has its clock tree (run top-3) but
-stops at global route with 12,649 overflow over the centre cluster, so it
-has no route, GDS or full sign-off run. The design is **not signed off**.
-The SRAM views are typical only, so every timing figure is an estimate.
+is placed, clock-tree synthesized, routed and streamed to GDS (run part-7),
+and its full `signoff` run gives **SIGNOFF PASS mir_part** (29 checks
+passed, the rest not applicable). The top has its clock tree (run top-3)
+but stops at global route with 12,649 overflow over the centre cluster, so
+it has no route, GDS or full sign-off run. The block as a whole is **not
+signed off**. The SRAM views are typical only, so every timing figure rests
+on typical macro models and is an estimate.
 
 Closed:
 - interface specification, plan, design review table (doc/)
@@ -31,49 +32,50 @@ Closed:
   top 29 of 30 and 19 of 20)
 - flow through placement at both levels within the -45 ps placement goal,
   and through routing, GDS and hand-off views for the partition
-- partition sign-off: every check passes except `ir` (27 passed, 1 failed)
+- partition sign-off: SIGNOFF PASS, with 0.450% static drop against its
+  0.5% share after the M5 straps were made denser (runs/partition_ir.rst)
 - scan shift simulation through all 8 chains of the placed partition, the
   four-state reset check, the floorplan and withdrawn-shape checks, all in CI
 
 Open (each miss stands in `signoff/pending`):
-- partition IR drop, 0.67% against 0.5%: the grid needs a denser M5 strap
-  set and the partition a new place and route
 - top global route overflow (design review R13 in practice), then the top's
-  route, GDS, hand-off views and full sign-off run
+  route, GDS, IR drop, hand-off views and full sign-off run
 - clock skew across both levels, about 153 ps against 100 ps, and two
   partition clock pins at 252 to 254 ps against their 250 ps budget
-  (estimates from run top-3; flat timing across the hierarchy not run)
+  (estimates from run top-3 on the views of part-6; flat timing across the
+  hierarchy not run)
 - the top's worst path after its clock tree, -6.7 ps from a skid buffer's
   request through the allocator to an output's room counter
 - `make signoff` end to end, flat timing, and RTL freeze
-- the block's cell count, about 35% over the planned 96,000
+- the block's cell count, about 55% over the planned 96,000
 
 ## Targets and results
 
-The figures come from commit 4e0b173. Partition sign-off figures are from
-its full `signoff` run on run part-6 (also in `runs/signoff.csv`).
+The figures come from commit 17ef6d7. Partition sign-off figures are from
+its full `signoff` run on run part-7 (also in `runs/signoff.csv`); the top's
+are from run top-3, made with the views of part-6.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 1.1 GHz (909 ps), SS and FF | setup +20.5 ps, hold +6.9 ps, extracted, all modes and corners | part-6, sign-off |
+| Core clock, partition | 1.1 GHz (909 ps), SS and FF | setup +19.3 ps, hold +7.3 ps, extracted, all modes and corners | part-7, sign-off |
 | Core clock, top | 1.1 GHz | setup -6.7 ps, hold -1.1 ps after the clock tree (estimate) | top-3 |
 | Trigger acceptance | 8 per cycle | 8.000 | `mir_top_tb +test=workload` |
 | Mirror output | up to 2 per cycle (goal 1.99) | 2.000 | `mir_top_tb +test=workload` |
 | Trigger to descriptor | at most 8 cycles | 7 in every run | `mir_part_tb`, all runs |
 | Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none | `make check-withdrawn` |
-| Macros | 30 | 30 (6 per partition, 6 at the top) | part-6, top-3 |
-| Placed cells | about 96,000 | 4 x 33,270 + 16,154 = 149,234 with clock trees and hold buffers | part-6, top-3 |
+| Macros | 30 | 30 (6 per partition, 6 at the top) | part-7, top-3 |
+| Placed cells | about 96,000 | 4 x 33,239 + 16,154 = 149,110 with clock trees and hold buffers | part-7, top-3 |
 | Queue depth | 4 to 12 | 4 | part-3 |
-| Clock insertion | at most 595 ps from the corner pin | 240 to 254 ps to the partition pins, 125 to 205 ps inside (mean, FF to SS), top registers 444 to 547 ps (estimate) | top-3, part-6 |
-| Clock skew | at most 100 ps across the hierarchy | 25.9 ps inside the partition; about 153 ps across levels (estimate) | part-6, top-3 |
+| Clock insertion | at most 595 ps from the corner pin | 240 to 254 ps to the partition pins, 129 to 212 ps inside (mean, FF to SS), top registers 444 to 547 ps (estimate) | top-3, part-7 |
+| Clock skew | at most 100 ps across the hierarchy | 26.5 ps inside the partition; about 153 ps across levels (estimate) | part-7, top-3 |
 | SLVT share | at most 35% | 2.1% of the partition (686 of 33,119 cells, the clock tree buffers) | part-5 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.67%; top not run | part-6 |
-| Partition utilization | 53% at start | 53.0% at start, 70.1% of the core after routing | part-3, part-6 |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.450%; top not run | part-7 |
+| Partition utilization | 53% at start | 53.0% at start, 70.1% of the core after routing | part-3, part-7 |
 | Top regions | 52% | 50.3% centre, 50.8% register corner, 13.4% over the strip | top-2 |
 | Channels | at most 12 um | 10 um | top-2 |
 | Pin edges | triggers south, mirrors north, register port west | as specified | `make check-floorplan` |
-| Routing layers | partition to M6, top to M7, grid M8 and M9 | partition routed to M6, power pins on M6; top not routed | part-6 |
-| Partition power | for information | 55.9 mW on the workload, 41.5 mW of it in the macros | part-6, sign-off |
+| Routing layers | partition to M6, top to M7, grid M8 and M9 | partition routed to M6, power pins on M6; top not routed | part-7 |
+| Partition power | for information | 56.0 mW on the workload | part-7, sign-off |
 
 ## Running
 
