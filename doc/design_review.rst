@@ -84,7 +84,7 @@ First review
      - 547 to 674 wires had to pass the 42 um output macros in the strip against about 636 horizontal tracks.
      - medium
      - One AND-OR bus per output along the strip, and an allocator that sees only the valid bits.
-     - global route of the top with its congestion map (not yet run)
+     - global route of the top with its congestion map: 12,649 overflow in run top-3, none in top-4 after C4
    * - R14
      - Under the sustained workload a contended stream waits about 32 cycles in its queue, so trigger to output exceeds 8.
      - medium
@@ -172,3 +172,8 @@ row gives the case that made the plan as first written fail.
      - low
      - Depth 4, the smallest allowed, since trigger acceptance does not depend on it. The block stays about 35% over the planned size because the plan's flop count left out most pipeline registers and the skid buffers.
      - runs part-2 and part-3 in runs/
+   * - C4
+     - The 42 um encapsulation macros in a strip with 44 um of rows leave only M6 for horizontal wires across them, about 450 tracks. Beside the allocator, with the cluster 80 um wide and 7.5 um channels, the top's global route overflowed by 12,649 (run top-3). At the ends of a 140 um cluster it still overflowed by 6,162, because about 750 wires (buses, configuration to the partitions, register port) cross there.
+     - high
+     - The encapsulation macros stand at the two ends of the strip, the register port pins move below the strip on the west edge, and the output queue macros stand against the north edge with a corridor below them. Each output's logic has its own fence in a 37 um channel. The channels between the partitions hold no rows.
+     - global route of run top-4 (no overflow) in runs/

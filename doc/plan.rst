@@ -207,16 +207,30 @@ descriptors leave on the north edge, so the data flow runs south to north.
 Macro area is 4 x 702 + 2 x 281 = 3,371 um\ :sup:`2` of the partition's
 11,760 um\ :sup:`2`.
 
-In the strip, the merge allocator sits at the centre with the encapsulation
-tables and output queues beside it, output 0 to the west and output 1 to the
-east, and the mirror pins on the north edge above them. The register port,
-the ``reg_clk`` domain and the synchronizers sit at the west end. The top's
-own logic is placed in two regions sized at 52% utilization, the centre
-cluster and the register corner. Elsewhere the strip holds only port
-buffers, repeaters and the skid buffers above their partitions, so measured
-over the whole strip the top's utilization is about 20%. A strip packed to
-52% everywhere would be about 16.5 um tall, under the 42 um macros (design
-review R3). The floorplan check reports both figures.
+In the strip, the merge allocator sits at the centre with the output queue
+macros beside it, output 0 to the west and output 1 to the east, and the
+mirror pins on the north edge above them. Each output's logic has its own
+channel between its two queue macros, which face each other, and the
+allocator has a channel between the two high queue macros. The queue macros
+are 28 um tall and stand against the north edge of the strip, which leaves a
+corridor of about 12 um below them for the buses along the strip. The
+cluster is about 120 um wide.
+
+The encapsulation macros are 42 um tall, nearly the whole strip, so only M6
+crosses them horizontally. They stand at the two ends of the strip, where no
+bus runs past them, with their pins facing inward (design review C4). The
+register port, the ``reg_clk`` domain and the synchronizers sit at the west
+end, just east of the first encapsulation macro, and the register port and
+test pins are on the west edge below the strip, beside the first partition.
+
+The top's own logic is placed in fenced regions sized at 52% utilization:
+one for each output's logic, one for the allocator and one for the register
+corner. Elsewhere the strip holds only port buffers, repeaters, the skid
+buffers above their partitions and the hold buffers of the macro pins, so
+measured over the whole strip the top's utilization is about 20%. A strip
+packed to 52% everywhere would be about 16.5 um tall, under the 42 um macros
+(design review R3). The channels between the partitions hold no rows, so no
+repair buffer lands there. The floorplan check reports both figures.
 
 ============= ===================== ===========================================
 Edge          Level                 Pins
@@ -256,6 +270,11 @@ north edge (design review R11). The top's registers are balanced against the
 partitions' internal latency from their timing views. Macro clock pins are
 taken off the macro tree that the tree builder would make and joined to the
 register tree after it is built, so they are clocked with their neighbours.
+In the partition a macro clock pin joins the leaf net of its nearest
+register. At the top that leaf buffer can stand tens of microns away, so the
+macro gets its own copy of the leaf buffer beside its pin, on the same
+parent net. A register that the tree builder hangs more than 50 um from its
+leaf buffer moves to the nearest leaf buffer under the same clock gate.
 
 Port budgets are counted from the mean clock arrival at the port registers
 (the sign-off's ``at_mean_arrival``), not from the clock pin. With a 530 ps
@@ -314,3 +333,12 @@ path has the macro's 218 ps clock-to-output plus its 10% derate, about
 240 ps, and ends on the S2 register, so it has wide margin. The tight paths
 are the S6 bucket loop (a 21-bit add, a sign test and a select, looped on
 itself) and the refill product, which is split over S4 and S5.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 257d08f, the last commit that changed ``rtl/``.
+The first pass of both levels to GDS and sign-off found no fault that needs
+an RTL change, and coverage runs in CI at both levels (lines and branches at
+least 90%). From here an RTL change needs a reason from a report, a review
+or a failing test, and is made as an ECO on the frozen design.

@@ -230,6 +230,16 @@ proc pull_into_fences {} {
   }
 }
 
+# The kit's hold buffers (HB*xp67) are otherwise left out. Each level
+# frees them from the step that config.tcl names: at the top only for hold
+# repair, since the electrical repair took them as repeaters on long wires,
+# which they drive far too weakly.
+proc free_hold_cells {step} {
+  if {$step eq $::free_hold_cells($::level) || $step eq "hold"} {
+    unset_dont_use $::hold_cells
+  }
+}
+
 proc write_stage {name} {
   write_db $::build_dir/$name.odb
   puts "flow: wrote $::build_dir/$name.odb"

@@ -87,10 +87,15 @@ set top_die_width 380.0
 set top_south_margin 5.0
 set top_channel 10.0
 set top_region_util 0.52
-# From the centre outward, with orientations
+# Output queue macros from the centre outward, with orientations
 set top_macro_row {
-  west {u_encap0.* MY u_oq0_hi.* R0 u_oq0_lo.* MY}
-  east {u_encap1.* R0 u_oq1_hi.* MY u_oq1_lo.* R0}
+  west {u_oq0_hi.* R0 u_oq0_lo.* MY}
+  east {u_oq1_hi.* MY u_oq1_lo.* R0}
+}
+# Encapsulation macros at the ends of the strip, pins facing inward
+set top_end_macros {
+  west {u_encap0.* MY}
+  east {u_encap1.* R0}
 }
 set top_back_gap 1.08
 # Mirror pins sit above their output queue macros and the channel between them
@@ -124,6 +129,16 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 # Repair margins after the tree
 set setup_margin 10
 set hold_margin 12
+# Step from which the hold buffers are free: the partition was closed and
+# signed off with them free for the whole repair step
+set free_hold_cells(mir_part) repair
+set free_hold_cells(mir_top) hold
+# The timing ECO redraws only the nets it changed, or at the top every one
+set eco_full_route(mir_part) 0
+set eco_full_route(mir_top) 1
+# Inputs under case analysis that still get the electrical repair
+set repaired_case_inputs(mir_part) {scan_en}
+set repaired_case_inputs(mir_top) {scan_en test_mode}
 
 # Routing layers: partitions to M6 and the top to M7
 set min_routing_layer M2

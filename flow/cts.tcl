@@ -50,6 +50,71 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 estimate_parasitics -placement
 
+# Stray registers
+# Sink clustering can hang a register on a leaf buffer far across the die
+# (one of the top's was 124 um away, with 96 ps of clock slew). Each
+# register more than 50 um from its leaf buffer moves to the nearest leaf
+# buffer under the same clock gate or root.
+set stray_distance 50.0
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc clock_root {net} {
+  while {[set driver [driver_of $net]] ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$driver eq "" ? [$net getName] : [[$driver getInst] getName]}]
+}
+proc distance_um {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend leaf_buffers [clock_root $net] $inst
+      break
+    }
+  }
+}
+set strays 0
+dict for {root buffers} $leaf_buffers {
+  foreach buffer $buffers {
+    set driver [$buffer findITerm Y]
+    foreach iterm [[$driver getNet] getITerms] {
+      if {![regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]] || [distance_um $iterm $driver] <= $stray_distance} {
+        continue
+      }
+      set best ""
+      foreach other $buffers {
+        set output [$other findITerm Y]
+        set distance [distance_um $iterm $output]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance [$output getNet]]
+        }
+      }
+      if {[lindex $best 0] < [distance_um $iterm $driver]} {
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        incr strays
+      }
+    }
+  }
+}
+puts "cts: $strays stray registers moved to a nearer leaf buffer"
+estimate_parasitics -placement
+
 # SRAM clock pins back on the register tree
 foreach entry $macro_clock_pins {
   lassign $entry inst pin old_net
@@ -69,6 +134,24 @@ foreach entry $macro_clock_pins {
   if {$best eq ""} {
     error "cts: no register leaf net for [$inst getName]/$pin"
   }
+  set leaf_net [lindex $best 1]
+  if {$level eq "mir_part"} {
+    [$inst findITerm $pin] connect $leaf_net
+    continue
+  }
+
+  # At the top the nearest register's leaf buffer can stand tens of
+  # microns from the macro, and a wire from it put the queue macros' clock
+  # 160 ps after the registers that write them. There the macro joins the
+  # nearest leaf buffer of the same tree instead.
+  set best ""
+  foreach buffer [dict get $leaf_buffers [clock_root $leaf_net]] {
+    lassign [[$buffer findITerm Y] getAvgXY] found bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [[$buffer findITerm Y] getNet]]
+    }
+  }
   [$inst findITerm $pin] connect [lindex $best 1]
 }
 estimate_parasitics -placement
@@ -82,12 +165,12 @@ estimate_parasitics -placement
 
 # Timing repair at both corners
 # The hold margin covers the few picoseconds by which hold inside the
-# partition reads worse in flat timing than on its own. The kit's hold
-# buffers (HB*xp67) are freed for this step only.
+# partition reads worse in flat timing than on its own.
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_$primary_vt]
-unset_dont_use $hold_cells
+free_hold_cells repair
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 200
+free_hold_cells hold
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set_dont_use $hold_cells
 

@@ -51,12 +51,13 @@ foreach name [lsort -unique $leaf_drivers] {
 # locked, so legalization moves only what the repair added or resized.
 remove_fillers
 global_route -start_incremental
-set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_$primary_vt]
-unset_dont_use $hold_cells
 set eco_setup_margin 5
 set eco_hold_margin 8
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_$primary_vt]
+free_hold_cells repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -max_passes 100
+free_hold_cells hold
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 set_dont_use $hold_cells
 
@@ -105,6 +106,18 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to reroute"
 global_route -end_incremental -allow_congestion
+
+# At the top the router stopped on scan enable pins that the repair had not
+# touched (DRT-1231, no access point), also with free sites beside every
+# changed cell. There every signal wire is redrawn from the global route.
+if {$eco_full_route($level)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: every signal net rerouted"
+}
 
 detailed_route -output_drc $reports/5_3_eco_drc.rpt \
   -droute_end_iter 64 -verbose 1

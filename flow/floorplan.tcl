@@ -150,6 +150,39 @@ if {$level eq "mir_part"} {
   }
   set strip_ly [expr {$top_south_margin + $part_height}]
 
+  # Channels between the partitions stay plain. Without a blockage, repair
+  # buffers on nets from the west pins to the far partitions were placed in
+  # them, and the nets between those buffers crossed the partitions, where
+  # the top has no horizontal layer.
+  # The rows in them are cut away before the taps go in.
+  foreach left [lrange $parts 0 end-1] right [lrange $parts 1 end] {
+    set channel_lx [[$left getBBox] xMax]
+    set channel_ux [[$right getBBox] xMin]
+    set channel_uy [[$left getBBox] yMax]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] >= $channel_uy || [$box xMax] <= $channel_lx || [$box xMin] >= $channel_ux} {
+        continue
+      }
+      set site [$row getSite]
+      set site_step [$row getSpacing]
+      set name [$row getName]
+      lassign [$row getOrigin] origin_x origin_y
+      set orient [$row getOrient]
+      set row_ux [$box xMax]
+      odb::dbRow_destroy $row
+      set west_sites [expr {($channel_lx - $origin_x) / $site_step}]
+      if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_step
+      }
+      set east_x [expr {$origin_x + int(ceil(double($channel_ux - $origin_x) / $site_step)) * $site_step}]
+      set east_sites [expr {($row_ux - $east_x) / $site_step}]
+      if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_e $site $east_x $origin_y $orient HORIZONTAL $east_sites $site_step
+      }
+    }
+  }
+
   # Centre cluster and register corner
   source $flow_root/flow/top_regions.tcl
 }
@@ -255,10 +288,13 @@ if {$level eq "mir_part"} {
     place_pin_row [port_names [list mirror${output}_valid mirror${output}_data* mirror${output}_credit]] north $lx $ux
   }
 
-  # Clock at the northwest corner, the register port and test ports west
+  # Clock at the northwest corner, the register port and test ports west.
+  # The west end of the strip holds an encapsulation macro, so these pins
+  # sit below the strip, beside the first partition, and reach the register
+  # corner through the margin west of it.
   place_pin_row clk north 2.0 2.1
   set west_names [port_names {reg_clk reg_rst_n rst_n csr_req csr_write csr_addr* csr_wdata* csr_ack csr_rdata* scan_en test_mode scan_in* scan_out*}]
-  place_pin_row $west_names west $strip_ly [expr {$die_height - 2.0}]
+  place_pin_row $west_names west [expr {$strip_ly - 60.0}] [expr {$strip_ly - 1.0}]
 }
 
 # Rows, keep-outs and taps

@@ -32,7 +32,7 @@ puts "flow: global route overflow $overflow"
 # Repair on global route parasitics
 estimate_parasitics -global_routing
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_$primary_vt]
-unset_dont_use $hold_cells
+free_hold_cells repair
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 join_regions
@@ -41,6 +41,7 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 200
+free_hold_cells hold
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set_dont_use $hold_cells
 global_route -start_incremental

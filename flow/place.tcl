@@ -16,12 +16,13 @@ foreach port {scan_en test_mode} {
 }
 
 # Electrical repair
-# repair_design leaves nets under case analysis alone, and scan enable
-# reaches every scan flop. Its case is lifted for the repair so that it
-# gets a buffer tree like any other net.
-unset_case_analysis [get_ports scan_en]
+# repair_design leaves nets under case analysis alone, but scan enable
+# reaches every scan flop and at the top test mode runs the length of the
+# strip. Their case is lifted for the repair so that they get buffers like
+# any other net.
+unset_case_analysis [get_ports $repaired_case_inputs($level)]
 repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $repaired_case_inputs($level)]
 
 # Legalize
 # The wider search lets the densest fence channels spill along the rows.

@@ -353,6 +353,19 @@ if {$level eq "mir_part"} {
     }
   }
 
+  # Encapsulation macros at the ends of the strip, with their pins inward
+  foreach {side entries} $top_end_macros {
+    foreach {pattern orient} $entries {
+      set inst [macro_named $pattern]
+      lassign [box_um [$inst getBBox]] lx ly ux uy
+      set end_gap [expr {$side eq "west" ? $lx - $core_lx : $core_ux - $ux}]
+      result [expr {$end_gap < 0.1}] [format "[$inst getName] at the %s end of the strip (%.2f um from the core edge)" $side $end_gap]
+      result [expr {$ly >= $strip_ly}] "[$inst getName] in the strip above the partitions"
+      result [expr {[pin_side $inst] ne $side}] "[$inst getName] has its pins toward the centre"
+      faces_logic $inst
+    }
+  }
+
   # Pins: triggers under their partition in pipeline order, mirrors north above their output, register port west
   foreach inst $parts {
     set index [string index [$inst getName] end]

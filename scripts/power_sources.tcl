@@ -42,11 +42,17 @@ foreach rail {VDD VSS} {
   set bumps 0
   for {set y [expr {$first_row + $row_offset($rail)}]} {$y < $die_height - $pad_size / 2} {set y [expr {$y + $bump_pitch}]} {
     set row [expr {int(round(($y - $first_row) / ($bump_pitch / 2)))}]
-    for {set index [expr {$row % 2}]} {$index < [llength $straps]} {incr index $every} {
-      set x [lindex $straps $index]
+    for {set index [expr {($row % 2) * ($every / 2)}]} {$index < [llength $straps]} {incr index $every} {
+      set centre [lindex $straps $index]
       incr bumps
-      for {set dy [expr {-$pad_size / 2}]} {$dy <= $pad_size / 2} {set dy [expr {$dy + $point_step}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
+      # Every strap of the rail under the pad takes points
+      foreach x $straps {
+        if {abs($x - $centre) > $pad_size / 2} {
+          continue
+        }
+        for {set dy [expr {-$pad_size / 2}]} {$dy <= $pad_size / 2} {set dy [expr {$dy + $point_step}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
+        }
       }
     }
   }
