@@ -42,7 +42,8 @@ endef
 
 .PHONY: picture all platform part top synth-part synth-top floorplan-part floorplan-top place-part place-top \
 	cts-part route-part eco-part final-part cts-top route-top eco-top final-top abstract views signoff \
-	ci ci-place ci-top-synth check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad clean FORCE
+	ci ci-place ci-top-synth check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad \
+	flat-timing flat-timing-bad check-targets check-targets-bad clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -190,8 +191,47 @@ signoff:
 	$(MAKE) check-floorplan check-floorplan-bad check-withdrawn
 	bash scripts/scan_shift.sh
 	! bash scripts/scan_shift.sh 1
+	bash scripts/scan_shift.sh mir_top
+	! bash scripts/scan_shift.sh mir_top 1
 	bash scripts/xcheck.sh
 	! bash scripts/xcheck.sh -DNO_RESET
+	$(MAKE) flat-timing-bad check-targets-bad check-targets
+
+# Flat timing across both levels, one mode and corner a session
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+flat-timing: $(PART)/6_final.v $(PART)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.spef
+	mkdir -p $(BUILD)/checks
+	for run in $(FLAT_RUNS); do \
+		MODE=$${run%_*} CORNER=$${run#*_} sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl \
+			> $(BUILD)/checks/flat_timing_$$run.log 2>&1 \
+			|| { grep 'flat_timing: FAIL' $(BUILD)/checks/flat_timing_$$run.log; exit 1; }; \
+	done
+
+# A partition SPEF cut short must stop the flat timing
+flat-timing-bad: $(PART)/6_final.v $(TOP)/6_final.v $(TOP)/6_final.spef
+	mkdir -p $(BUILD)/checks/bad
+	PART_SPEF=tests/cases/flat_timing_short_spef.spef REPORT_DIR=$(BUILD)/checks/bad \
+		sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(BUILD)/checks/bad/flat_timing_short_spef.log 2>&1; \
+	status=$$?; \
+	[ $$status -ne 0 ] && grep -q 'flat_timing: FAIL, .* loaded drivers without parasitics' $(BUILD)/checks/bad/flat_timing_short_spef.log \
+		&& echo "flat-timing-bad: the short SPEF was rejected" \
+		|| { echo "flat-timing-bad: the short SPEF was not rejected"; exit 1; }
+
+# Targets that the sign-off command does not measure
+check-targets: flat-timing
+	$(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(BUILD)/checks/check_targets.log | grep '^check_targets:'
+
+# Each spoiled case must fail its own item
+check-targets-bad:
+	mkdir -p $(BUILD)/checks/bad
+	CASE=tests/cases/targets_slvt_swap.tcl $(OPENROAD) scripts/check_targets.tcl > $(BUILD)/checks/bad/targets_slvt_swap.log 2>&1; \
+	grep -q 'check_targets: fail: SLVT share of mir_part' $(BUILD)/checks/bad/targets_slvt_swap.log \
+		&& echo "check-targets-bad: the SLVT swap was rejected" \
+		|| { echo "check-targets-bad: the SLVT swap was not rejected"; exit 1; }
+	CASE=tests/cases/targets_late_partition_pin.tcl $(OPENROAD) scripts/check_targets.tcl > $(BUILD)/checks/bad/targets_late_partition_pin.log 2>&1; \
+	grep -q 'check_targets: fail: u_part. clock pin' $(BUILD)/checks/bad/targets_late_partition_pin.log \
+		&& echo "check-targets-bad: the late partition pin was rejected" \
+		|| { echo "check-targets-bad: the late partition pin was not rejected"; exit 1; }
 
 # Continuous integration
 ci:
