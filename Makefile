@@ -229,7 +229,7 @@ check-targets-bad:
 		&& echo "check-targets-bad: the SLVT swap was rejected" \
 		|| { echo "check-targets-bad: the SLVT swap was not rejected"; exit 1; }
 	CASE=tests/cases/targets_late_partition_pin.tcl $(OPENROAD) scripts/check_targets.tcl > $(BUILD)/checks/bad/targets_late_partition_pin.log 2>&1; \
-	grep -q 'check_targets: fail: u_part. clock pin' $(BUILD)/checks/bad/targets_late_partition_pin.log \
+	grep -q 'check_targets: fail: u_part3 clock pin' $(BUILD)/checks/bad/targets_late_partition_pin.log \
 		&& echo "check-targets-bad: the late partition pin was rejected" \
 		|| { echo "check-targets-bad: the late partition pin was not rejected"; exit 1; }
 

@@ -113,7 +113,7 @@ if {$flat_problem eq ""} {
     }
   }
   foreach db [list $part_db $top_db] {
-    if {![dict exists $flat input [file rootname $db].v]} {
+    if {![dict exists $flat input [file normalize [file rootname $db].v]]} {
       set flat_problem "the flat timing run did not read [file rootname $db].v, the netlist of $db"
     }
   }
@@ -300,12 +300,12 @@ foreach {key stage} {mir_top final mir_top_placed placed} {
     unchecked "top utilization, $stage: no database"
     continue
   }
-  foreach name {centre corner} {
-    set region [$block findRegion $name]
-    if {$region eq "NULL"} {
-      unchecked "top utilization, $stage: no region $name"
-      continue
-    }
+  set regions [$block getRegions]
+  if {![llength $regions]} {
+    unchecked "top utilization, $stage: no regions"
+  }
+  foreach region $regions {
+    set name [$region getName]
     set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
     lassign [fill $block $boxes] percent cells rows
     info_line [format "top region %s, %s: %.1f%% (%.0f um2 of cells in %.0f um2 of rows), starting target %.0f%%" \
@@ -367,6 +367,18 @@ if {[dict get $blocks mir_top] eq ""} {
 # Static drop summed over both levels, per rail, from signoff's own runs
 # Each run must have been made on the final database in place now.
 set drop_limit 2.5
+proc report_value {path pattern} {
+  if {![file exists $path]} {
+    return ""
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp -line $pattern $text -> value]} {
+    return ""
+  }
+  return $value
+}
 proc drop_of {level net} {
   set run [dict get $::signoff_runs $level]
   set json $run/report.json
@@ -385,11 +397,12 @@ proc drop_of {level net} {
   if {![regexp "\"build/$level/6_final.odb\": \"(\[0-9a-f\]+)\"" $text -> run_hash] || $run_hash ne $hash} {
     return [list "" "the signoff run at $run was not made on $db"]
   }
-  set file [open $log]
-  set text [read $file]
-  close $file
-  if {![regexp -line {^Worstcase IR drop\s*:\s*(\S+) V} $text -> drop] || ![regexp -line {^Supply voltage\s*:\s*(\S+) V} $text -> supply]} {
-    return [list "" "no worst drop or supply in $log"]
+  # The ground net's report gives a supply of 0 V, so every drop counts
+  # against the supply in the power net's report
+  set drop [report_value $log {^Worstcase IR drop\s*:\s*(\S+) V}]
+  set supply [report_value $run/ir/VDD.log {^Supply voltage\s*:\s*(\S+) V}]
+  if {$drop eq "" || $supply eq "" || $supply <= 0} {
+    return [list "" "no worst drop in $log or no supply in $run/ir/VDD.log"]
   }
   return [list [expr {100.0 * $drop / $supply}] $log]
 }
