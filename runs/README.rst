@@ -28,6 +28,12 @@ part-7    M5 straps at 2.7 um            global rt. +10.2    0.0      +12.0     
 part-7    as above                       sign-off   +19.3    0.0      +7.3      0        0     33,239    4,728
 top-3     views of part-6                clock tree -6.7     -14.3    -1.1      n/a      n/a   16,154    2,309
 top-3     as above, 5 extra iterations   global rt. n/a      n/a      n/a       12,649   n/a   16,154    2,309
+top-4     encapsulation at strip ends    global rt. -0.1     -0.1     +7.1      0        n/a   17,499    2,413
+top-4     as above                       final      +19.1    0.0      +6.7      0        0     17,552    2,417
+top-4     as above                       sign-off   +10.4    0.0      +6.7      0        0     17,552    2,417
+part-8    scripts of top-5, same path    sign-off   +19.3    0.0      +7.3      0        0     33,239    4,728
+top-5     macro clocks, grid, full ECO   global rt. -25.9    -25.9    -6.0      0        n/a   18,376    2,487
+top-5     as above                       sign-off   +14.7    0.0      +2.9      0        0     18,412    2,491
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -36,7 +42,10 @@ top-2 give 4 x 29,454 + 11,488 = 129,304 placed cells before the clock tree
 and hold buffers. Figures marked n/a were not kept from that run.
 
 From part-4 on the cell counts include the clock tree and the hold
-buffers, and leave out taps and fillers.
+buffers, and leave out taps and fillers. Part-8 is the partition built again
+with the scripts of top-5, whose changes leave the partition's own path as
+it was. It gave the same netlist, DEF and timing view as part-7, and its
+sign-off run the same figures.
 
 The records of the runs that decided something are in this folder:
 
@@ -50,3 +59,5 @@ The records of the runs that decided something are in this folder:
   partitions' latency and its global route.
 - ``partition_ir.rst``: part-7, the denser M5 straps that brought the
   partition's static drop under its share.
+- ``top_route.rst``: the trial layouts that routed the top, top-4 and its
+  sign-off run, and top-5.
