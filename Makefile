@@ -43,7 +43,7 @@ endef
 .PHONY: picture all platform part top synth-part synth-top floorplan-part floorplan-top place-part place-top \
 	cts-part route-part eco-part final-part cts-top route-top eco-top final-top abstract views signoff \
 	ci ci-place ci-top-synth check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad \
-	flat-timing flat-timing-bad check-targets check-targets-bad clean FORCE
+	flat-timing flat-timing-bad check-targets check-targets-bad signoff-checks scan-shift xcheck clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -183,19 +183,29 @@ $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP
 # Sign-off
 # Every level from a clean checkout to GDS, then the sign-off command on
 # the partition and the top, and the project's own checks.
+# A failing verdict does not stop the project's checks; the target fails
+# at the end and build/so/failed lists what failed.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final-part views final-top
-	signoff run signoff/mir_part.toml -j 7 --out $(BUILD)/so/mir_part
-	signoff run signoff/mir_top.toml -j 7 --out $(BUILD)/so/mir_top
-	$(MAKE) check-floorplan check-floorplan-bad check-withdrawn
+	mkdir -p $(BUILD)/so && rm -f $(BUILD)/so/failed
+	signoff run signoff/mir_part.toml -j 7 --record --out $(BUILD)/so/mir_part || echo "signoff mir_part" >> $(BUILD)/so/failed
+	signoff run signoff/mir_top.toml -j 7 --record --out $(BUILD)/so/mir_top || echo "signoff mir_top" >> $(BUILD)/so/failed
+	$(MAKE) -k signoff-checks || echo "project checks" >> $(BUILD)/so/failed
+	@if [ -s $(BUILD)/so/failed ]; then echo "make signoff: failed:"; cat $(BUILD)/so/failed; exit 1; fi
+	@echo "make signoff: every level signed off and every project check passed"
+
+signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing-bad check-targets-bad check-targets
+
+scan-shift:
 	bash scripts/scan_shift.sh
 	! bash scripts/scan_shift.sh 1
 	bash scripts/scan_shift.sh mir_top
 	! bash scripts/scan_shift.sh mir_top 1
+
+xcheck:
 	bash scripts/xcheck.sh
 	! bash scripts/xcheck.sh -DNO_RESET
-	$(MAKE) flat-timing-bad check-targets-bad check-targets
 
 # Flat timing across both levels, one mode and corner a session
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF

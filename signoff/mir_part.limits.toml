@@ -32,3 +32,8 @@ fakeregfile_128x64 = 2.5
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 84.0 x 144.18 um, 53% starting utilization of the core
+[[goal]]
+figure = "die_area_um2"
+max = 12120

@@ -77,3 +77,8 @@ min = 8.0
 [[goal]]
 figure = "bench_mirrors_per_cycle"
 min = 1.99
+
+# Outline at RTL freeze: 380.0 x 196.3 um, about 2:1, four partitions and the strip
+[[goal]]
+figure = "die_area_um2"
+max = 74600
