@@ -5,6 +5,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 THREADS := 8
+export THREADS
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys -q
 BUILD ?= build
@@ -43,7 +44,7 @@ endef
 .PHONY: picture all platform part top synth-part synth-top floorplan-part floorplan-top place-part place-top \
 	cts-part route-part eco-part final-part cts-top route-top eco-top final-top abstract views signoff \
 	ci ci-place ci-top-synth check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad \
-	flat-timing flat-timing-bad check-targets check-targets-bad signoff-checks scan-shift xcheck clean FORCE
+	flat-timing flat-timing-bad check-targets check-targets-bad signoff-checks scan-shift xcheck macro-map macro-map-bad clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -86,7 +87,10 @@ $(PART)/3_place.odb:
 $(eval $(call hashed,$(PART)/3_place.odb,$(PART)/3_2_scan.odb flow/place.tcl $(FLOW_PART)))
 $(PART)/4_cts.odb:
 	$(call stage,mir_part,cts,4_cts)
-$(eval $(call hashed,$(PART)/4_cts.odb,$(PART)/3_place.odb flow/cts.tcl $(FLOW_PART)))
+	LEVEL=mir_part CLOCK_REPORT=1 $(OPENROAD) flow/clock_report.tcl > $(PART)/logs/4_cts_clock_tt.log 2>&1 \
+		|| { tail -5 $(PART)/logs/4_cts_clock_tt.log; rm -f $@; exit 1; }
+	-@grep '^clock_report:' $(PART)/logs/4_cts_clock_tt.log
+$(eval $(call hashed,$(PART)/4_cts.odb,$(PART)/3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_PART)))
 $(PART)/5_1_global_route.odb:
 	$(call stage,mir_part,global_route,5_1_global_route)
 $(eval $(call hashed,$(PART)/5_1_global_route.odb,$(PART)/4_cts.odb flow/global_route.tcl $(FLOW_PART)))
@@ -162,7 +166,10 @@ $(TOP)/3_place.odb:
 $(eval $(call hashed,$(TOP)/3_place.odb,$(TOP)/3_2_scan.odb flow/place.tcl $(FLOW_TOP)))
 $(TOP)/4_cts.odb:
 	$(call stage,mir_top,cts,4_cts)
-$(eval $(call hashed,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(PART_VIEWS) flow/cts.tcl $(FLOW_TOP)))
+	LEVEL=mir_top CLOCK_REPORT=1 $(OPENROAD) flow/clock_report.tcl > $(TOP)/logs/4_cts_clock_tt.log 2>&1 \
+		|| { tail -5 $(TOP)/logs/4_cts_clock_tt.log; rm -f $@; exit 1; }
+	-@grep '^clock_report:' $(TOP)/logs/4_cts_clock_tt.log
+$(eval $(call hashed,$(TOP)/4_cts.odb,$(TOP)/3_place.odb $(PART_VIEWS) flow/cts.tcl flow/cts_top.tcl flow/clock_report.tcl $(FLOW_TOP)))
 $(TOP)/5_1_global_route.odb:
 	$(call stage,mir_top,global_route,5_1_global_route)
 $(eval $(call hashed,$(TOP)/5_1_global_route.odb,$(TOP)/4_cts.odb $(PART_VIEWS) flow/global_route.tcl $(FLOW_TOP)))
@@ -187,7 +194,7 @@ $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP
 # at the end and build/so/failed lists what failed.
 signoff:
 	$(MAKE) clean
-	$(MAKE) final-part views final-top
+	$(MAKE) final-part views final-top handoff
 	mkdir -p $(BUILD)/so && rm -f $(BUILD)/so/failed
 	signoff run signoff/mir_part.toml -j 7 --record --out $(BUILD)/so/mir_part || echo "signoff mir_part" >> $(BUILD)/so/failed
 	signoff run signoff/mir_top.toml -j 7 --record --out $(BUILD)/so/mir_top || echo "signoff mir_top" >> $(BUILD)/so/failed
@@ -195,7 +202,7 @@ signoff:
 	@if [ -s $(BUILD)/so/failed ]; then echo "make signoff: failed:"; cat $(BUILD)/so/failed; exit 1; fi
 	@echo "make signoff: every level signed off and every project check passed"
 
-signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing-bad check-targets-bad check-targets
+signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing-bad check-targets-bad check-targets macro-map-bad
 
 scan-shift:
 	bash scripts/scan_shift.sh
@@ -208,7 +215,7 @@ xcheck:
 	! bash scripts/xcheck.sh -DNO_RESET
 
 # Flat timing across both levels, one mode and corner a session
-FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_RUNS := func_SS func_TT func_FF shift_SS shift_FF
 flat-timing: $(PART)/6_final.v $(PART)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.spef
 	mkdir -p $(BUILD)/checks
 	for run in $(FLAT_RUNS); do \
@@ -217,7 +224,8 @@ flat-timing: $(PART)/6_final.v $(PART)/6_final.spef $(TOP)/6_final.v $(TOP)/6_fi
 			|| { grep 'flat_timing: FAIL' $(BUILD)/checks/flat_timing_$$run.log; exit 1; }; \
 	done
 
-# A partition SPEF cut short must stop the flat timing
+# A partition SPEF cut short, and a scan enable left free in functional
+# mode, must each stop the flat timing
 flat-timing-bad: $(PART)/6_final.v $(TOP)/6_final.v $(TOP)/6_final.spef
 	mkdir -p $(BUILD)/checks/bad
 	PART_SPEF=tests/cases/flat_timing_short_spef.spef REPORT_DIR=$(BUILD)/checks/bad \
@@ -226,6 +234,13 @@ flat-timing-bad: $(PART)/6_final.v $(TOP)/6_final.v $(TOP)/6_final.spef
 	[ $$status -ne 0 ] && grep -q 'flat_timing: FAIL, .* loaded drivers without parasitics' $(BUILD)/checks/bad/flat_timing_short_spef.log \
 		&& echo "flat-timing-bad: the short SPEF was rejected" \
 		|| { echo "flat-timing-bad: the short SPEF was not rejected"; exit 1; }
+	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' constraints/mir_top_func.sdc > $(BUILD)/checks/bad/scan_en_free.sdc
+	SDC=$(BUILD)/checks/bad/scan_en_free.sdc REPORT_DIR=$(BUILD)/checks/bad \
+		sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(BUILD)/checks/bad/flat_timing_scan_en_free.log 2>&1; \
+	status=$$?; \
+	[ $$status -ne 0 ] && grep -q 'flat_timing: FAIL, .* endpoints behind the scan inputs are no scan input held' $(BUILD)/checks/bad/flat_timing_scan_en_free.log \
+		&& echo "flat-timing-bad: the free scan enable was rejected" \
+		|| { echo "flat-timing-bad: the free scan enable was not rejected"; exit 1; }
 
 # Targets that the sign-off command does not measure
 check-targets: flat-timing
@@ -240,6 +255,7 @@ check-targets-bad:
 		|| { echo "check-targets-bad: the SLVT swap was not rejected"; exit 1; }
 	CASE=tests/cases/targets_late_partition_pin.tcl $(OPENROAD) scripts/check_targets.tcl > $(BUILD)/checks/bad/targets_late_partition_pin.log 2>&1; \
 	grep -q 'check_targets: fail: u_part3 clock pin' $(BUILD)/checks/bad/targets_late_partition_pin.log \
+		&& grep -q 'check_targets: fail: partition clock pins within' $(BUILD)/checks/bad/targets_late_partition_pin.log \
 		&& echo "check-targets-bad: the late partition pin was rejected" \
 		|| { echo "check-targets-bad: the late partition pin was not rejected"; exit 1; }
 
@@ -287,7 +303,22 @@ clean:
 	rm -rf $(PART) $(TOP) $(BUILD)/platform $(STAMPS)
 
 
-# Layout picture of the placed top for the README (a generated file, committed)
-picture: $(TOP)/3_place.odb flow/picture.tcl flow/picture_view.tcl
-	PICTURE_DB=$(TOP)/3_place.odb PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
+# Layout picture of the routed block for the README (a generated file, committed)
+picture: $(TOP)/6_final.gds $(PART)/6_final.gds scripts/picture.py
+	$${PYTHON_EXE:-python3} scripts/picture.py $(TOP)/6_final.gds $(PART)/6_final.gds doc/layout.png
+
+# Macro map of the block from both final DEFs (a generated file, committed)
+macro-map: $(PART)/6_final.def $(TOP)/6_final.def scripts/macro_map.py
+	python3 scripts/macro_map.py --build $(BUILD) $(if $(RUNS),--runs "$(RUNS)")
+
+# The map must refuse a partition DEF that holds the withdrawn shape
+macro-map-bad: $(TOP)/6_final.def
+	mkdir -p $(BUILD)/checks/bad
+	python3 scripts/macro_map.py --part-def tests/cases/withdrawn_shape/session_table.def --top-def $(TOP)/6_final.def \
+		--out $(BUILD)/checks/bad/macro_map.rst > $(BUILD)/checks/bad/macro_map.log 2>&1; \
+	status=$$?; \
+	[ $$status -ne 0 ] && grep -q 'is a fakeram_256x128' $(BUILD)/checks/bad/macro_map.log \
+		&& echo "macro-map-bad: the withdrawn shape was rejected" \
+		|| { echo "macro-map-bad: the withdrawn shape was not rejected"; exit 1; }
+
+include mk/handoff.mk

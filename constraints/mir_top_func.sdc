@@ -74,13 +74,19 @@ set_input_delay {*}$register -max 1667 $register_scan_in
 set_input_delay {*}$register -min 0 $register_scan_in
 set_output_delay {*}$register -max 1667 $register_scan_out
 set_output_delay {*}$register -min 0 $register_scan_out
+# Scan enable is held at 0 here, so no flop takes its scan input, but the
+# library's checks at the scan input carry no condition on the enable and
+# the case analysis leaves them timed. The paths from the scan inputs are
+# cut in this mode. Flat timing checks that each ends at a scan input whose
+# enable is held at 0, and shift mode times them.
+set_false_path -from [concat $core_scan_in $register_scan_in]
 
 # Resets
-# Both resets assert asynchronously at the pins and reach only the reset
-# synchronizers' asynchronous inputs, so they take a bound in place of a
-# budget and no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# Both resets assert asynchronously at the reset pins of their synchronizers'
+# first two flops, so those paths take a bound in place of a budget and no
+# hold check. The bypass for test mode is cut by the case analysis above.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_pins {u_core_reset.sync*/RESETN u_register_reset.sync*/RESETN}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [get_pins {u_core_reset.sync*/RESETN u_register_reset.sync*/RESETN}]
 
 # Crossings
 # reg_clk to clk: the register port's request, through a two-flop

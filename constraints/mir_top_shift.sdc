@@ -77,11 +77,20 @@ set_output_delay {*}$register -max 1667 $register_scan_out
 set_output_delay {*}$register -min 0 $register_scan_out
 
 # Resets
-# Both resets assert asynchronously at the pins. In test mode they also
-# drive the logic around the synchronizers, which the chains control, and
-# they stay bounded with no hold check as in functional mode.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# Both resets assert asynchronously at the reset pins of their synchronizers'
+# first two flops, which take a bound and no hold check as in functional mode.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_pins {u_core_reset.sync*/RESETN u_register_reset.sync*/RESETN}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [get_pins {u_core_reset.sync*/RESETN u_register_reset.sync*/RESETN}]
+
+# Reset bypass
+# In test mode the pins drive core_reset_n and register_reset_n directly, so
+# they reach the synchronous resets of both domains. This is no crossing, and
+# every endpoint is the data pin of a scan flop that shift does not capture.
+# The pins have no budget, so these paths keep the same bound to stay timed.
+# The timer crashes on -through a net, so the nets' drivers are named instead.
+set bypass [get_pins -of_objects [get_nets {core_reset_n register_reset_n}] -filter "direction == output"]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -through $bypass
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -through $bypass
 
 # Crossings
 # reg_clk to clk: the register port's request, through a two-flop

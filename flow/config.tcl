@@ -126,6 +126,26 @@ set clock_wire_layer(mir_top) M7
 # against its 280 ps budget. They are about 2% of the cells.
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Top SRAM clock buffers by load (up to 30 fF, 60 fF, more)
+set macro_clock_buffer {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Partition clock branch at the top: an H just above the partitions. The
+# partition's own mean latency from its clock pin is 188 to 194 ps at SS in
+# flat timing of part-8 in top-5. The plan's budget for the pins is 250 ps,
+# and the stage warns above 240 ps on placement parasitics.
+set partition_branch_buffer BUFx12_ASAP7_75t_SL
+set partition_branch_height 3.0
+set partition_register_latency 191.0
+set partition_clock_budget 240.0
+set partition_root_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
+set partition_delay_buffer BUFx4_ASAP7_75t_SL
+set partition_max_delays 8
+# Delay buffers that bring early leaves of the top's tree up to the late ones
+set leaf_delay_buffer BUFx4_ASAP7_75t_SL
+set leaf_delay_step 20.0
+set leaf_balance_passes 2
+set leaf_max_delays 4
+# Clock slew limit at the typical corner, from the specification's limits
+set clock_slew_limit_tt 60.0
 # Repair margins after the tree
 set setup_margin 10
 set hold_margin 12
@@ -144,7 +164,8 @@ set repaired_case_inputs(mir_top) {scan_en test_mode}
 set min_routing_layer M2
 set max_routing_layer(mir_part) M6
 set max_routing_layer(mir_top) M7
-set threads 8
+# THREADS from make; runs repeat exactly only at a fixed count
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Scan
 set scan_swap {

@@ -1,5 +1,6 @@
 # Clock tree, timing repair at both corners and legalization
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 load_stage $build_dir/3_place.odb all
 require_constrained
@@ -8,7 +9,7 @@ set block [ord::get_db_block]
 # SRAM clock pins off the tree
 # Left on, the tree builder puts the SRAMs (and at the top the partitions)
 # on one macro tree, balanced apart from the registers that talk to them.
-# They come back after the tree, on the leaf net of their nearest register.
+# They come back after the tree.
 set macro_clock_pins {}
 foreach inst [block_instances] {
   if {[[$inst getMaster] getName] ni $used_macros($level)} {
@@ -24,6 +25,19 @@ foreach inst [block_instances] {
   }
 }
 puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off the tree"
+
+# At the top the partitions' clock pins come off too, and get a branch of
+# their own after the tree
+set partition_pins {}
+foreach inst [block_instances] {
+  if {[[$inst getMaster] getName] eq $part_master} {
+    lappend partition_pins [$inst findITerm clk]
+    [$inst findITerm clk] disconnect
+  }
+}
+if {$level eq "mir_top" && [llength $partition_pins] != 4} {
+  error "cts: [llength $partition_pins] partition clock pins at the top, expected 4"
+}
 
 # Registers on the ungated clock, where the SRAM clock pins may join
 set free_registers {}
@@ -116,6 +130,7 @@ puts "cts: $strays stray registers moved to a nearer leaf buffer"
 estimate_parasitics -placement
 
 # SRAM clock pins back on the register tree
+set macro_clock_groups [dict create]
 foreach entry $macro_clock_pins {
   lassign $entry inst pin old_net
   set pin_box [[$inst findITerm $pin] getBBox]
@@ -140,22 +155,18 @@ foreach entry $macro_clock_pins {
     continue
   }
 
-  # At the top the nearest register's leaf buffer can stand tens of
-  # microns from the macro, and a wire from it put the queue macros' clock
-  # 160 ps after the registers that write them. There the macro joins the
-  # nearest leaf buffer of the same tree instead.
-  set best ""
-  foreach buffer [dict get $leaf_buffers [clock_root $leaf_net]] {
-    lassign [[$buffer findITerm Y] getAvgXY] found bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance [[$buffer findITerm Y] getNet]]
-    }
-  }
-  [$inst findITerm $pin] connect [lindex $best 1]
+  # At the top a shared leaf buffer with a macro's pins on it broke the
+  # clock slew limit at the typical corner, so each macro gets a buffer of
+  # its own there.
+  dict lappend macro_clock_groups $inst [list $pin [clock_root $leaf_net]]
+}
+if {$level eq "mir_top"} {
+  source [file join [file dirname [info script]] cts_top.tcl]
 }
 estimate_parasitics -placement
 report_clock_latency -clocks clk -digits 1 > $reports/4_cts_latency_before_repair.txt
+set_propagated_clock [all_clocks]
+report_clock_sinks $reports/4_cts_clock_before_repair.txt $clock_slew_limit_tt
 
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
@@ -186,6 +197,7 @@ report_corner_slacks 4_cts
 report_clock_skew -setup -digits 1 > $reports/4_cts_skew.txt
 report_clock_skew -hold -digits 1 >> $reports/4_cts_skew.txt
 report_clock_latency -clocks clk -digits 1 > $reports/4_cts_latency.txt
+report_clock_sinks $reports/4_cts_clock.txt $clock_slew_limit_tt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/4_cts_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/4_cts_hold.txt

@@ -141,8 +141,9 @@ proc judged {ok message} {
 set insertion_limit 595.0
 set skew_limit 100.0
 set pin_budget 250.0
+set pin_spread_limit 10.0
 if {$flat_problem ne ""} {
-  foreach item {"clock insertion" "clock skew across both levels" "partition clock pins"} {
+  foreach item {"clock insertion" "clock skew across both levels" "partition clock pins" "partition clock pin spread"} {
     unchecked "$item: $flat_problem"
   }
 } else {
@@ -155,10 +156,15 @@ if {$flat_problem ne ""} {
   set spread [expr {$latest - $earliest}]
   judged [expr {$spread <= $skew_limit}] [format "clock skew across both levels %.1f ps (%.1f ps at %s to %.1f ps at %s), at most %.0f ps" \
     $spread $earliest $earliest_pin $latest $latest_pin $skew_limit]
+  set pin_times {}
   dict for {instance entry} [dict get $flat partition_pin_ps] {
     lassign $entry time load
     judged [expr {$time <= $pin_budget}] [format "%s clock pin %.1f ps from clk (at %s), budget %.0f ps" $instance $time $load $pin_budget]
+    lappend pin_times $time
   }
+  set pin_spread [expr {[tcl::mathfunc::max {*}$pin_times] - [tcl::mathfunc::min {*}$pin_times]}]
+  judged [expr {[llength $pin_times] == 4 && $pin_spread <= $pin_spread_limit}] \
+    [format "partition clock pins within %.1f ps of each other (%d pins), at most %.0f ps" $pin_spread [llength $pin_times] $pin_spread_limit]
   foreach check {setup hold} {
     if {[dict exists $flat clock_skew_${check}_ps clk]} {
       info_line "worst $check skew on timed clk paths [dict get $flat clock_skew_${check}_ps clk] ps (report_clock_skew, uncertainty and CRPR included), for information"

@@ -1,5 +1,5 @@
 # Flat timing of the top with the partitions' own netlists: sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
-# MODE (func or shift) and CORNER (SS or FF) pick the run, one corner per session.
+# MODE (func or shift) and CORNER (SS, TT or FF) pick the run, one corner per session.
 set ::env(LEVEL) mir_top
 source [file join [file dirname [info script]] .. flow config.tcl]
 
@@ -19,8 +19,8 @@ set corner [string toupper [setting CORNER SS]]
 if {$mode ni {func shift}} {
   stop "MODE must be func or shift, not $mode"
 }
-if {$corner ni {SS FF}} {
-  stop "CORNER must be SS or FF, not $corner"
+if {$corner ni {SS TT FF}} {
+  stop "CORNER must be SS, TT or FF, not $corner"
 }
 set part_netlist [file normalize [setting PART_NETLIST $build_root/mir_part/6_final.v]]
 set part_spef [file normalize [setting PART_SPEF $build_root/mir_part/6_final.spef]]
@@ -31,7 +31,7 @@ set top_estimate [expr {$top_spef eq "none"}]
 if {!$top_estimate} {
   set top_spef [file normalize $top_spef]
 }
-set sdc $flow_root/constraints/mir_top_$mode.sdc
+set sdc [setting SDC $flow_root/constraints/mir_top_$mode.sdc]
 set report_dir [file normalize [setting REPORT_DIR $build_root/checks]]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 
@@ -188,6 +188,53 @@ if {[llength [warnings_in $log]]} {
   stop "[llength [warnings_in $log]] warnings while reading $sdc, first: [lindex [warnings_in $log] 0]"
 }
 set_propagated_clock [all_clocks]
+
+# Scan inputs in functional mode
+# The functional constraints cut every path from the scan inputs, which
+# holds only while each ends at a flop's scan input with its enable at 0.
+if {$mode eq "func"} {
+  set scan_endpoints 0
+  set wrong {}
+  set queue [get_pins -of_objects [get_nets scan_in*] -filter "direction == input"]
+  set seen [dict create]
+  set endpoints {}
+  while {[llength $queue]} {
+    set queue [lassign $queue pin]
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set onward 0
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] in {wire combinational}} {
+          lappend queue [$edge to_pin]
+          incr onward
+        }
+      }
+      $edges finish
+    }
+    if {!$onward} {
+      lappend endpoints $pin
+    }
+  }
+  foreach pin $endpoints {
+    incr scan_endpoints
+    set enable [get_pins -quiet [get_full_name [get_cells -quiet -of_objects $pin]]/SE]
+    if {[get_property $pin lib_pin_name] ne "SI" || $enable eq "" || [sta::pin_sim_logic_value $enable] ne "0"} {
+      lappend wrong [get_full_name $pin]
+    }
+  }
+  if {!$scan_endpoints} {
+    stop "no endpoint behind the scan inputs"
+  }
+  if {[llength $wrong]} {
+    stop "[llength $wrong] of $scan_endpoints endpoints behind the scan inputs are no scan input held by its enable, first [lindex $wrong 0]"
+  }
+}
 # The partitions' session and bucket macros have only a typical view. Their
 # own SDC gives them the 10% derate, which the top's SDC does not name.
 set part_macros [get_lib_cells [lmap name $used_macros(mir_part) {string cat */ $name}]]
@@ -298,6 +345,9 @@ dict for {level count} $level_cells {
   line cells $level $count
 }
 line unannotated_drivers 0
+if {$mode eq "func"} {
+  line scan_input_endpoints $scan_endpoints "every one a scan input with its enable at 0"
+}
 if {$top_estimate} {
   line top_drivers_without_parasitics $top_without
 }
@@ -345,7 +395,10 @@ foreach check {setup hold} {
 }
 if {[array exists ::clock_arrival::chosen]} {
   foreach key [lsort [array names ::clock_arrival::chosen]] {
-    line port_reference {*}[split $key ,]
+    lassign [split $key ,] clock pin_name
+    set times [arrivals $::clock_arrival::chosen($key)]
+    line port_reference $clock $pin_name [format %.1f [expr {([dict get $times $clock max] + [dict get $times $clock min]) / 2}]]
+    line port_reference_mean_ps $clock [format %.1f [mean_clock_arrival $clock]]
   }
 }
 close $out

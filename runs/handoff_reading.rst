@@ -1,0 +1,242 @@
+Reading the hand-off views (part-8 and top-5)
+=============================================
+
+``make handoff`` collects the views that chip integration takes of both
+levels under ``build/handoff``, from the final databases of runs part-8 and
+top-5, and writes ``build/handoff/MANIFEST.txt``. The manifest of this
+reading gives commit ``9a7fe83-dirty``, with these final databases:
+
+::
+
+    database mir_part/6_final.odb sha256 f73533c5e31ed3c68910a086bc6d9a8de3685e7e1479138aba84de724298f822
+    database mir_top/6_final.odb sha256 4945efcbc91424759afef6745149b36fc7f7e2b75b667121d66dfd32a598c996
+
+From scratch the target took between 1 min 10 s and 1 min 30 s in five
+runs with ``THREADS=4``, most of it in the four OpenROAD sessions of the
+top. Run again on an unchanged tree it
+rebuilt no view and took about 1 s. Note that top-5's full sign-off run
+failed the clocks check (clock slew at TT, listed in ``signoff/pending``),
+so these are the views of a top that is not signed off.
+
+What was built
+--------------
+
+========== ========================================= ===============================================
+View       ``mir_part``                              ``mir_top``
+========== ========================================= ===============================================
+GDS        final GDS, copied                         final GDS, copied (it already holds the
+                                                     partitions' layout, merged in by the final stage)
+LEF        the flow's ``6_final.lef``, copied        ``flow/handoff.tcl``, ``write_abstract_lef``
+Liberty    the flow's views, copied                  ``flow/handoff.tcl``, one corner a session
+Verilog    final netlist, copied                     final netlist, copied
+SPEF       final SPEF, copied                        final SPEF, copied
+SDC        ``func`` and ``shift`` from constraints/  ``func`` and ``shift`` from constraints/
+========== ========================================= ===============================================
+
+The partition's LEF and Liberty views are those that ``flow/abstract.tcl``
+wrote from the routed partition of part-8, and the top was timed and signed
+off with the same Liberty views. The top's Liberty views are written from
+the functional SDC with its ``set_driving_cell`` line left out (a copy made
+under ``build/handoff/run``), because ``write_timing_model`` would count the
+clock port's driver into every arc. There is one SPEF per level for SS, TT
+and FF, because the ASAP7 platform has a single set of extraction rules and
+the flow extracts once.
+
+The tree was not clean when the views were built. Besides the new hand-off
+files it held uncommitted edits to ``flow/config.tcl``, ``flow/cts.tcl``,
+the ``Makefile`` and both SDC files of the top, in which the reset bounds
+now end at the synchronizers' ``RESETN`` pins. The top's SDC files in the
+hand-off are those working copies, not the ones top-5 was signed off with.
+We wrote the top's SS view once more from the committed functional SDC, and
+it came out identical to the hand-off view.
+
+LEF in OpenROAD
+---------------
+
+The top's LEF was read with the ASAP7 technology LEF, and the pins were
+sorted by the die edge that each pin's box touches:
+
+::
+
+    read_lef $tech_lef
+    read_lef build/handoff/mir_top/mir_top.lef
+    lef: mir_top 380.000 x 196.290 um, 865 terms
+    lef: VSS GROUND 422 shapes on M7 M8 M9
+    lef: VDD POWER 422 shapes on M7 M8 M9
+    lef: 863 signal pins
+
+The pin edges are those of the floorplan table in the Graffias-MIR plan
+(section Floorplan), and the counts follow from the Graffias-MIR interface
+(section Top-level ports):
+
+======== ========================================================== ======== ========
+Edge     Pins                                                       Expected LEF
+======== ========================================================== ======== ========
+south    triggers, 8 streams of 59 bits                             472      472
+north    mirror outputs and credits (228), ``clk``                  229      229
+west     register port (83), ``reg_clk``, resets, test ports (76)   162      162
+east     none                                                       0        0
+======== ========================================================== ======== ========
+
+``clk`` sits on the north edge at x = 2.03 um, the northwest corner. The
+triggers of pipelines 0 to 3 run west to east and each group lies under its
+partition (x = 27.04 to 71.05, 121.02 to 165.04, 215.00 to 259.02 and 309.04 to
+353.05 um, with the partitions at x = 7.056, 101.040, 195.024 and
+289.056 um in the GDS). The west pins lie between y = 89.3 and 148.0 um,
+below the strip. The mirror pins of output 0 span x = 130.2 to 183.8 um and
+those of output 1 x = 196.2 to 249.8 um. The supply pins are the full-height
+M9 straps and their ends at the die edge on M7 to M9. Every layer from M1
+to M9, and the implant layers, is obstructed over the whole die.
+
+The partition's LEF (84 by 144.18 um) has its 118 trigger pins on the south
+edge and the other 298 on the north edge, ``clk`` at x = 42.01 um (the
+centre), with its supply pins on M6 (27 shapes each).
+
+Liberty in sta
+--------------
+
+A wrapper that instantiates the level and passes every port through was
+generated from the hand-off netlist's port list. Each corner was read in a
+session of its own:
+
+::
+
+    read_liberty build/handoff/mir_top/mir_top_ss.lib
+    read_verilog mir_top_wrapper.v
+    link_design mir_top_wrapper
+    create_clock -name clk -period 909 [get_ports clk]
+    create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+    set_propagated_clock [all_clocks]
+
+Every port that the Liberty cell gives an arc received a zero port delay
+against the clock of that arc, and ``find_timing_paths`` then had to find a
+path from each input or to each output:
+
+::
+
+    liberty: mir_top ss 863 ports, 861 with an arc, 859 data ports timed through their arc
+    liberty: without an arc: scan_en test_mode
+    liberty: mir_part ss 416 ports, 412 with an arc, 411 data ports timed through their arc
+    liberty: without an arc: {desc_eg_data[93]} {desc_ig_data[93]} scan_en test_mode
+
+============ ====== ===== ======== ================ ===================================================
+Level        Corner Ports With arc Timed through it Without an arc
+============ ====== ===== ======== ================ ===================================================
+``mir_top``  SS     863   861      859              ``scan_en``, ``test_mode``
+``mir_top``  TT     863   861      859              ``scan_en``, ``test_mode``
+``mir_top``  FF     863   861      859              ``scan_en``, ``test_mode``
+``mir_part`` SS     416   412      411              ``scan_en``, ``test_mode``, ``desc_<dir>_data[93]``
+``mir_part`` TT     416   412      411              the same
+``mir_part`` FF     416   412      411              the same
+============ ====== ===== ======== ================ ===================================================
+
+The two clock pins carry the arcs of the others and are not counted as
+timed. The views are of the functional mode, where case analysis holds
+``scan_en`` and ``test_mode`` at 0, so they have no arc. The direction bit
+of each partition descriptor is tied inside the partition, and the top's
+SDC sets it by case analysis. The ``scan_in`` bits keep setup and hold arcs
+in the functional views. The shift mode has no Liberty view, and its
+timing is read from the netlist and its SDC.
+
+Each view carries its own corner. Figures of the top's arcs, with clocks
+propagated and zero load:
+
+=================================================== ======== ======== ========
+Arc                                                 SS (ps)  TT (ps)  FF (ps)
+=================================================== ======== ======== ========
+``trig_ig0_valid`` setup, from the clock pin edge   -282.5   -236.7   -210.8
+``trig_ig0_valid`` hold                             319.6    262.0    234.1
+``clk`` to ``mirror0_valid``, max                   684.5    509.4    411.8
+``clk`` to ``mirror0_valid``, min                   678.9    507.0    410.9
+``reg_clk`` to ``csr_ack``, max                     304.7    219.7    178.0
+``clk`` clock tree path, min and max                199.6    161.6    141.5
+                                                    471.8    379.0    328.5
+=================================================== ======== ======== ========
+
+With ideal clocks, sta takes the clock tree path off the arcs, and at SS
+``mirror0_valid`` then reads 212.8 ps late and 479.4 ps early, the early
+arrival after the late one. The view holds one minimum and one maximum
+insertion for ``clk`` (199.6 and 471.8 ps), while the clock pins at the top
+are reached from 234.8 ps (``u_part1``) to 528.0 ps (the macro of
+``u_encap1``) in the netlist session below. Subtracting one pair cannot
+give each output the latency of its own register, so integration must time
+the top's views with propagated clocks, under which the arcs keep their
+full clock-to-output. The partition's view holds 157.1 and 195.2 ps at SS.
+
+Netlist and SDC in sta
+----------------------
+
+Each level's netlist was linked against the ASAP7 cells at SS (LVT, RVT and
+SLVT), its macros' Liberty views and, for the top, the hand-off SS view of
+the partition. Each mode's SDC and the SPEF were then read:
+
+::
+
+    read_verilog build/handoff/mir_top/mir_top.v
+    link_design mir_top
+    set ::clock_tree_built 1
+    read_sdc build/handoff/mir_top/mir_top_func.sdc
+    read_spef build/handoff/mir_top/mir_top.spef
+    report_parasitic_annotation -report_unannotated
+
+Linking and every SDC read gave no warning. Each session printed the kit's
+30 warnings STA-1212 about its SIMPLE libraries and nothing else, so no
+object of either mode's SDC went unmatched. The netlists, LEFs and Liberty
+views of both levels hold the same port names (863 at the top, 416 in the
+partition). The Liberty views list ``VDD`` and ``VSS`` as well, as plain
+input pins.
+
+================ =============== ============== ============== ================
+Session          Unannotated     Worst setup    Worst hold     Clock latency
+                 drivers         (ps, SS)       (ps, SS)       of ``clk`` (ps)
+================ =============== ============== ============== ================
+top, ``func``    32              +10.8          +21.1          234.8 to 528.0
+top, ``shift``   32              +188.0         +35.3
+part, ``func``   1               +19.3          +19.9          189.2 to 250.3
+part, ``shift``  1               +9110.3        +31.4
+================ =============== ============== ============== ================
+
+The 32 drivers at the top are ``rdata_out[48]`` to ``rdata_out[63]`` of
+``u_oq0_hi`` and ``u_oq1_hi``, whose nets have no load, because a 112-bit
+mirror word uses 48 bits of the high macro. The one in the partition is
+``test_mode_input_buffer2591``, a buffer whose output net has no load. The
+setup figure of the top is at SS only and lies below the sign-off run's
++14.7 ps. The sign-off command extracts its own parasitics, and we did not
+trace the difference.
+
+Note that the hand-off SDC files source the sign-off command's
+``sdc.tcl`` for their port budgets. Read without ``::clock_tree_built`` set
+and without propagated clocks, the budgets count from the clock edge at the
+port instead of from the mean arrival at the port registers.
+
+GDS in KLayout
+--------------
+
+::
+
+    gds: mir_top top cells ['mir_top'], 153 cells, bbox 0.000 0.000 380.000 196.290
+    gds: mir_top empty cells ['fakeram7_256x32', 'fakeram_256x64', 'fakeregfile_128x64', 'fakeregfile_64x64']
+    gds: mir_part in the top: 4 placements, bbox 0.000 0.000 84.000 144.180, 331693 shapes in the cell itself, 514160 child instances
+
+The top's GDS has one top cell of the LEF's size, and its ``mir_part`` cell
+has the same 331,693 shapes and 514,160 cell instances as the partition's
+own GDS. The memory cells are empty, because the kit's macros ship no
+layout, so integration must merge the memories' layout or treat them as
+black boxes.
+
+Failed and unchecked
+--------------------
+
+The rules were seen to stop on bad inputs, in a copy of the tree outside
+the repository: a level without its SPEF (``stamp: missing input`` and a
+failed copy), an SDC line that names a missing port
+(``handoff: 1 warnings while reading ...``) and a ``set_driving_cell`` that
+runs on to the next line. In a copy without git history the manifest rule
+stopped where ``git rev-parse`` failed. The check that each written LEF and
+Liberty file is non-empty was never seen to fail, since no session wrote an
+empty file.
+
+Not checked in this reading: DRC and LVS of the hand-off GDS (the files are
+byte copies of the final GDS, by checksum), the Liberty views against flat
+timing, and the netlist sessions at TT and FF. The clock tree path values of
+the top's views were not traced to the registers that set them.
