@@ -28,11 +28,11 @@ module mir_merge_alloc (
   reg [7:0] one_ahead;
   reg       seen;
   reg       several;
-  integer   stream;
-  integer   other;
-  integer   step;
 
-  always @(*) begin
+  always @(*) begin : find_ahead
+    integer stream;
+    integer other;
+    integer step;
     for (stream = 0; stream < 8; stream = stream + 1) begin
       for (other = 0; other < 8; other = other + 1) begin
         ahead[8 * stream + other] = 1'b0;
@@ -43,7 +43,9 @@ module mir_merge_alloc (
     end
   end
 
-  always @(*) begin
+  always @(*) begin : count_ahead
+    integer stream;
+    integer other;
     for (stream = 0; stream < 8; stream = stream + 1) begin
       seen = 1'b0;
       several = 1'b0;
