@@ -76,10 +76,12 @@ set_output_delay {*}$register -max 1667 $register_scan_out
 set_output_delay {*}$register -min 0 $register_scan_out
 # Scan enable is held at 0 here, so no flop takes its scan input, but the
 # library's checks at the scan input carry no condition on the enable and
-# the case analysis leaves them timed. The paths from the scan inputs are
-# cut in this mode. Flat timing checks that each ends at a scan input whose
-# enable is held at 0, and shift mode times them.
-set_false_path -from [concat $core_scan_in $register_scan_in]
+# the case analysis leaves them timed. The paths from the scan inputs get a
+# second cycle for setup and keep their hold check, so they stay
+# constrained. Flat timing checks that each ends at a scan input whose
+# enable is held at 0, and shift mode times them in one cycle.
+set_multicycle_path -setup 2 -from [concat $core_scan_in $register_scan_in]
+set_multicycle_path -hold 1 -from [concat $core_scan_in $register_scan_in]
 
 # Resets
 # Both resets assert asynchronously at the reset pins of their synchronizers'

@@ -190,8 +190,9 @@ if {[llength [warnings_in $log]]} {
 set_propagated_clock [all_clocks]
 
 # Scan inputs in functional mode
-# The functional constraints cut every path from the scan inputs, which
-# holds only while each ends at a flop's scan input with its enable at 0.
+# The functional constraints give every path from the scan inputs a second
+# cycle, which holds only while each ends at a flop's scan input with its
+# enable at 0.
 if {$mode eq "func"} {
   set scan_endpoints 0
   set wrong {}
