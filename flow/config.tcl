@@ -156,6 +156,11 @@ set free_hold_cells(mir_top) hold
 # The timing ECO redraws only the nets it changed, or at the top every one
 set eco_full_route(mir_part) 0
 set eco_full_route(mir_top) 1
+# Detailed route iterations. The top's first route only feeds the ECO's
+# extraction, and 3 violations on M3 held it in the router's stubborn-tile
+# iterations for over 40 minutes in run clean-2.
+set droute_end_iter(mir_part) 64
+set droute_end_iter(mir_top) 24
 # Inputs under case analysis that still get the electrical repair
 set repaired_case_inputs(mir_part) {scan_en}
 set repaired_case_inputs(mir_top) {scan_en test_mode}

@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 
 # Route
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $droute_end_iter($level) -verbose 1
 set violations [detailed_route_num_drvs]
 puts "flow: detailed route left $violations violations"
 
@@ -32,8 +32,13 @@ report_figures 5_route
 set out [open $reports/5_route_figures.txt a]
 puts $out "router_violations $violations"
 close $out
-if {$violations > 0} {
+# Where the ECO destroys and reroutes every signal wire, this route only
+# has to be good enough to extract, and the ECO's own route is judged
+if {$violations > 0 && !$eco_full_route($level)} {
   write_stage 5_route_failed
   error "flow: detailed route left $violations violations, see $reports/5_2_route_drc.rpt"
+}
+if {$violations > 0} {
+  puts "flow: $violations violations left for the ECO's full reroute, see $reports/5_2_route_drc.rpt"
 }
 write_stage 5_route
