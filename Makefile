@@ -202,7 +202,7 @@ signoff:
 	@if [ -s $(BUILD)/so/failed ]; then echo "make signoff: failed:"; cat $(BUILD)/so/failed; exit 1; fi
 	@echo "make signoff: every level signed off and every project check passed"
 
-signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing-bad check-targets-bad check-targets macro-map-bad
+signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad
 
 scan-shift:
 	bash scripts/scan_shift.sh
@@ -218,11 +218,11 @@ xcheck:
 FLAT_RUNS := func_SS func_TT func_FF shift_SS shift_FF
 flat-timing: $(PART)/6_final.v $(PART)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.spef
 	mkdir -p $(BUILD)/checks
-	for run in $(FLAT_RUNS); do \
+	failed=0; for run in $(FLAT_RUNS); do \
 		MODE=$${run%_*} CORNER=$${run#*_} sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl \
 			> $(BUILD)/checks/flat_timing_$$run.log 2>&1 \
-			|| { grep 'flat_timing: FAIL' $(BUILD)/checks/flat_timing_$$run.log; exit 1; }; \
-	done
+			|| { grep 'flat_timing: FAIL' $(BUILD)/checks/flat_timing_$$run.log || echo "flat-timing: $$run failed"; failed=1; }; \
+	done; exit $$failed
 
 # A partition SPEF cut short, and a scan enable left free in functional
 # mode, must each stop the flat timing
@@ -242,8 +242,9 @@ flat-timing-bad: $(PART)/6_final.v $(TOP)/6_final.v $(TOP)/6_final.spef
 		&& echo "flat-timing-bad: the free scan enable was rejected" \
 		|| { echo "flat-timing-bad: the free scan enable was not rejected"; exit 1; }
 
-# Targets that the sign-off command does not measure
-check-targets: flat-timing
+# Targets that the sign-off command does not measure, on the flat timing's
+# reports (a missing report fails the items that need it)
+check-targets:
 	$(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(BUILD)/checks/check_targets.log | grep '^check_targets:'
 
 # Each spoiled case must fail its own item

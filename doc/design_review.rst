@@ -74,12 +74,12 @@ First review
      - With the partition clock pin read as on its south edge, the trunk grows to 519 um and insertion reaches 653 ps against 595.
      - medium
      - The partition clock pin at the centre of its north edge, the trunk on upper metal, budgets of 250 ps to the pins and 280 ps inside.
-     - the flat-timing script after clock tree synthesis (not yet run)
+     - flat timing across both levels on the routed part-8 and top-5: the latest clock pin at 528.0 ps at SS against 595 (``make flat-timing``, ``make check-targets``)
    * - R12
      - At 1.9 W/mm\ :sup:`2` of partition power the top's grid dropped 1.55 to 3.2% against a 1.7% share.
      - medium
      - 0.5% to the partition and 2.0% to the top, with bumps at 50 um or less per rail and sources on the straps.
-     - ``signoff`` ir at each level and the sum in the README (not yet run)
+     - ``signoff`` ir at each level and the sum in the targets script: 0.450% in the partition (part-8), 1.411% and 1.483% in the top (top-5), 1.861% and 1.936% summed against 2.5%
    * - R13
      - 547 to 674 wires had to pass the 42 um output macros in the strip against about 636 horizontal tracks.
      - medium
@@ -135,7 +135,7 @@ held for the plan, and each fix is in the interface specification.
      - A reset falling just before a ``reg_clk`` edge caught the internal request flop but missed some held address flops, so the core completed a write to a mixed address. Timing analysis and zero-delay simulation both miss this.
      - medium
      - Two more flops without asynchronous reset after each reset synchronizer, so that assertion is clock-aligned too.
-     - static timing of the aligned reset as an ordinary path from the alignment flops (placement runs part-3 and top-2), and the reset structure in ``signoff`` crossings (not yet run at layout); zero-delay simulation cannot show it
+     - static timing of the aligned reset as an ordinary path from the alignment flops (placement runs part-3 and top-2), and the reset structure in ``signoff`` crossings, which passed at layout in top-5's full run (7 of 7); zero-delay simulation cannot show it
    * - S6
      - Port delays had no stated clock reference. Counted from the ``clk`` pin, a mirror output was due before its register was clocked, and every trigger input needed about 500 ps of hold delay.
      - medium

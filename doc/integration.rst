@@ -1,23 +1,22 @@
 Graffias-MIR integration notes
 ==============================
 
-The switch carries two Graffias-MIR blocks, one per die half. Each takes the
-mirror triggers of four packet pipelines on its south edge and sends mirror
-words to the packet buffer from its north edge. This note lists what chip
-integration must provide around the block, and what the block hands over.
+The switch carries two Graffias-MIR blocks, one per die half. Each block
+(``mir_top``, 380 by 196.29 um) takes the mirror triggers of four packet
+pipelines on its south edge and sends mirror words to the packet buffer from
+its north edge. This note gives what chip integration must provide around
+the block and what the block hands over. The figures come from the routed
+partition of run part-8 and the routed top of run top-5. Top-5 is not
+signed off, because its sign-off run fails the clock slew check at the
+typical corner (12 register clock pins over 60 ps), so these are the views
+of a top that may still change.
 
 Clocks and port timing
 ----------------------
 
-``clk`` enters at the northwest corner, at the end of the chip's clock
-spine. The block's own tree is budgeted at 250 ps to the partition clock
-pins and 280 ps inside a partition, so its registers see ``clk`` about
-530 ps after the corner pin.
-
-Port budgets are counted from the mean clock arrival at the block's port
-registers, not from the clock pin. The neighbours must therefore be clocked
-with the same latency as this block's port registers, within the chip's skew
-budget. The budgets are:
+``clk`` enters on the north edge at the northwest corner (x = 2.03 um), at
+the end of the chip's clock spine. ``reg_clk`` enters on the west edge. The
+port budgets of the specification are:
 
 ================== =========== =============================================
 Interface          Clock       Budget, from the mean arrival at the registers
@@ -28,19 +27,201 @@ mirror credits     ``clk``     input valid 455 ps after the launching edge
 register port      ``reg_clk`` 2.0 ns each way
 ================== =========== =============================================
 
-The measured latency of the port registers, per corner, is given with the
-timing views once the block is routed.
+The budgets count from the mean clock arrival at the block's registers (the
+sign-off's ``at_mean_arrival``), not from the clock pin. The neighbours must
+therefore be clocked with that latency, within the chip's skew budget. The
+table gives the latency measured on top-5, which is the neighbours'
+requirement until the top's tree is rebuilt (see below).
+
+.. table:: Clock latency from the clock pin, flat timing of part-8 and top-5, functional mode
+
+   ====== ======== ===================================== ========= ========
+   Corner Clock    Reference register                    Reference Mean
+                                                         (ps)      (ps)
+   ====== ======== ===================================== ========= ========
+   SS     clk      ``u_part1/u_eg.u_age.ages[419]``      428.0     428.0
+   TT     clk      ``u_part1/u_eg.u_age.ages[244]``      333.0     333.0
+   FF     clk      ``u_part1/ig_length[9]``              281.6     281.6
+   SS     reg_clk  ``u_reg_port.state[0]``               144.5     144.4
+   TT     reg_clk  ``u_reg_port.core_address[8]``        101.6     101.6
+   FF     reg_clk  ``u_reg_port.core_address[8]``        79.2      79.2
+   ====== ======== ===================================== ========= ========
+
+We measured these with the flat timing script on the final netlists and
+SPEF of both levels, one corner a session, from the top of the repository:
+
+::
+
+    MODE=func CORNER=SS REPORT_DIR=<folder> sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+
+and the same with ``CORNER=TT`` and ``CORNER=FF``. The script reads the
+top's functional constraints, whose port delays come from
+``at_mean_arrival``, with clocks propagated. For every register clock pin
+the latency of its active edge is taken midway between its early and late
+arrival, and the mean is taken over every sink of the clock in the session.
+At ``clk`` that is 26,116 pins of both levels (23,152 partition registers,
+2,934 top registers and the 30 SRAM clock pins, which move the mean by less
+than 0.1 ps). The reference register is the one whose latency lies nearest
+the mean, and the port delays are set against it. The script prints both
+figures on its ``port_reference`` and ``port_reference_mean_ps`` lines.
+Flat timing met every check in these functional sessions, with the budgets
+counted from this reference:
+
+====== ============ ============ =================================
+Corner Setup (ps)   Hold (ps)    Clock spread over 26,116 pins (ps)
+====== ============ ============ =================================
+SS     +14.7        +20.7        96.9
+TT     +152.8       +11.8        81.7
+FF     +211.4       +0.5         79.7
+====== ============ ============ =================================
+
+The ports' own registers sit on both sides of the mean. Note that the
+trigger ports have no register at the top. Each trigger goes through an
+input buffer straight to the S0 register of its partition.
+
+.. table:: Latency of the port registers, flat timing of part-8 and top-5, low to high (mean), ps
+
+   ======================= ========= ====================== ====================== ======================
+   Ports                   Registers SS                     TT                     FF
+   ======================= ========= ====================== ====================== ======================
+   triggers (partition S0) 472       407.4 to 449.4 (425.1) 318.2 to 352.1 (332.3) 269.9 to 299.6 (282.4)
+   mirror outputs          226       435.0 to 477.0 (471.8) 332.6 to 365.0 (360.8) 277.1 to 304.5 (300.5)
+   mirror credits          22        431.1 to 442.4 (436.6) 327.5 to 339.1 (333.4) 271.2 to 283.5 (277.6)
+   register port           83        140.9 to 149.2 (144.3) 98.2 to 106.3 (101.4)  75.8 to 84.2 (79.1)
+   ======================= ========= ====================== ====================== ======================
+
+The port registers are the first registers that each port reaches. We
+found them with ``get_fanin`` and ``get_fanout`` in an SS session that ran
+the flat timing script first, and read their latencies from the arrival
+files of the three runs above. The credit registers include the outstanding
+counts and the ``mirror<k>_valid`` register.
+
+Note that the top's own sign-off (top-5) reads a different mean. It times
+the top with the partitions as timing views, so its mean covers only the
+top's registers: 456.5 ps at SS, 350.1 ps at TT and 292.3 ps at FF for
+``clk``, with its 250 ``clk`` port registers within 25.4 ps of it. That is
+later than the flat figure by 28.5 ps at SS, 17.1 ps at TT and 10.7 ps at
+FF. The register port agrees with flat
+timing to 0.1 ps. We give the flat figure as the requirement because it is
+the only session that holds the registers of both levels. The gap is open,
+so the neighbours' clock should not be frozen on either figure until the
+rebuilt tree has been measured.
+
+The top's clock tree is being rebuilt, with the partition clock pins on a
+branch of their own and the top's registers balanced to the partitions'
+mean. Every latency in this section will change. The tables are to be
+replaced from the ``port_reference`` lines of a new flat timing run at the
+three corners, together with the run's name.
+
+Pins
+----
+
+The pin list below was read from the DEF of the routed top (top-5). The
+reading of the hand-off LEF (the run record Reading the hand-off views
+(part-8 and top-5), section LEF in OpenROAD) found the same counts per
+edge. Signal pins are on
+M5 on the south and north edges and on M4 on the west edge. Every bus runs
+with its bit 0 first, that is west to east on the south and north edges and
+south to north on the west edge.
+
+===== ======================================================= ==== ====================
+Edge  Group, in order along the edge                          Pins Position (um)
+===== ======================================================= ==== ====================
+south pipeline 0: ``trig_ig0_*``, ``trig_eg0_*``              118  x = 27.04 to 71.05
+south pipeline 1: ``trig_ig1_*``, ``trig_eg1_*``              118  x = 121.02 to 165.04
+south pipeline 2: ``trig_ig2_*``, ``trig_eg2_*``              118  x = 215.00 to 259.02
+south pipeline 3: ``trig_ig3_*``, ``trig_eg3_*``              118  x = 309.04 to 353.05
+north ``clk``                                                 1    x = 2.03
+north output 0: ``mirror0_valid``, ``mirror0_data``,          114  x = 130.24 to 183.80
+      ``mirror0_credit``
+north output 1: ``mirror1_valid``, ``mirror1_data``,          114  x = 196.24 to 249.76
+      ``mirror1_credit``
+west  ``reg_clk``, ``reg_rst_n``, ``rst_n``                   3    y = 89.34 to 90.11
+west  register port: ``csr_req``, ``csr_write``,              83   y = 90.44 to 120.30
+      ``csr_addr``, ``csr_wdata``, ``csr_ack``, ``csr_rdata``
+west  test: ``scan_en``, ``test_mode``, ``scan_in``,          76   y = 120.68 to 148.00
+      ``scan_out``
+east  none                                                    0
+===== ======================================================= ==== ====================
+
+That gives 472 pins on the south edge, 229 on the north edge and 162 on the
+west edge, 863 signal pins in all. Within a pipeline, each direction has its
+59 pins in the order valid, session (8), length (14), handle (20) and
+timestamp (16), ingress first. Each pipeline's group lies under its
+partition, whose lower-left corners are at x = 7.056, 101.040, 195.024 and
+289.056 um. The mirror pins stand above their output's queue macros. The
+west pins lie beside ``u_part0``, below the strip. The pitch is 0.384 um on
+the south and west edges and 0.48 um on the north edge (0.336 um and
+0.432 um at some group boundaries).
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS``, 422 shapes each. Each rail has 70
+full-height M9 straps, 1.6 um wide at a pitch of 5.4 um (``VDD`` from
+x = 5.78 um, ``VSS`` from x = 3.08 um, so the rails alternate every 2.7 um).
+The pin also holds the strap ends at the die edge, on M7 at the north and
+south edges and on M8 (36 straps a rail, 5.4 um pitch) at the west and east
+edges. The top's grid is on M8 and M9, and it feeds the partitions, whose own
+supply pins are on M6.
+
+The IR figures assume bumps on the M9 straps. Each rail has a bump every
+43.2 um in x and y, staggered against the other rail's by about half that
+pitch, within the specification's 50 um. A bump is taken as a 16 um pad,
+which feeds every strap of its rail under it at points 4 um apart along the
+strap. That gives 45 ``VDD`` bumps with 650 feed points and 36 ``VSS`` bumps
+with 540 feed points, taken as ideal supplies. The points are generated
+from the floorplan by ``scripts/power_sources.tcl`` and listed in the top's
+sign-off configuration. A chip with a coarser bump pitch, or with bumps
+that miss the straps, needs the top's drop analysed again.
+
+============================== ========== ========== ====================
+Static drop                    VDD        VSS        Run
+============================== ========== ========== ====================
+partition, its own grid        0.449%     0.450%     part-8, sign-off
+top grid, at the bumps above   1.411%     1.483%     top-5, sign-off
+summed, against 2.5%           1.861%     1.936%     targets script, part-8 and top-5
+============================== ========== ========== ====================
+
+The targets script adds 0.450% and 1.486% on ``VSS``, a top figure 0.003
+points above the one in the sign-off report, and we have not traced that
+difference. The drop is static only, with the power of the top's workload test at TT
+(block 268.6 mW in top-5's sign-off, each partition counted at the 56.0 mW
+of its own smoke test). Dynamic drop has not been analysed.
 
 Resets
 ------
 
-Both resets assert asynchronously and are released through synchronizers
-inside the block. The packet buffer must drop its mirror entries, and reset
-its view of the outstanding words, when the block's core reset asserts. After
-a core reset, software rewrites the session, bucket and encapsulation
-tables before it enables a stream, because the memories are not cleared and
-pending or staged writes are lost. A register reset alone leaves the core's
-configuration in place.
+Both resets assert asynchronously at the pins. Each is synchronized in its
+own domain and then passed through two more flops, so that assertion and
+release both reach the logic on a clock edge. Both clocks must therefore run
+while a reset is asserted. With ``rst_n`` rising between edges 0 and 1, the
+top's logic runs from edge 5 and the partitions take triggers sampled at
+edge 7 and later (the Graffias-MIR interface, section Resets). The reset
+pins have no port budget. The constraints bound them to one ``clk`` period
+from the pin to the synchronizers' reset pins, with no hold check.
+
+The core reset is seen from the fifth edge after ``rst_n`` falls. From then
+until its release, triggers are ignored and not counted, ``mirror<k>_valid``
+is low, credits are ignored and the outstanding counts are 0. The packet
+buffer must therefore drop its mirror entries from this block and reset its
+view of the outstanding words when ``rst_n`` asserts. It must not return
+credits for the words it dropped, because a credit that finds the count at
+0 is ignored and sets ``CREDIT_ERROR<k>``.
+
+After a core reset, software rewrites the limit registers and the session,
+bucket and encapsulation tables before it enables a stream. The memories
+are not cleared, and staged and pending session writes are lost. An access
+on the register port that had not been acknowledged is held with ``csr_ack``
+low and issued to the core again after the reset. A reissued commit of a
+session word finds its staging flags cleared, so it sets the staging error
+and commits nothing.
+
+A register reset alone leaves the core's configuration in place. While
+``reg_rst_n`` is asserted, ``csr_ack`` is low and ``csr_req`` is ignored. An
+access that had reached the core completes there and its acknowledgement is
+discarded, and the first access after the reset is answered with its own
+data.
 
 Software set-up
 ---------------
@@ -55,8 +236,68 @@ Software set-up
 Hand-off views
 --------------
 
-The block hands over, for each level, the GDS, the LEF abstract, Liberty
-timing views per corner, the netlist, SPEF and SDC by mode. The partition's
-views are used to build the top. Until the block is routed, only the
-synthesized netlists and the placed databases exist, and the timing figures
-are estimates.
+``make handoff`` copies or writes the views of both levels from the final
+databases under ``build/handoff/mir_top`` and ``build/handoff/mir_part``,
+with a manifest that names the commit and the checksums of the final
+databases. The top's views are the ones integration uses. The partition's
+views are needed only with the top's netlist, which instantiates
+``mir_part`` four times.
+
+========================= ==================================== ==============================================
+View                      Files                                Use
+========================= ==================================== ==============================================
+GDS                       ``mir_top.gds``                      layout merge, with the partitions' layout in it
+LEF                       ``mir_top.lef``                      chip floorplan and routing
+Liberty, per corner       ``mir_top_ss.lib``, ``_tt``, ``_ff`` chip timing in functional mode at SS, TT and FF
+Netlist                   ``mir_top.v``, ``mir_part.v``        chip netlist, LVS, gate-level simulation
+SPEF                      ``mir_top.spef``, ``mir_part.spef``  netlist timing at every corner
+SDC, per mode             ``mir_top_func.sdc``,                the block's own timing in each mode
+                          ``mir_top_shift.sdc``
+========================= ==================================== ==============================================
+
+These points were found when the views were read back (the run record
+Reading the hand-off views (part-8 and top-5)):
+
+- The top's Liberty views must be read with propagated clocks. Each view
+  holds one early and one late insertion for ``clk`` (199.6 and 471.8 ps at
+  SS), and with ideal clocks the tool takes that path off every arc, which
+  cannot give each output the latency of its own register.
+- One SPEF per level serves SS, TT and FF, because the ASAP7 platform has a
+  single set of extraction rules. Wire parasitics are the same at every
+  corner.
+- The Liberty views are of the functional mode, so ``scan_en`` and
+  ``test_mode`` have no arc. Shift mode has no Liberty view and is timed from
+  the netlist, the SPEF and the shift SDC.
+- The SDC files source the sign-off command's ``sdc.tcl`` for their port
+  budgets, so that file must be present. Read without
+  ``::clock_tree_built`` set and without propagated clocks, the budgets
+  count from the clock edge at the port instead of the mean arrival at the
+  registers.
+- The SDC files in the hand-off are the current constraints, which end the
+  reset bounds at the synchronizers' reset pins and cut the scan inputs in
+  functional mode. Top-5 was signed off with the earlier files. The flat
+  timing figures in this note were run with the current ones.
+- The SRAM cells in the GDS are empty, because the kit's macros ship no
+  layout. Integration must merge the memories' layout or treat them as
+  black boxes. DRC and LVS were not run on the hand-off GDS, which is a
+  byte copy of the final GDS.
+- The LEF obstructs every layer from M1 to M9 over the whole die, so no chip
+  wire can cross the block.
+- In a netlist session, 32 drivers at the top have no parasitics. They are
+  bits 48 to 63 of the read data of ``u_oq0_hi`` and ``u_oq1_hi``, whose nets
+  have no load, because a mirror word uses 48 bits of the high macro.
+
+Estimates
+---------
+
+The SRAM views of the kit have only a typical corner. The constraints use
+them at SS and FF as well, with their delays derated by 10% (late 1.10,
+early 0.90). Every timing figure in this note therefore rests on typical
+SRAM models and is an estimate: the slack of flat timing and sign-off, the
+arcs of the Liberty views, and the clock latencies, which see the SRAM
+clock pins as loads on the tree. The power and IR figures are estimates as
+well, because the SRAM power is only what the Liberty views and the
+sign-off configuration state (3.0 mW for a 256x64 macro, 2.5 mW for a
+128x64 register file, 2.0 mW for a 256x32 macro and 1.5 mW for a 64x64
+register file). The pin list, the supply pins and the reset behaviour do
+not depend on them.

@@ -249,11 +249,11 @@ signals up to M7 and builds its grid on M8 and M9.
 Clock tree
 ----------
 
-The ``clk`` tree runs from the northwest pin along the strip to its centre on
-wide upper-metal wires, and then splits in a balanced tree to the four
-partition clock pins (each at the centre of its partition's north edge) and
-to the top's own registers. The insertion limit is 595 ps from the corner
-pin and the skew limit 100 ps across both levels. We budget, with derates:
+The ``clk`` tree runs from the northwest pin along the strip on upper-metal
+wires to the four partition clock pins (each at the centre of its
+partition's north edge) and to the top's own registers. The insertion
+limit is 595 ps from the corner pin and the skew limit 100 ps across both
+levels. We budget, with derates:
 
 ================================ ========
 Segment                          Budget
@@ -266,15 +266,39 @@ total                            595 ps
 
 With the partition clock pin read as on its south edge, the trunk grows to
 about 519 um and the insertion to about 653 ps, so the pin stays on the
-north edge (design review R11). The top's registers are balanced against the
-partitions' internal latency from their timing views. Macro clock pins are
-taken off the macro tree that the tree builder would make and joined to the
-register tree after it is built, so they are clocked with their neighbours.
-In the partition a macro clock pin joins the leaf net of its nearest
-register. At the top that leaf buffer can stand tens of microns away, so the
-macro gets its own copy of the leaf buffer beside its pin, on the same
-parent net. A register that the tree builder hangs more than 50 um from its
-leaf buffer moves to the nearest leaf buffer under the same clock gate.
+north edge (design review R11).
+
+The tree is balanced across the two levels as follows. The tree builder
+makes the top's register tree only, since left to itself it hung the four
+partitions on a macro tree rooted at the centre of the die and fed the west
+partitions, nearest the corner pin, 16 to 38 ps after the east ones. The
+partition clock pins get an H of their own just above the partitions' north
+edges: a root over the middle of the four pins, a buffer between each pair
+and one at each pin, so all four see the same wire and the same buffers. The
+SRAM clock pins also come off before the tree, and each SRAM gets a buffer
+of its own beside its pins, sized for its load and fed from the input net of
+a nearby leaf buffer, so it switches with the leaves without loading their
+flops. The registers behind the clock gates came out up to 75 ps later than
+the free ones, so every early leaf gets delay buffers (20 ps each) up to
+the 95th percentile of the registers' arrival. Last, the top's registers and
+the partitions' registers are brought to the same mean arrival: the
+partition pins aim at the top registers' mean less the partition's own mean
+latency (191 ps at SS), with delay buffers ahead of the rest of the tree or
+of the H, and the size of the H's root for the last few picoseconds. The
+stage does this on placement parasitics, with the clock wires estimated on
+M7, and reports arrival, slew and leaf load per kind of sink, at SS in the
+stage and at TT after it (the run record Clock slew and balance across the
+hierarchy).
+
+Balancing the means of the two levels also makes the port reference the
+same in every timing session. The top's own run sees the partitions as
+timing views and takes its mean over the top's registers, and flat timing
+takes it over the registers of both levels. With the means equal, both pick
+the same latency.
+
+A register that the tree builder hangs more than 50 um from its leaf buffer
+moves to the nearest leaf buffer under the same clock gate. In the partition
+a macro clock pin joins the leaf net of its nearest register.
 
 Port budgets are counted from the mean clock arrival at the port registers
 (the sign-off's ``at_mean_arrival``), not from the clock pin. With a 530 ps
@@ -309,19 +333,106 @@ the straps under each bump. For drop analysis each macro draws 3.0 mW
 Size
 ----
 
-============ ================ ============ ======
-Level        Placed cells     Flops, about Macros
-============ ================ ============ ======
-``mir_part`` 21,000 each      4,400        6
-``mir_top``  12,000           2,000        6
-block        96,000           19,600       30
-============ ================ ============ ======
+The block was measured on the final databases of run part-8 (partition) and
+run top-5 (top). Every figure in this section was written by the size
+script (``SIZE_FORMAT=rst openroad -no_init -no_splash -exit
+scripts/size_report.tcl``), except the planned figures. Standard cells
+leave out the tap cells, the fillers and the two tie cells of each level,
+and the block counts each partition four times.
 
-Placed cells include the hold buffers on macro inputs (about five on each of
-the 584 partition and 652 top macro inputs, since each needs 50 ps of hold),
-the clock tree and repair buffers (design review R15). The partition's flops
-include 1,024 session-age bits. The queue depth moves the partition's count
-most, at about 200 flops and 600 cells per entry for both streams together.
+============ ============== ============== ============== ============ ======
+Level        Cells, planned Cells          Flops, planned Flops        Macros
+============ ============== ============== ============== ============ ======
+``mir_part`` 21,000 each    33,237 each    4,400 each     5,788 each   6
+``mir_top``  12,000         18,410         2,000          3,033        6
+block        96,000         151,358        19,600         26,185       30
+============ ============== ============== ============== ============ ======
+
+Flops account for only 6,585 of the 55,358 cells by which the block
+exceeds the estimate (1,388 per partition and 1,033 at the top), so the
+pipeline registers and the skid buffers are not what drives the difference.
+Most of it is logic, since a partition's session ages need about 5,100 logic
+cells for the per-session write decode and saturating step beside their
+1,024 flops, and 3,065 inverters sit on its flop outputs because the kit's
+scan flop has only an inverted output. The hold buffers come to 18,222
+against about 14,900 planned (five on each of the block's 2,988 macro
+inputs), and only 1,953 of them end at a macro input, because
+most delay register inputs, at the top chiefly those of the skid buffers
+(3,288) and the output queues (1,952).
+
+The cells of each level are:
+
+================== ================== =========== =======
+Item               ``mir_part``, each ``mir_top`` Block
+================== ================== =========== =======
+Standard cells     33,237             18,410      151,358
+Flops              5,788              3,033       26,185
+Clock gates        10                 22          62
+Latches            0                  0           0
+Clock tree buffers 680                367         3,087
+Hold buffers       2,936              6,478       18,222
+Repair cells       1,826              2,087       9,391
+Logic cells        21,997             6,423       94,411
+SRAM macros        6                  6           30
+================== ================== =========== =======
+
+================== ===== =========== =========== ======
+``mir_part`` unit  Flops Clock gates Logic cells Cells
+================== ===== =========== =========== ======
+``u_config``       10    0           21          31
+``u_eg``           2,445 5           8,976       11,426
+``u_ig``           2,444 5           9,173       11,622
+Output ports       0     0           227         227
+Own registers      889   0           3,600       4,489
+Clock tree buffers 0     0           0           680
+Hold buffers       0     0           0           2,936
+Repair cells       0     0           0           1,826
+================== ===== =========== =========== ======
+
+==================== ===== =========== =========== =====
+``mir_top`` unit     Flops Clock gates Logic cells Cells
+==================== ===== =========== =========== =====
+``u_alloc``          8     0           299         307
+``u_cfg``            150   0           597         747
+``u_core_reset``     4     0           5           9
+``u_queue0``         390   3           1,136       1,529
+``u_queue1``         390   3           1,153       1,546
+``u_reg_port``       95    0           271         366
+``u_register_reset`` 4     0           5           9
+``u_skid_eg0``       200   2           31          233
+``u_skid_eg1``       200   2           31          233
+``u_skid_eg2``       200   2           31          233
+``u_skid_eg3``       200   2           31          233
+``u_skid_ig0``       200   2           31          233
+``u_skid_ig1``       200   2           31          233
+``u_skid_ig2``       200   2           31          233
+``u_skid_ig3``       200   2           31          233
+No load              0     0           4           4
+Own registers        392   0           2,705       3,097
+Clock tree buffers   0     0           0           367
+Hold buffers         0     0           0           6,478
+Repair cells         0     0           0           2,087
+==================== ===== =========== =========== =====
+
+Synthesis flattens the partition and all of the top except its region
+modules, so most logic cells carry made-up names. The script counts such a
+cell with the unit that most of its loads belong to, found through buffers
+and other unnamed logic, so the split of logic between units is an estimate
+and the totals are exact. A register that drives a submodule's output takes
+the name of the net above it. The LFSRs, event counters, read data and
+output registers of both streams are therefore counted under own registers
+in the partition, with the logic that feeds them. At the top that row holds
+the four 97-bit bus registers and the partition resets. The output ports
+row holds the inverters between the partition's output registers and its
+port buffers, and the four cells without a load at the top drive nothing.
+
+Every flop is a scan flop swapped one for one under its RTL name, except the
+four asynchronous-reset flops of the top's reset synchronizers, so scan adds
+no flops. Deeper in the partition (``SIZE_UNIT_DEPTH=2``), each stream's
+session ages hold 512 flops and about 2,550 logic cells, its descriptor
+queue 409 flops and about 190 logic cells at depth 4, and its own stage,
+staging and recent-write registers about 1,395 flops. Hold buffers are counted
+apart from the units they feed, and the listing gives them by unit as well.
 
 Cycle budget
 ------------

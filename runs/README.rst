@@ -34,6 +34,15 @@ top-4     as above                       sign-off   +10.4    0.0      +6.7      
 part-8    scripts of top-5, same path    sign-off   +19.3    0.0      +7.3      0        0     33,239    4,728
 top-5     macro clocks, grid, full ECO   global rt. -25.9    -25.9    -6.0      0        n/a   18,376    2,487
 top-5     as above                       sign-off   +14.7    0.0      +2.9      0        0     18,412    2,491
+clean-1   make signoff of 9a7fe83, top   clock tree -6.3     -10.8    +7.6      n/a      n/a   15,826    2,284
+clean-1   as above                       global rt. +11.5    0.0      +9.2      0        n/a   17,469    2,414
+top-6     new clock tree on top-5 place  clock tree -30.3    -218.5   +3.8      n/a      n/a   14,142    2,158
+top-6     as above                       global rt. +10.8    0.0      -7.4      0        n/a   16,095    2,320
+clean-2   make signoff of f134850, top   clock tree -32.7    -179.2   +8.4      n/a      n/a   14,341    2,171
+clean-2   as above                       global rt. +1.1     0.0      -0.3      0        n/a   15,180    2,246
+clean-2   as above, stopped              det. route n/a      n/a      n/a       0        3     n/a       n/a
+clean-3   make signoff of fda1de6, top   clock tree -32.7    -179.2   +8.4      n/a      n/a   14,341    2,171
+clean-3   as above                       global rt. +6.4     0.0      -38.7     0        n/a   15,380    2,260
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -61,3 +70,17 @@ The records of the runs that decided something are in this folder:
   partition's static drop under its share.
 - ``top_route.rst``: the trial layouts that routed the top, top-4 and its
   sign-off run, and top-5.
+- ``clean_rebuild.rst``: clean-1, the first ``make signoff`` from a clean
+  clone, whose partition repeated part-8 byte for byte and whose top did
+  not repeat top-5, and the clean builds clean-2 that stopped before GDS.
+- ``top_clock_balance.rst``: the clock slew miss of top-5, the partitions'
+  late clock pins, and the clock tree stage that balances both levels
+  (top-6).
+- ``flat_timing_misses.rst``: the scan input path and the trigger hold that
+  flat timing of top-5 missed.
+- ``top_exceptions.rst``: every timing exception of the top with the
+  endpoints it covers.
+- ``top_mutants.rst``: the two mutants that no port test can catch, and a
+  weakness found on the way.
+- ``handoff_reading.rst``: one reading of the hand-off views as chip
+  integration would read them.

@@ -180,6 +180,20 @@ The two timed endpoints that went are the bypass mux inputs in func
 (``u_core_reset._8_/A1`` and ``u_register_reset._8_/A1``), as a comparison
 of the audit's endpoint lists shows. The shift lists are unchanged.
 
+Scan inputs in functional mode
+------------------------------
+
+After this record the functional constraints gained one more exception, a
+multicycle path of two cycles for setup (and the hold check where it was)
+from the 37 ``scan_in`` ports, because scan enable is held at 0 in that mode
+and the scan flops' checks at ``SI`` carry no condition on the enable. It
+covers the first flop of each chain (37 endpoints, 32 of them inside the
+partitions, which the top's own run sees as the partitions' ``scan_in``
+pins). Flat timing proves in every functional run that each path from a
+scan input ends at a scan input whose enable is held at 0 (the run record
+Flat timing: the scan input and the trigger hold). The full sign-off run of
+clean-2 counts it with the rest.
+
 Not checked
 -----------
 
@@ -193,8 +207,8 @@ Not checked
   designed crossings today, but a new direct path between the domains would
   fall under them without notice except through the ``excepted_endpoints``
   figure.
-- ``runs/signoff.csv`` still holds 20 exceptions and 886 excepted endpoints
-  for the top. The exceptions figure is now 10% above it, so the ``record``
-  check of a full run will fail until the row is written again.
+- ``runs/signoff.csv`` held 20 exceptions and 886 excepted endpoints for the
+  top when this record was made. The clean build's sign-off runs with
+  ``--record`` and writes the row again.
 - The stability of the held fields while their request is synchronized is
   left to the bench, as the crossings check notes.

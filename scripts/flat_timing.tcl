@@ -407,3 +407,11 @@ close $out
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > ${stem}_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> ${stem}_paths.txt
 puts "flat_timing: wrote $stem.txt, ${stem}_arrival.txt and ${stem}_paths.txt"
+
+# Verdict
+# A setup or hold miss anywhere fails the run, after the reports are written
+set misses [expr {[dict get $violations setup] + [dict get $violations hold]}]
+if {$misses} {
+  stop "[dict get $violations setup] setup and [dict get $violations hold] hold violations in $mode at $corner"
+}
+puts "flat_timing: PASS, $mode at $corner"

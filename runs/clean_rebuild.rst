@@ -1,0 +1,113 @@
+Clean rebuild of commit 9a7fe83
+===============================
+
+Run clean-1 is ``make signoff`` from a clean clone of commit 9a7fe83 (the
+scripts of top-5 and part-8 with the die-area goals added to the locked
+limits), in an empty build folder, at 8 threads. It is the first build of
+the whole block from committed files alone. Top-5 had been run one stage at
+a time with stamps brought up to date by hand.
+
+Partition
+---------
+
+The partition came out byte for byte as part-8 (and part-7):
+
+=========================== ============ ============
+File                        clean-1      part-8
+=========================== ============ ============
+``6_final.def``             747b46644e2b 747b46644e2b
+``6_final.v``               5e6b80706414 5e6b80706414
+``mir_part.lef``            66adca8e182b 66adca8e182b
+``mir_part_ss.lib``         dadc90a103ef dadc90a103ef
+``mir_part_ff.lib``         36a08da20a3b 36a08da20a3b
+=========================== ============ ============
+
+(first 12 digits of the MD5 sums)
+
+Top
+---
+
+The top did not repeat top-5. Its synthesized netlist already differs:
+
+::
+
+    md5 1_synth.v   top-5 cbcffc20fcdb   clean-1 0042919cd0b7
+
+Both netlists have the same size, the same line count and, once the
+numbered internal net names (``\u_cfg._166_``) are replaced by one
+placeholder, the same text. Only the numbering of the internal nets inside
+the modules that synthesis keeps whole until the end (the centre and corner
+regions, ``u_cfg``, ``u_queue0`` and ``u_queue1`` among them) moves, by 32
+in the example above. Two syntheses of the same commit in the same checkout
+gave two more numberings, so the cause is not the checkout's path. Running
+Yosys with ``YOSYS_MAX_THREADS=1``, or with address randomization off
+(``setarch -R``), did not make it repeat either, and neither did sorting
+the region modules before they are renumbered. We have not found the
+source. The netlists are the same circuit, but the placer and the repairs
+see other names, and the layout follows a different path from there:
+
+=================== ============= ============= ============ ============
+Stage               top-5 WNS     clean-1 WNS   top-5 cells  clean-1 cells
+=================== ============= ============= ============ ============
+placement           +18.7 ps      +15.0 ps      11,344       11,365
+clock tree          -30.5 ps      -6.3 ps       16,269       15,826
+global route        -25.9 ps      +11.5 ps      18,376       17,469
+=================== ============= ============= ============ ============
+
+(figures at SS after each stage's repairs, on placement or global route
+parasitics)
+
+Clean-1 routed the top with no router violations. So committed files do
+rebuild the block, but the top is reproducible only as a circuit, not bit
+for bit, and a figure of one top run does not carry over to the next
+build. The README's figures therefore come from the clean run that is
+signed off, and not from a stage run by hand.
+
+The run was stopped after both levels reached GDS, before its sign-off
+runs, to leave the machine to the clean build of the next commit. The
+partition is the same as part-8, whose sign-off passed. For the top only
+the check that top-5 failed was run:
+
+::
+
+    signoff run signoff/mir_top.toml --only clocks -j 4
+    OPEN  clocks       14 of 16 items passed, 247 s
+            fail slew/func/TT: 87.303 ps (at most 60), u_queue0.queue_write_enable$_SDFF_PN0_/CLK; 9 of 3033 pins over
+
+So the old clock tree stage fails the slew limit on this layout too (9 pins
+up to 87.3 ps, against 12 up to 103.8 ps on top-5), as the queue macros
+still share a leaf buffer with flops. The run record Clock slew and balance
+across the hierarchy has the change that followed.
+
+Clean builds of the closure commits (clean-2)
+---------------------------------------------
+
+Two clean builds of the closure work stopped before GDS, and each led to a
+change:
+
+- Commit 6e00484 stopped at the top's global placement, where
+  ``check_setup`` found the partitions' scan input pins unconstrained under
+  the full false path that the functional constraints then put on the scan
+  inputs. Commit f134850 gives those paths a second setup cycle instead (the
+  run record Flat timing: the scan input and the trigger hold).
+- Commit f134850 placed the top, built its tree (partition pins 235.9 to
+  236.2 ps, no clock pin over 60 ps of slew at TT) and routed it globally
+  with no overflow, setup +1.1 ps at SS and hold -0.3 ps at FF before the
+  ECO. Its detailed route then held 2 or 3 violations on M3 (one spacing,
+  two shorts) through its stubborn-tile iterations, still at the 46th of 64
+  after more than an hour, and the stage's gate would have stopped
+  ``make signoff``. We stopped it there.
+
+At the top the ECO destroys every signal wire and routes again, so the
+first route only feeds the ECO's extraction. Commit fda1de6 lets the top's
+first route stop after 24 iterations and pass its leftovers to the ECO,
+whose own route keeps the gate. The partition keeps 64 iterations and its
+gate.
+
+Clean-3 (commit fda1de6) rebuilt the partition byte for byte as part-8
+again. Its top netlist had yet another numbering of internal nets, and its
+tree stage gave exactly clean-2's figures, while global route (setup +6.4 ps,
+hold -38.7 ps at FF before the ECO, against +1.1 and -0.3 ps in clean-2)
+differed. Its detailed route ended its 24 iterations with 3 violations left
+to the ECO, whose full reroute was still running when this session's time
+ran out, so clean-3 gave no sign-off verdict.
