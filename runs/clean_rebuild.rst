@@ -109,5 +109,16 @@ again. Its top netlist had yet another numbering of internal nets, and its
 tree stage gave exactly clean-2's figures, while global route (setup +6.4 ps,
 hold -38.7 ps at FF before the ECO, against +1.1 and -0.3 ps in clean-2)
 differed. Its detailed route ended its 24 iterations with 3 violations left
-to the ECO, whose full reroute was still running when this session's time
-ran out, so clean-3 gave no sign-off verdict.
+to the ECO, all at x = 154 to 156 um and y = 160 to 161 um, inside the
+fenced channel of output 0 (``output0``, placed at about 70% in top-5):
+
+::
+
+    violation type: Metal Spacing   srcs: net:VDD net:net3451   on Layer M3
+    violation type: Metal Spacing   srcs: net:VDD net:net3451   on Layer M3
+    violation type: Short           srcs: net:u_queue0._317_ net:u_queue0._978_   on Layer M2
+
+The ECO's full reroute was still running when this session's time ran out,
+so clean-3 gave no sign-off verdict. Clean-2's stubborn violations were of
+the same kinds (one spacing and two shorts, on M3), and the channel's
+density is the first thing to look at if the ECO's route stops on them.
