@@ -181,7 +181,7 @@ $(TOP)/5_route.spef:
 $(eval $(call hashed,$(TOP)/5_route.spef,$(TOP)/5_route.odb flow/extract.tcl $(FLOW_TOP)))
 $(TOP)/5_3_eco.odb:
 	$(call stage,mir_top,eco,5_3_eco)
-$(eval $(call hashed,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(TOP)/5_route.spef $(PART_VIEWS) flow/eco.tcl $(FLOW_TOP)))
+$(eval $(call hashed,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(TOP)/5_route.spef $(PART_VIEWS) flow/eco.tcl flow/eco_clock.tcl flow/clock_report.tcl $(FLOW_TOP)))
 $(TOP)/6_final.odb:
 	$(call stage,mir_top,final,6_final)
 $(eval $(call hashed,$(TOP)/6_final.odb,$(TOP)/5_3_eco.odb $(PART_VIEWS) $(PART)/6_final.lef $(PART)/6_final.gds flow/final.tcl flow/stream_gds.py $(FLOW_TOP)))

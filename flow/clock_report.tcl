@@ -17,6 +17,18 @@ proc clock_pin_arrival {pin {clock clk}} {
   return $latest
 }
 
+# Mean clock arrival over the registers of clk
+proc register_mean {} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set time [clock_pin_arrival $pin clk]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 proc percentile {sorted fraction} {
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }

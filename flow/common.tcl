@@ -318,3 +318,49 @@ proc report_corner_slacks {stage} {
   }
   close $out
 }
+
+# Clock buffers that the flow adds by hand, and the driver of a net
+proc new_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A buffer ahead of the loads given, on their net
+proc insert_delay {master name x y net loads} {
+  set delay [new_clock_buffer $master $name $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$delay findITerm Y] getNet]
+  }
+  [$delay findITerm A] connect $net
+  return $delay
+}
+
+# A buffer out, its loads back on its input net
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}

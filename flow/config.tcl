@@ -128,12 +128,17 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 # Top SRAM clock buffers by load (up to 30 fF, 60 fF, more)
 set macro_clock_buffer {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-# Partition clock branch at the top: an H just above the partitions. The
+# Partition clock branch at the top: an H 25 um above the partitions. At
+# 3 um, in the band where the partitions' north-edge signals turn, the
+# router took its long nets up to 40 um higher to find M6 tracks (1.6 to 2
+# times their Steiner length; run clean-3), and global route put the pins
+# at 312 to 346 ps; at 25 um, on the same placement, 267 to 280 ps. The
 # partition's own mean latency from its clock pin is 188 to 194 ps at SS in
 # flat timing of part-8 in top-5. The plan's budget for the pins is 250 ps,
-# and the stage warns above 240 ps on placement parasitics.
+# and the stage warns above 240 ps on placement parasitics; the timing ECO
+# balances the branch again on the routed parasitics (flow/eco_clock.tcl).
 set partition_branch_buffer BUFx12_ASAP7_75t_SL
-set partition_branch_height 3.0
+set partition_branch_height 25.0
 set partition_register_latency 191.0
 set partition_clock_budget 240.0
 set partition_root_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}

@@ -70,14 +70,6 @@ estimate_parasitics -placement
 # register more than 50 um from its leaf buffer moves to the nearest leaf
 # buffer under the same clock gate or root.
 set stray_distance 50.0
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 proc clock_root {net} {
   while {[set driver [driver_of $net]] ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set net [[[$driver getInst] findITerm A] getNet]

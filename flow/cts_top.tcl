@@ -1,16 +1,5 @@
 # Top clock tree: a buffer for each SRAM and a branch of its own for the partitions
 
-proc new_clock_buffer {master name x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  return $inst
-}
-
 proc timed {} {
   estimate_parasitics -placement
   report_checks -path_delay max -format end > /dev/null
@@ -184,7 +173,7 @@ while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
   lappend feeds [$net getName]
 }
 
-# H over the four pins, just above the partitions' top edge
+# H over the four pins, above the partitions' top edge
 set pins_by_x [lsort -command {apply {{a b} {
   expr {[lindex [pin_centre $a] 0] - [lindex [pin_centre $b] 0]}
 }}} $partition_pins]
@@ -214,25 +203,6 @@ proc partition_pin_latest {pins} {
     }
   }
   return $latest
-}
-proc register_mean {} {
-  set times {}
-  foreach pin [all_registers -clock_pins] {
-    set time [clock_pin_arrival $pin clk]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-proc insert_delay {master name x y net loads} {
-  set delay [new_clock_buffer $master $name $x $y]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect [[$delay findITerm Y] getNet]
-  }
-  [$delay findITerm A] connect $net
-  return $delay
 }
 set_propagated_clock [all_clocks]
 
@@ -302,17 +272,7 @@ for {set delays 0} {$delays <= 2} {incr delays} {
 }
 lassign [lindex [lsort -real -index 0 $options] 0] score delays master latest gap
 for {set index 2} {$index > $delays} {incr index -1} {
-  set delay [$block findInst clkbuf_part_delay_$index]
-  set input [[$delay findITerm A] getNet]
-  set output [[$delay findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $output
+  remove_clock_buffer [$block findInst clkbuf_part_delay_$index]
 }
 $root swapMaster [[ord::get_db] findMaster $master]
 timed

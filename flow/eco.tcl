@@ -46,6 +46,11 @@ foreach name [lsort -unique $leaf_drivers] {
   puts "eco: $name is now BUFx16f_ASAP7_75t_$vt"
 }
 
+# Partition clock branch, balanced again on these parasitics
+if {$level eq "mir_top"} {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+}
+
 # Repair
 # Fillers come out so that new buffers find sites. Unchanged cells are
 # locked, so legalization moves only what the repair added or resized.

@@ -1,0 +1,240 @@
+# Top: the partition clock branch balanced again on the first route's parasitics
+#
+# Sourced by eco.tcl at the top, with the extracted parasitics read. The
+# clock tree stage balances the branch on placement parasitics, and on the
+# routed top of commit fda1de6 (run clean-3) the pins came out 40 to 60 ps
+# later than estimated and 21.6 ps apart: the router took the branch's
+# long nets 35 um above the partitions' busy top edge to find free M6
+# tracks, so they were 1.6 to 2 times their Steiner length. Here, on the
+# extracted parasitics of the slow corner:
+#  1. the branch's root and side buffers and the pin buffers take the size
+#     that gives the earliest latest pin;
+#  2. each pin buffer is resized (one delay buffer ahead of it where sizing
+#     alone cannot reach) until every pin is within a few picoseconds of
+#     the latest;
+#  3. delay buffers ahead of the top's register tree come out (or go in)
+#     until the mean arrival at the partitions' registers (the pins plus
+#     their own latency) and at the top's registers differ by less than
+#     half a delay buffer.
+# The full reroute that follows follows the same guides, and final
+# extraction and flat timing give the figures that count.
+source [file join [file dirname [info script]] clock_report.tcl]
+
+set eco_clock_report $reports/5_3_eco_clock.txt
+set eco_clock_log {}
+proc eco_clock_note {line} {
+  global eco_clock_log
+  puts "eco: $line"
+  lappend eco_clock_log $line
+}
+
+proc eco_updated {} {
+  report_checks -path_delay max -format end > /dev/null
+}
+
+proc eco_partition_pins {} {
+  set pins {}
+  foreach inst [block_instances] {
+    if {[[$inst getMaster] getName] eq $::part_master} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  if {[llength $pins] != 4} {
+    error "eco: [llength $pins] partition clock pins, expected 4"
+  }
+  return $pins
+}
+
+# Arrival at each partition clock pin, by instance name
+proc eco_pin_arrivals {} {
+  eco_updated
+  set arrivals [dict create]
+  foreach pin [eco_partition_pins] {
+    set time [clock_pin_arrival $pin clk]
+    if {$time eq ""} {
+      error "eco: no clock arrival at [get_full_name $pin]"
+    }
+    dict set arrivals [get_full_name [get_cells -of_objects $pin]] $time
+  }
+  return $arrivals
+}
+
+proc eco_latest {arrivals} {
+  return [tcl::mathfunc::max {*}[dict values $arrivals]]
+}
+proc eco_spread {arrivals} {
+  return [expr {[eco_latest $arrivals] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+}
+
+proc eco_format {arrivals} {
+  set text {}
+  dict for {name time} $arrivals {
+    lappend text [format "%s %.1f" $name $time]
+  }
+  return [join $text ", "]
+}
+
+proc eco_find {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_swap {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# The branch buffer that drives each partition's clock pin
+proc eco_pin_buffer {part} {
+  set net [[[eco_find $part] findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco: no driver on the clock pin of $part"
+}
+
+set branch_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+  BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set branch_drivers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set eco_pin_tolerance 2.0
+
+set arrivals [eco_pin_arrivals]
+eco_clock_note [format "partition clock pins on the first route: %s (latest %.1f, %.1f ps apart)" \
+  [eco_format $arrivals] [eco_latest $arrivals] [eco_spread $arrivals]]
+eco_clock_note [format "top registers at %.1f ps on average" [register_mean]]
+
+# 1. Sizes for the earliest latest pin
+set parts [lsort [dict keys $arrivals]]
+set pin_buffers [lmap part $parts {eco_pin_buffer $part}]
+set shared {}
+# The buffer that feeds the branch's root (at the top the clock port's
+# buffer, which also feeds the register tree) comes first
+set feed_driver [driver_of [[[eco_find clkbuf_part_root] findITerm A] getNet]]
+if {$feed_driver ne "" && [string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+  lappend shared [$feed_driver getInst]
+}
+foreach name {clkbuf_part_root clkbuf_part_west clkbuf_part_east} {
+  lappend shared [eco_find $name]
+}
+foreach round {1 2} {
+  foreach inst [concat $shared $pin_buffers] {
+    set best ""
+    foreach master $branch_drivers {
+      eco_swap $inst $master
+      set latest [eco_latest [eco_pin_arrivals]]
+      if {$best eq "" || $latest < [lindex $best 0] - 0.2} {
+        set best [list $latest $master]
+      }
+    }
+    eco_swap $inst [lindex $best 1]
+  }
+}
+set arrivals [eco_pin_arrivals]
+eco_clock_note [format "after sizing for speed: %s (latest %.1f, %.1f ps apart); %s" \
+  [eco_format $arrivals] [eco_latest $arrivals] [eco_spread $arrivals] \
+  [join [lmap inst $shared {format "%s %s" [$inst getName] [[$inst getMaster] getName]}] ", "]]
+
+# 2. Early pins come up to the latest
+set block [ord::get_db_block]
+set pin_delays 0
+foreach round {1 2 3} {
+  set arrivals [eco_pin_arrivals]
+  set target [eco_latest $arrivals]
+  foreach part $parts buffer $pin_buffers {
+    set time [dict get [eco_pin_arrivals] $part]
+    if {$target - $time <= $eco_pin_tolerance} {
+      continue
+    }
+    set best ""
+    foreach master $branch_sizes {
+      eco_swap $buffer $master
+      set time [dict get [eco_pin_arrivals] $part]
+      set miss [expr {abs($target - $time)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $master $time]
+      }
+    }
+    eco_swap $buffer [lindex $best 1]
+    # Out of the sizes' reach: one delay buffer ahead of the pin buffer,
+    # beside it, then the sizes again in the next round
+    if {[lindex $best 2] < $target - 8.0 && ![string match clkbuf_part_pin_delay* [[[driver_of [[$buffer findITerm A] getNet]] getInst] getName]]} {
+      incr pin_delays
+      lassign [$buffer getLocation] x y
+      set input [$buffer findITerm A]
+      set delay [insert_delay $partition_delay_buffer clkbuf_part_pin_delay_$pin_delays \
+        [expr {$x - int(1.5 * [$block getDbUnitsPerMicron])}] $y [$input getNet] [list $input]]
+      eco_clock_note "delay buffer [$delay getName] ahead of [$buffer getName]"
+    }
+  }
+}
+set arrivals [eco_pin_arrivals]
+eco_clock_note [format "after balancing: %s (latest %.1f, %.1f ps apart); pin buffers %s" \
+  [eco_format $arrivals] [eco_latest $arrivals] [eco_spread $arrivals] \
+  [join [lmap inst $pin_buffers {[$inst getMaster] getName}] ", "]]
+
+# 3. The two levels' register means together
+proc eco_gap {} {
+  set arrivals [eco_pin_arrivals]
+  set pins_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / 4.0}]
+  return [expr {$pins_mean + $::partition_register_latency - [register_mean]}]
+}
+# Chain of delay buffers ahead of the top's register tree, from the clock
+# tree stage: clkbuf_tree_delay_1 drives the tree, the highest number takes
+# the feed. Those between two others sit on nets of about 1 um and can
+# leave without a new wire of any length.
+proc eco_tree_delays {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clkbuf_tree_delay_(\d+)$} [$inst getName] -> index]} {
+      lappend names [list $index [$inst getName]]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $names] {lindex $entry 1}]
+}
+set gap [eco_gap]
+eco_clock_note [format "partition registers minus top registers, on average: %.1f ps" $gap]
+set removed 0
+while {$gap < -$leaf_delay_step / 2.0} {
+  set chain [eco_tree_delays]
+  if {[llength $chain] < 3} {
+    break
+  }
+  set name [lindex $chain 1]
+  remove_clock_buffer [eco_find $name]
+  incr removed
+  set gap [eco_gap]
+  eco_clock_note [format "%s out of the top's tree: %.1f ps" $name $gap]
+}
+set added 0
+while {$gap > $leaf_delay_step / 2.0 && $added < 4} {
+  set chain [eco_tree_delays]
+  if {![llength $chain]} {
+    break
+  }
+  set first [eco_find [lindex $chain 0]]
+  set output [[$first findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [$first getLocation] x y
+  incr added
+  set delay [insert_delay $partition_delay_buffer clkbuf_tree_delay_eco_$added \
+    [expr {$x - $added * int(1.0 * [$block getDbUnitsPerMicron])}] $y $output $loads]
+  set gap [eco_gap]
+  eco_clock_note [format "[$delay getName] ahead of the top's tree: %.1f ps" $gap]
+}
+
+set arrivals [eco_pin_arrivals]
+eco_clock_note [format "partition clock pins: %s (latest %.1f, %.1f ps apart); top registers at %.1f ps on average; gap %.1f ps" \
+  [eco_format $arrivals] [eco_latest $arrivals] [eco_spread $arrivals] [register_mean] [eco_gap]]
+set out [open $eco_clock_report w]
+puts $out "# Partition clock branch on the first route's parasitics, slow corner (flow/eco_clock.tcl)"
+puts $out [join $eco_clock_log "\n"]
+close $out
