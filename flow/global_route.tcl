@@ -52,6 +52,16 @@ global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $reports/5_1_congestion_repaired.rpt
 set overflow [route_overflow [utl::teeStringEnd]]
 puts "flow: global route overflow after repair $overflow"
+# The incremental route can leave a little overflow where the repairs
+# moved cells (clean-5's top: 1), which a full route of the same placement
+# removes (0 there, in 69 s)
+if {$overflow > 0} {
+  utl::teeStringBegin
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $reports/5_1_congestion_again.rpt
+  set overflow [route_overflow [utl::teeStringEnd]]
+  puts "flow: global route overflow after a full route of the repaired placement $overflow"
+}
 check_placement -verbose
 
 # Antennas
