@@ -46,16 +46,19 @@ foreach name [lsort -unique $leaf_drivers] {
   puts "eco: $name is now BUFx16f_ASAP7_75t_$vt"
 }
 
-# Partition clock branch, balanced again on these parasitics
-if {$level eq "mir_top"} {
-  source [file join [file dirname [info script]] eco_clock.tcl]
-}
-
 # Repair
 # Fillers come out so that new buffers find sites. Unchanged cells are
 # locked, so legalization moves only what the repair added or resized.
 remove_fillers
 global_route -start_incremental
+
+# Partition clock branch, balanced again on these parasitics. It runs
+# inside the incremental route, so that the nets it adds are routed: run
+# ahead of it, a delay buffer's new net got no route and no parasitics.
+if {$level eq "mir_top"} {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+}
+
 # The top's ECO routes every signal net again. Repaired to +5 ps, its
 # final setup WNS at SS came out at +18.3 ps in clean-4 and at -4.5 ps on
 # clean-3's first route with commit 3d3aea0 (skid request to the output
