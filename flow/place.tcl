@@ -15,6 +15,18 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_input_buffer -net_name ${port}_buffered
 }
 
+# Tie cells
+# Synthesis maps each constant value to one tie cell for the whole level.
+# At the top that tie-high net (266 pins) reached both reset synchronizers,
+# and sign-off read 0.89 ns of slew at their D and SETN pins against 0.32 ns
+# (clean-4). Each tie load gets a tie cell of its own beside it.
+if {$level eq "mir_top"} {
+  foreach {cell port} [list TIEHIx1_ASAP7_75t_$primary_vt H TIELOx1_ASAP7_75t_$primary_vt L] {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+  }
+}
+
 # Electrical repair
 # repair_design leaves nets under case analysis alone, but scan enable
 # reaches every scan flop and at the top test mode runs the length of the
