@@ -331,6 +331,15 @@ proc new_clock_buffer {master name x y} {
   return $inst
 }
 
+# The first cell above a clock net that is no buffer (a clock gate), or the
+# net at the top of the buffers
+proc clock_root {net} {
+  while {[set driver [driver_of $net]] ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$driver eq "" ? [$net getName] : [[$driver getInst] getName]}]
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

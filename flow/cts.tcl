@@ -70,12 +70,6 @@ estimate_parasitics -placement
 # register more than 50 um from its leaf buffer moves to the nearest leaf
 # buffer under the same clock gate or root.
 set stray_distance 50.0
-proc clock_root {net} {
-  while {[set driver [driver_of $net]] ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return [expr {$driver eq "" ? [$net getName] : [[$driver getInst] getName]}]
-}
 proc distance_um {a b} {
   lassign [$a getAvgXY] found ax ay
   lassign [$b getAvgXY] found bx by

@@ -122,13 +122,55 @@ global_route -end_incremental -allow_congestion
 # At the top the router stopped on scan enable pins that the repair had not
 # touched (DRT-1231, no access point), also with free sites beside every
 # changed cell. There every signal wire is redrawn from the global route.
-if {$eco_full_route($level)} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# The clock network's nets that the ECO left alone keep their wires: on
+# clean-4's top, routed again from its guides, a leaf buffer's feed came
+# out about 90 ps slower and put a port register 57 ps from the port
+# registers' mean, against 45.5 ps at sign-off.
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set todo {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+        lappend todo [$iterm getNet]
+      }
     }
   }
-  puts "eco: every signal net rerouted"
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input [expr {[string match ICG* $master] ? "CLK" : ([regexp {^(BUF|INV)} $master] ? "A" : "")}]
+    if {$input ne "" && [$inst findITerm $input] ne "NULL" && [[$inst findITerm $input] getNet] ne "NULL"} {
+      lappend todo [[$inst findITerm $input] getNet]
+    }
+  }
+  return $nets
+}
+if {$eco_full_route($level)} {
+  set clock_nets [clock_network_nets]
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $clock_nets [$net getName]]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: every signal net rerouted but $kept untouched clock nets of [dict size $clock_nets]"
 }
 
 detailed_route -output_drc $reports/5_3_eco_drc.rpt \

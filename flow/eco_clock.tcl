@@ -15,7 +15,9 @@
 #  3. delay buffers ahead of the top's register tree come out (or go in)
 #     until the mean arrival at the partitions' registers (the pins plus
 #     their own latency) and at the top's registers differ by less than
-#     half a delay buffer.
+#     half a delay buffer;
+#  4. a register on a port path far from those registers' mean clock
+#     arrival moves to a nearby leaf net nearer the mean.
 # The full reroute that follows follows the same guides, and final
 # extraction and flat timing give the figures that count.
 source [file join [file dirname [info script]] clock_report.tcl]
@@ -229,6 +231,108 @@ while {$gap > $leaf_delay_step / 2.0 && $added < 4} {
     [expr {$x - $added * int(1.0 * [$block getDbUnitsPerMicron])}] $y $output $loads]
   set gap [eco_gap]
   eco_clock_note [format "[$delay getName] ahead of the top's tree: %.1f ps" $gap]
+}
+
+# 4. Registers on port paths
+# Sign-off holds every register on a port path within 5% of the period
+# (45.5 ps) of their mean clock arrival. On clean-4's routed top one of
+# them (east_bus1[60]) came 57 ps late, behind a leaf buffer at the end of
+# a long wire. A port register more than 36 ps from the mean moves to the
+# nearest leaf net under the same clock root, within 40 um, whose
+# registers are within 15 ps of the mean.
+proc eco_port_registers {} {
+  set ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name ni {clk reg_clk} && $name ni $::async_inputs($::level) && ![regexp {^(scan_|test_mode)} $name]} {
+      lappend ports $port
+    }
+  }
+  set pins [dict create]
+  foreach end [find_timing_paths -from [get_ports [lmap port $ports {get_full_name $port}]] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set pins [get_full_name [get_property $end endpoint]] 1
+  }
+  foreach end [find_timing_paths -to [get_ports [lmap port $ports {get_full_name $port}]] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set pins [get_full_name [get_property $end startpoint]] 1
+  }
+  set registers [dict create]
+  foreach name [dict keys $pins] {
+    set cell [get_cells -of_objects [get_pins $name]]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin eq "" || [get_property $cell ref_name] eq $::part_master} {
+      continue
+    }
+    set time [clock_pin_arrival $clock_pin clk]
+    if {$time ne ""} {
+      dict set registers [sta::sta_to_db_inst $cell] $time
+    }
+  }
+  return $registers
+}
+proc eco_port_spread {registers} {
+  set times [dict values $registers]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set worst [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $mean)}}]]
+  return [list $mean $worst]
+}
+eco_updated
+set port_registers [eco_port_registers]
+lassign [eco_port_spread $port_registers] port_mean port_worst
+eco_clock_note [format "%d registers on port paths of clk, mean %.1f ps, farthest %.1f ps from it" \
+  [dict size $port_registers] $port_mean $port_worst]
+# Leaf nets: mean arrival of their registers, clock root, driver place
+set leaf_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  set time [clock_pin_arrival $pin clk]
+  if {$time eq ""} {
+    continue
+  }
+  dict lappend leaf_nets [sta::sta_to_db_net [get_nets -of_objects $pin]] $time
+}
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+dict for {inst time} $port_registers {
+  if {abs($time - $port_mean) <= 36.0} {
+    continue
+  }
+  set name [$inst getName]
+  set iterm [$inst findITerm CLK]
+  set own [$iterm getNet]
+  set root [clock_root $own]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  dict for {net times} $leaf_nets {
+    if {$net eq $own} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set driver [driver_of $net]
+    if {abs($mean - $port_mean) > 15.0 || $driver eq "" || [clock_root $net] ne $root
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+    if {$distance <= 40.0 && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $net $mean]
+    }
+  }
+  if {$best eq ""} {
+    eco_clock_note [format "%s at %.1f ps: no leaf net near it within 15 ps of the mean" $name $time]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best 1]
+  incr moved
+  eco_clock_note [format "%s at %.1f ps moves to %s (%.1f ps, %.1f um away)" $name $time \
+    [[lindex $best 1] getName] [lindex $best 2] [lindex $best 0]]
+}
+if {$moved} {
+  eco_updated
+  lassign [eco_port_spread [eco_port_registers]] port_mean port_worst
+  eco_clock_note [format "registers on port paths of clk: mean %.1f ps, farthest %.1f ps from it" $port_mean $port_worst]
 }
 
 set arrivals [eco_pin_arrivals]
