@@ -43,6 +43,14 @@ clean-2   as above                       global rt. +1.1     0.0      -0.3      
 clean-2   as above, stopped              det. route n/a      n/a      n/a       0        3     n/a       n/a
 clean-3   make signoff of fda1de6, top   clock tree -32.7    -179.2   +8.4      n/a      n/a   14,341    2,171
 clean-3   as above                       global rt. +6.4     0.0      -38.7     0        n/a   15,380    2,260
+clean-3   first route, flat timing       det. route -2.2     -2.2     -24.2     0        3     n/a       n/a
+clean-4   make signoff of 3e1eef5, top   clock tree -2.4     -2.4     +8.9      n/a      n/a   14,315    2,166
+clean-4   as above                       global rt. +13.8    0.0      -10.5     0        n/a   15,745    2,282
+clean-4   as above, ECO and extraction   final      +0.7     0.0      +2.3      0        0     16,139    2,311
+top-7     H at 3 um, clean-3's placement global rt. +6.4     0.0      -38.7     0        n/a   15,380    2,260
+top-8     H at 25 um, clean-3's place.   global rt. +4.8     0.0      -23.8     0        n/a   16,634    2,352
+top-9     branch balanced in the ECO     final      -4.5     -9.1     +3.7      0        0     15,581    2,276
+clean-5   make signoff of 3d3aea0, top   global rt. +2.9     0.0      -3.1      1        n/a   16,366    2,328
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -72,10 +80,13 @@ The records of the runs that decided something are in this folder:
   sign-off run, and top-5.
 - ``clean_rebuild.rst``: clean-1, the first ``make signoff`` from a clean
   clone, whose partition repeated part-8 byte for byte and whose top did
-  not repeat top-5, and the clean builds clean-2 that stopped before GDS.
+  not repeat top-5, the clean builds clean-2 and clean-3 that stopped
+  before GDS, clean-4, the first to reach sign-off at both levels, and the
+  builds after it.
 - ``top_clock_balance.rst``: the clock slew miss of top-5, the partitions'
   late clock pins, and the clock tree stage that balances both levels
-  (top-6).
+  (top-6); clean-3's routed branch, the H raised above the partitions
+  (top-7, top-8) and the branch balanced again in the ECO (top-9).
 - ``flat_timing_misses.rst``: the scan input path and the trigger hold that
   flat timing of top-5 missed.
 - ``top_exceptions.rst``: every timing exception of the top with the

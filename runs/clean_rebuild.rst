@@ -122,3 +122,60 @@ The ECO's full reroute was still running when this session's time ran out,
 so clean-3 gave no sign-off verdict. Clean-2's stubborn violations were of
 the same kinds (one spacing and two shorts, on M3), and the channel's
 density is the first thing to look at if the ECO's route stops on them.
+
+Clean-4: the first ``make signoff`` to the end (commit 3e1eef5)
+---------------------------------------------------------------
+
+Clean-4 ran ``make signoff`` from a clean clone of commit 3e1eef5 (an empty
+build folder, 8 threads) while the next changes were being written, at the
+lowest priority once clean-5 had started. It was the first clean build to
+reach sign-off at both levels. The partition was byte for byte part-8's again
+and signed off:
+
+::
+
+    SIGNOFF PASS mir_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+(The clone had no lock beside it, so ``lock`` had nothing to compare.) The
+top's first detailed route ended its 24 iterations and the ECO's full
+reroute ended with no violation. The ECO read +18.3 ps of setup slack at
+SS on the first route's parasitics; extracted, the final top had +0.7 ps. The top's clock slew now passed (the new tree), and two other checks
+did not:
+
+::
+
+    FAIL  electrical   slew/func/SS: 6 pins over; worst u_register_reset.sync[0]$_DFF_PN0_/SETN 0.8929 ns (at most 0.32)
+    OPEN  clocks       port_skew/func/SS/clk: 0.05742 ns (at most 0.04545), east_bus1[60]$_DFF_P_/CLK at 0.4796, mean 0.4222; 1 of 250 port registers over
+
+- The six pins are the D and SETN pins of both reset synchronizers' first
+  two stages, on one tie-high net: synthesis maps each constant value to one
+  tie cell for the whole level, and at the top that net had 266 pins.
+  Commit a04565d gives each tie load a tie cell of its own at the top's
+  placement (``repair_tie_fanout``; 266 tie-high and 36 tie-low cells on
+  clean-4's scan netlist). The partition's flow is unchanged.
+- On the first route the farthest of the 246 registers that the ECO finds
+  on port paths of ``clk`` was 32.8 ps from their mean. The ECO's full
+  reroute drew the feed of east_bus1[60]'s leaf buffer again, about 90 ps
+  slower (121.5 ps from the upper buffer's output to the leaf's output at
+  SS). Commit 6b30f09 keeps the wires of every clock network net that the
+  ECO does not touch, and moves any register on a port path more than 36 ps
+  from their mean to a nearby leaf net nearer it.
+
+Clean builds stopped on the way (clean-5 to clean-9)
+----------------------------------------------------
+
+- Clean-5 (3d3aea0, the partition branch 25 um above the partitions and
+  balanced again in the ECO) stopped at the top's global route gate with an
+  overflow of 1 left by the incremental route after hold repair. A full
+  route of the same repaired placement ended with none in 69 s, which the
+  stage now does when the incremental route leaves overflow (5f2b1b7).
+- Clean-6 (5f2b1b7) and clean-7 (61fd4d3) were stopped during the
+  partition's stages, when two faults showed in trials on clean-3's first
+  route: that trial's final setup at SS came out -4.5 ps after repairing to
+  +5 ps (the top's ECO now repairs to +15 ps, 61fd4d3), and the branch
+  balance's new delay buffer net got no route, because it was added before
+  the incremental route began; flat timing stopped on its missing parasitics
+  (b9d90d7 moves the balance inside the incremental route).
+- Clean-8 (b9d90d7) and clean-9 (a04565d) were stopped during the
+  partition's stages when clean-4's top sign-off showed the tie slew and the
+  port skew above.

@@ -2,9 +2,10 @@
 #
 # Usage: DB=build/mir_top/2_floorplan.odb OUT=sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
-# Each rail gets a bump every 43.2 um in x and y (every second M9 strap),
-# staggered against the other rail's. A bump is a 16 um pad, so its feed
-# points run along the M9 strap under it, 4 um apart.
+# Each rail gets a bump every 43.2 um in x and y (on every eighth of its M9
+# straps, which stand 5.4 um apart), staggered against the other rail's. A
+# bump is a 16 um pad, so its feed points run along the M9 strap under it,
+# 4 um apart.
 set bump_pitch 43.2
 set pad_size 16.0
 set point_step 4.0
