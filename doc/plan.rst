@@ -272,9 +272,12 @@ The tree is balanced across the two levels as follows. The tree builder
 makes the top's register tree only, since left to itself it hung the four
 partitions on a macro tree rooted at the centre of the die and fed the west
 partitions, nearest the corner pin, 16 to 38 ps after the east ones. The
-partition clock pins get an H of their own just above the partitions' north
+partition clock pins get an H of their own 25 um above the partitions' north
 edges: a root over the middle of the four pins, a buffer between each pair
-and one at each pin, so all four see the same wire and the same buffers. The
+and one at each pin, so all four see the same wire and the same buffers. It
+stands clear of the band just above the partitions, where their north-edge
+signals turn towards the top's logic and the router had taken the H's nets
+up to 40 um out of their way. The
 SRAM clock pins also come off before the tree, and each SRAM gets a buffer
 of its own beside its pins, sized for its load and fed from the input net of
 a nearby leaf buffer, so it switches with the leaves without loading their
@@ -288,7 +291,13 @@ of the H, and the size of the H's root for the last few picoseconds. The
 stage does this on placement parasitics, with the clock wires estimated on
 M7, and reports arrival, slew and leaf load per kind of sink, at SS in the
 stage and at TT after it (the run record Clock slew and balance across the
-hierarchy).
+hierarchy). The routed wires differ from that estimate by tens of
+picoseconds, so the timing ECO balances the H again on the first route's
+extracted parasitics at SS: the buffers that feed and branch the H take the
+size that gives the earliest pins, the pin buffers are resized until the
+four pins are within 2 ps of each other, and delay buffers leave or join
+the chain ahead of the top's register tree until the two levels' register
+means are within half a delay step.
 
 Balancing the means of the two levels also makes the port reference the
 same in every timing session. The top's own run sees the partitions as

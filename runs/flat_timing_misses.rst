@@ -127,3 +127,26 @@ before it fails. Run again on top-5:
 ::
 
     flat_timing: FAIL, 0 setup and 1 hold violations in shift at FF
+
+On the rebuilt tree
+-------------------
+
+Clean-4 (commit 3e1eef5) is the first routed top with the clock tree stage
+that brings both levels' register means together. Its ``make signoff`` ran
+flat timing on its final netlists and SPEF:
+
+====== ====== =========== ========== ==================================
+Mode   Corner Setup (ps)  Hold (ps)  Port reference, mean over clk (ps)
+====== ====== =========== ========== ==================================
+func   SS     +4.6        +23.4      439.1
+func   TT     +108.0      +12.9      344.5
+func   FF     +165.1      +2.3       293.3
+shift  SS     +133.8      +33.3      440.8
+shift  FF     +399.6      +6.2       296.8
+====== ====== =========== ========== ==================================
+
+Every mode and corner passes there, the trigger hold in shift mode at FF
+with +6.2 ps where top-5 had -0.3 ps. The partition clock pins of that
+build still came late and apart (270.7 to 297.5 ps at SS) and the clock
+spread over both levels was 107.1 ps, which the run record Clock slew and
+balance across the hierarchy takes up.

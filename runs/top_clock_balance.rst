@@ -124,23 +124,109 @@ and left the partitions' registers 13.3 ps earlier on average than the
 top's (the H's root at BUFx8 and no delay buffer ahead of it, since one
 more would have taken the pins past 240 ps).
 
-What is not known yet
+Clean-3's first route
 ---------------------
 
-The balance is made on placement parasitics, with the clock wires estimated
-on M7. One reading of clean-3's global route (its guides read back,
-``estimate_parasitics -global_routing``, SS) gave:
+An earlier reading of clean-3's global route (its guides read back into a
+new session, then ``estimate_parasitics -global_routing``) put the
+partition pins at 152 ps. That reading was wrong: the branch nets had no
+wire in it (the root's load read 2.4 fF, its input pins alone), so it is
+withdrawn.
+
+Flat timing of clean-3's first detailed route (its netlist written from
+``5_route.odb`` and the top's ``5_route.spef``, before the ECO), func mode
+at SS:
 
 ::
 
-    clk register   2934   357.4 (min)  375.0 (p50)  402.3 (max)
-    clk sram         10   402.7 to 411.3
-    clk partition     4   152.1 to 154.2
+    partition_pin_ps  u_part0 282.8  u_part1 297.3  u_part2 283.3  u_part3 275.7
+    clk registers, top        436.1 to 519.0 ps, mean 465.8
+    clk registers, u_part0-3  451.8 to 506.5 ps, means 467.8 482.6 468.3 460.5
+    arrival_spread_ps clk     82.9
 
-So the routed wires may make everything earlier than the estimate, the
-partition branch by some 20 ps more than the top's tree. No routed top with
-this stage has been through flat timing or sign-off yet: clean-2 stopped at
-its detailed route, and clean-3 was still in its ECO when this session's
-time ran out. The skew across both levels, the partition pins and the
-clock slew at sign-off are therefore open, and top-5's figures stand in
-``signoff/pending``.
+The pins came out 40 to 61 ps later than the 236 ps estimated, and 21.6 ps
+apart. The clock path to u_part1 (SS, extracted):
+
+::
+
+    clk (in) 30.5 -> wire3481 BUFx6f 59.9 -> [wire 31.2] clkbuf_part_root BUFx8 138.0
+      -> [wire 48.1, 160 ps slew] clkbuf_part_west BUFx12 233.0
+      -> [wire 25.4] clkbuf_part_pin1 BUFx12 295.7 -> u_part1/clk 297.0
+
+against 12.0 and 4.2 ps for the same two wires on placement parasitics.
+The routed branch nets were 1.6 to 2 times their Steiner length: the root's
+net 305 um (87 on M5, 188 on M6, 30 on M7) for 188 um, the west side's 185
+um for 94 um. The router took them from the H's height (3 um above the
+partitions' top edge) up to 35 to 40 um higher to find M6 tracks, since
+the band just above the partitions is where their north-edge signals turn
+towards the top's logic, and came back down on M5 and M7. The root, a
+BUFx8 chosen by the stage to close the last picoseconds of the gap, drove
+51 fF where 30 fF had been estimated.
+
+Fixes
+-----
+
+Two changes, in commit 3d3aea0:
+
+1. The H goes 25 um above the partitions (``partition_branch_height``).
+   Global route of clean-3's placement, the same stage and scripts
+   otherwise, run at 3 threads (top-7 with the H at 3 um, which repeated
+   clean-3's global route figures exactly, and top-8 with the H at 25 um),
+   SS, global-route parasitics:
+
+   ::
+
+       top-7  H at 3 um    u_part0 326.8  u_part1 345.7  u_part2 320.9  u_part3 311.9   top registers 505.9 mean
+       top-8  H at 25 um   u_part0 274.3  u_part1 279.8  u_part2 268.5  u_part3 266.8   top registers 512.4 mean
+
+   Global-route parasitics read later than extraction (clean-3's pins
+   were 276 to 297 ps extracted against 312 to 346 ps here), so only the
+   difference counts: 45 to 66 ps earlier and 13 ps apart instead of 34.
+
+2. The timing ECO balances the branch again on the first route's extracted
+   parasitics (``flow/eco_clock.tcl``, slow corner): the port buffer that
+   feeds the branch, the root, the two side buffers and the pin buffers take
+   the size that gives the earliest latest pin; the pin buffers are then
+   resized until every pin is within 2 ps of the latest; then delay buffers
+   leave (or join) the chain ahead of the top's register tree until the
+   two levels' register means are less than half a delay step apart. On
+   clean-3's first route (top-9, the ECO stage alone at 4 threads):
+
+   ::
+
+       first route          u_part0 282.6  u_part1 297.0  u_part2 283.1  u_part3 275.5   top registers 465.6 mean
+       sized for speed      253.7 258.4 256.8 257.5   (wire3481, root and west BUFx12f, east BUFx12)
+       balanced             259.7 259.1 259.6 259.9   (pin buffers BUFx4, BUFx6f, BUFx16f, BUFx5)
+       levels together      clkbuf_tree_delay_2 out, one BUFx4 in: top registers 453.4 mean, gap -2.9 ps
+
+   These are the ECO's own figures before its reroute; the figures that
+   count come from the final extraction and flat timing, below.
+
+Clean-10
+--------
+
+Clean-10 is the clean build of commit 6b30f09, which carries both changes
+and keeps the untouched clock nets' wires through the ECO's reroute. Its
+tree stage (placement parasitics, SS) put the partition pins at 233.8 ps and
+the top's registers at 423.0 ps on average, with three delay buffers ahead of
+the register tree. The ECO's branch balance, on the first route's extracted
+parasitics:
+
+::
+
+    eco: partition clock pins on the first route: u_part0 256.6, u_part1 262.7, u_part2 246.6, u_part3 246.0 (latest 262.7, 16.8 ps apart)
+    eco: after sizing for speed: u_part0 226.0, u_part1 224.4, u_part2 225.8, u_part3 225.1 (latest 226.0, 1.6 ps apart)
+    eco: partition registers minus top registers, on average: -28.9 ps
+    eco: clkbuf_tree_delay_2 out of the top's tree: -6.4 ps
+    eco: 246 registers on port paths of clk, mean 420.0 ps, farthest 32.6 ps from it
+
+With the H 25 um above the partitions the first route put the pins 14 to 35
+ps earlier than clean-3's and 16.8 ps apart instead of 21.5, and sizing for
+speed alone brought them within 1.6 ps, so no pin buffer was slowed.
+
+What is not known yet
+---------------------
+
+The clean build of commit 3d3aea0 (clean-5) carries both changes. Its
+final figures are recorded in ``clean_rebuild.rst`` and in the README's
+targets table once it has run.

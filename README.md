@@ -11,100 +11,98 @@ pipeline, under the top `mir_top`, with 30 SRAM macros.
 
 ![Routed block: the four partitions with their own layouts along the south edge, each with its six SRAMs, and the strip above them with the four output queue macros at its centre and an encapsulation macro at each end](doc/layout.png)
 
-The picture is the routed block of runs top-5 and part-8, with the
+The picture is the routed block of the clean build clean-4, with the
 partition's layout in its four places and the SRAMs drawn as outlines
 (`make picture`, a generated file).
 
 ## Targets and results
 
-The figures come from commit 39e9d33's runs part-8 and top-5 (full
-`signoff` runs, also in `runs/signoff.csv`), and from flat timing of the
-same databases with the constraints and scripts of commit fda1de6.
+The partition's figures come from the release sign-off of the clean build
+clean-10 (commit 6b30f09), whose partition is byte for byte that of part-8.
+The top's come from clean-4, the clean `make signoff` of commit 3e1eef5 and
+the latest top that has been through sign-off, flat timing and the targets
+script; clean-10's top was not finished (see Status). `runs/signoff.csv`
+holds every figure of clean-4's two sign-off runs, as its `make signoff`
+recorded them.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 1.1 GHz (909 ps), SS and FF | setup +19.3 ps, hold +7.3 ps, extracted, all modes and corners | part-8, sign-off |
-| Core clock, top | 1.1 GHz | setup +14.7 ps, hold +2.9 ps, extracted, all modes and corners | top-5, sign-off |
-| Core clock, flat | 1.1 GHz, every mode and corner | func: setup +14.7 / +152.8 / +211.4 ps, hold +20.7 / +11.8 / +0.5 ps at SS / TT / FF; shift: setup +188.0 and +469.0 ps, hold +29.5 ps at SS and **-0.3 ps at FF** (open) | part-8 and top-5, flat timing |
-| Clock slew | at most 60 ps at TT | **103.8 ps** on 12 register clock pins (open); 43.3 ps with the new tree on placement parasitics | top-5 sign-off; clean-3 tree stage |
+| Core clock, partition | 1.1 GHz (909 ps), SS and FF | setup +19.3 ps, hold +7.3 ps, extracted, all modes and corners | clean-10, release sign-off |
+| Core clock, top | 1.1 GHz | setup +18.2 ps, hold +2.3 ps, extracted, all modes and corners | clean-4, sign-off |
+| Core clock, flat | 1.1 GHz, every mode and corner | func: setup +4.6 / +108.0 / +165.1 ps, hold +23.4 / +12.9 / +2.3 ps at SS / TT / FF; shift: setup +133.8 and +399.6 ps, hold +33.3 and +6.2 ps at SS and FF | clean-4, flat timing |
+| Clock slew | at most 60 ps at TT | 30.6 ps (top), 53.5 ps (partition) | clean-4 and clean-10, sign-off |
+| Port register skew | within 45.5 ps of the mean (5% of the period) | **57.4 ps** at east_bus1[60] (open); 8.1 ps in the partition | clean-4 and clean-10, sign-off |
+| Electrical | Liberty's slew, capacitance and fanout | **0.89 ns of slew** on the reset synchronizers' tie net (open) | clean-4, sign-off |
 | Trigger acceptance | 8 per cycle | 8.000 | `mir_top_tb +test=workload` |
 | Mirror output | up to 2 per cycle (goal 1.99) | 2.000 | `mir_top_tb +test=workload` |
 | Trigger to descriptor | at most 8 cycles | 7 in every run | `mir_part_tb`, all runs |
-| Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none | `make check-withdrawn` |
+| Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none | `make check-withdrawn`, clean-4 |
 | Macros | 30 | 30 (6 per partition, 6 at the top) | doc/macro_map.rst |
-| Die area | partition at most 12,120 um2, block at most 74,600 um2 | 12,111 um2 and 74,590 um2 | part-8, top-5, sign-off goals |
-| Placed cells | about 96,000 | 4 x 33,237 + 18,410 = 151,358 with clock trees and hold buffers | part-8, top-5, `scripts/size_report.tcl` |
-| Clock insertion | at most 595 ps from the corner pin | 528.0 ps, SS | part-8 and top-5, flat timing |
-| Clock skew | at most 100 ps across the hierarchy (90 aimed at) | 96.9 ps, SS | part-8 and top-5, flat timing |
-| Partition clock pins | at most 250 ps, within 10 ps of each other | u_part2 246.3 ps, u_part3 248.5 ps; **u_part0 283.7 ps and u_part1 264.1 ps** (open); 236.0 to 236.2 ps with the new tree on placement parasitics | top-5 flat timing; clean-3 tree stage |
-| SLVT share | at most 35% | 2.2% of the block | part-8, top-5, `make check-targets` |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.450%, top 1.411% (VDD) and 1.483% (VSS), summed 1.861% and 1.936% | part-8, top-5, sign-off |
-| Channels | at most 12 um | 9.98 to 10.03 um | `make check-floorplan` |
-| Pin edges | triggers south, mirrors north, register port west | as specified | `make check-floorplan` |
+| Die area | partition at most 12,120 um2, block at most 74,600 um2 | 12,111 um2 and 74,590 um2 | clean-10 and clean-4, sign-off goals |
+| Placed cells | about 96,000 | 4 x 33,239 + 16,139 = 149,095 with clock trees and hold buffers; doc/plan.rst, section Size, itemizes top-5's 151,358 | clean-4, `make check-targets` |
+| Clock insertion | at most 595 ps from the corner pin | 522.5 ps, SS | clean-4, flat timing |
+| Clock skew | at most 100 ps across the hierarchy (90 aimed at) | **107.1 ps**, SS (open) | clean-4, flat timing |
+| Partition clock pins | at most 250 ps, within 10 ps of each other | **270.7 to 297.5 ps, 26.8 ps apart** (open); 224.4 to 226.0 ps on clean-10's first route after the ECO's balance, before its reroute | clean-4 flat timing; clean-10 ECO |
+| SLVT share | at most 35% | 2.2% of the block | clean-4, `make check-targets` |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.450%, top 1.411% (VDD) and 1.483% (VSS), summed 1.861% and 1.936% | clean-10 and clean-4, sign-off |
+| Channels | at most 12 um | 9.98 to 10.03 um | `make check-floorplan`, clean-4 |
+| Pin edges | triggers south, mirrors north, register port west | as specified | `make check-floorplan`, clean-4 |
 | Routing layers | partition to M6, top to M7, grid M8 and M9 | as specified | sign-off routing checks |
-| Power | for information | partition 56.0 mW (its smoke test), block 268.6 mW on the workload | part-8, top-5, sign-off |
+| Power | for information | partition 56.0 mW (its smoke test), block 268.4 mW on the workload | clean-10 and clean-4, sign-off |
 
 ## Status
 
-The block is **not signed off**. The partition's full `signoff` run gives
-**SIGNOFF PASS mir_part** (part-7, repeated as part-8, and rebuilt byte for
-byte by `make signoff` in clean-1). The top's latest full run (top-5) gives
-**SIGNOFF FAIL mir_top**, 28 checks passed and clocks failed (register clock
-slew at TT). The clock tree stage that addresses it, and balances the two
-levels, is committed (fda1de6) but has not been through routing and
-sign-off: the clean `make signoff` of that commit (clean-3) was at the top's
-detailed route when this session's time ran out. Every timing figure rests
-on typical-only SRAM views and is an estimate.
+The block is **not signed off**. Release 1.0 has not been made.
 
-Release 1.0 has not been made. `signoff run --release` has not been run at
-either level.
+The partition gives **SIGNOFF PASS mir_part** in its release run
+(`signoff run signoff/mir_part.toml --release`, 28 passed) on clean-10, the
+clean `make signoff` of commit 6b30f09, whose partition is byte for byte
+that of part-8 and clean-4.
 
-Closed since top-5 (each with its run record in `runs/`):
-- die-area goals added to the locked limits; both outlines meet them
-  (12,111 um2 against 12,120, 74,590 um2 against 74,600, part-8 and top-5)
-- `make signoff` from a clean clone (clean-1, commit 9a7fe83): both levels
-  to GDS, the partition byte for byte as part-8, the top routed with no
-  violations but not the same as top-5, since the top's synthesis numbers
-  its internal nets differently from run to run (runs/clean_rebuild.rst)
-- the clock tree stage: partition clock pins off the tree and on an H of
-  their own (236.0 to 236.2 ps, within 0.3 ps of each other, where top-5 had
-  246 to 284 ps), a buffer for each SRAM, delay buffers on early leaves (top
-  registers 425 to 461 ps instead of a 78 ps spread), and the two levels'
-  register means aimed at each other; worst clock pin slew at TT 43.3 ps
-  against 60, all at the tree stage of clean-2 and clean-3 on placement
-  parasitics (runs/top_clock_balance.rst)
-- flat timing's scan input miss: functional mode gives the scan inputs a
-  second setup cycle, and flat timing proves that each of their 37 paths
-  ends at a scan input with its enable at 0; func at SS now passes on
-  top-5 (+14.7 ps) (runs/flat_timing_misses.rst)
-- flat timing now fails a run on any setup or hold miss; it did not before,
-  so `make signoff` could have passed with a flat miss
-- the top's exceptions listed by endpoint, the reset exceptions narrowed to
-  the synchronizers' reset pins (runs/top_exceptions.rst)
-- the conflicting-driver warning in the merge allocator, fixed with an
+Clean-4, the clean `make signoff` of commit 3e1eef5, is the first to reach
+sign-off and the project's checks at both levels. It gave **SIGNOFF PASS
+mir_part** and **SIGNOFF FAIL mir_top** (26 passed; electrical failed,
+clocks open). Flat timing passed in every mode and corner; the targets
+script failed the clock skew and the partition clock pins. Commits
+a04565d and 6b30f09 address what failed there, and commit 3d3aea0 the
+partition clock pins, and clean-10 carries all of them. Clean-10 was in its
+top's ECO route when this session's landing time came; its top has no
+sign-off verdict and no flat timing yet, so release 1.0 waits for it.
+
+Closed (each with its run record in `runs/`):
+- clock slew at the top: 30.6 ps at TT against 60 (top-5 had 103.8 ps),
+  with a buffer of its own for each SRAM (runs/top_clock_balance.rst)
+- flat timing in every mode and corner on clean-4, including the trigger
+  hold in shift mode at FF (+6.2 ps where top-5 had -0.3 ps), with the two
+  levels' register means aimed at each other (runs/flat_timing_misses.rst)
+- flat timing's scan input miss in functional mode, and flat timing now
+  failing on any miss (runs/flat_timing_misses.rst)
+- die-area goals in the locked limits; both outlines meet them
+- the top's exceptions listed by endpoint, the reset exceptions narrowed
+  (runs/top_exceptions.rst)
+- the merge allocator's conflicting-driver warning, fixed with an
   equivalence proof (doc/plan.rst, section RTL freeze)
 - `make handoff` for both levels, read once as chip integration would
-  (runs/handoff_reading.rst); macro map (doc/macro_map.rst, `make
-  macro-map`); routed picture; integration notes and release-change note
-  with top-5's figures; measured size table in doc/plan.rst, section Size
+  (runs/handoff_reading.rst); macro map; routed picture; integration and
+  release-change notes; measured size table (doc/plan.rst, section Size)
 
 Open (each miss stands in `signoff/pending`):
-- a clean `make signoff` of the current commit to the end, with SIGNOFF PASS
-  at both levels; clean-3 was stopped at the top's detailed route
-- the top's clock slew at TT (top-5: 12 pins up to 103.8 ps against 60) until
-  the new tree is signed off
-- the partition clock pins of top-5 (u_part0 283.7 ps, u_part1 264.1 ps
-  against 250), and skew across both levels 96.9 ps against the 90 ps aimed
-  at, until the new tree is routed and measured
-- flat timing in shift mode at FF misses hold by 0.3 ps on `trig_ig0_valid`
-  into u_part0 on top-5; the new tree brings the two levels' register means
-  together so that both timing sessions count the budget from the same
-  latency, which is not yet measured on a routed top
-- the tree stage balances on placement parasitics with the clock wires
-  estimated on M7. One reading of clean-3's global route (its guides read
-  back, SS) put the partition pins at 152 ps against 236 ps and the top
-  registers about 65 ps earlier than the stage saw, so the partitions'
-  registers may end up some 20 ps early against the top's after routing
+- a clean `make signoff` of one commit to the end with SIGNOFF PASS at both
+  levels and every project check passing; clean-10 (6b30f09) was not
+  finished, and clean-4 (3e1eef5) failed at the top as above
+- the top's electrical check on clean-4 (one tie-high cell for the whole
+  top, 0.89 ns of slew at the reset synchronizers); fixed in a04565d by a
+  tie cell for each load, not yet signed off
+- the port register skew on clean-4 (east_bus1[60] 57.4 ps from the mean,
+  after the ECO's full reroute slowed its leaf buffer's feed); fixed in
+  6b30f09 by keeping untouched clock wires through the reroute, not yet
+  signed off
+- the partition clock pins (budget 250 ps, within 10 ps) and the clock skew
+  across both levels (107.1 ps against 100): on clean-4 the pins came
+  270.7 to 297.5 ps. The H now stands 25 um above the partitions and the ECO
+  balances it on the first route's parasitics; on clean-10's first route
+  that gave 224.4 to 226.0 ps before the ECO's reroute, which has not been
+  measured after routing
 - two top mutants that no port test can catch, with the argument
   (runs/top_mutants.rst), and a weakness found on the way: with a core clock
   slower than about 18 ns the first register access after a register reset
@@ -113,8 +111,8 @@ Open (each miss stands in `signoff/pending`):
 - the top's synthesis is not repeatable bit for bit (same circuit, other
   internal net numbers), so no top figure carries over from one build to
   the next
-- the block is 151,358 standard cells against the planned 96,000; most of
-  the difference is logic (doc/plan.rst, section Size)
+- the block is 149,095 standard cells (clean-4) against the planned 96,000;
+  most of the difference is logic (doc/plan.rst, section Size, on top-5)
 
 ## Tools
 
@@ -145,7 +143,7 @@ floorplan and withdrawn-shape checks, the scan shift simulation through all
 37 chains, the four-state reset check, flat timing in every mode and corner
 (`make flat-timing`), the targets script (`make check-targets`) and the
 macro map's refusal of the withdrawn shape, each also on its bad input. It
-takes about three hours at 8 threads, and fails at the end with a list of
+takes three to four hours at 8 threads, and fails at the end with a list of
 what failed.
 
 `make handoff` writes, for both levels, GDS (the top's with the partitions
