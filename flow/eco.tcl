@@ -60,9 +60,9 @@ if {$level eq "mir_top"} {
 }
 
 # The top's ECO routes every signal net again. Repaired to +5 ps, its
-# final setup WNS at SS came out at +18.3 ps in clean-4 and at -4.5 ps on
-# clean-3's first route with commit 3d3aea0 (skid request to the output
-# queue's room counter), so the top repairs to a wider margin.
+# final setup WNS at SS, extracted, came out at +0.7 ps in clean-4 and at
+# -4.5 ps on clean-3's first route with commit 3d3aea0 (skid request to the
+# output queue's room counter), so the top repairs to a wider margin.
 set eco_setup_margin [expr {$level eq "mir_top" ? 15 : 5}]
 set eco_hold_margin 8
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_$primary_vt]
