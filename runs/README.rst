@@ -51,6 +51,9 @@ top-7     H at 3 um, clean-3's placement global rt. +6.4     0.0      -38.7     
 top-8     H at 25 um, clean-3's place.   global rt. +4.8     0.0      -23.8     0        n/a   16,634    2,352
 top-9     branch balanced in the ECO     final      -4.5     -9.1     +3.7      0        0     15,581    2,276
 clean-5   make signoff of 3d3aea0, top   global rt. +2.9     0.0      -3.1      1        n/a   16,366    2,328
+clean-10  make signoff of 6b30f09, top   clock tree +12.6    0.0      +5.2      n/a      n/a   14,431    2,171
+clean-10  as above                       global rt. +16.4    0.0      -8.9      0        n/a   15,886    2,289
+clean-10  as above, ECO and extraction   final      +18.4    0.0      +5.8      0        0     15,907    2,291
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition

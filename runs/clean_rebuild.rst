@@ -179,3 +179,41 @@ Clean builds stopped on the way (clean-5 to clean-9)
 - Clean-8 (b9d90d7) and clean-9 (a04565d) were stopped during the
   partition's stages when clean-4's top sign-off showed the tie slew and the
   port skew above.
+
+Clean-10 (commit 6b30f09)
+-------------------------
+
+Clean-10 carries every change above. Its partition was byte for byte
+part-8's once more, and its top routed with no violation: the first route
+ended its 24 iterations, and the ECO's reroute (every signal net, 389 of the
+409 clock network nets kept) reached none at its 32nd iteration. Final
+figures at SS: setup +18.4 ps, hold +5.8 ps at FF, 15,907 standard cells.
+
+Its ``make signoff`` was still in its own sign-off runs when this session's
+landing time came (the run is started by hand and ends with the session).
+So that the release bars could be read, the release sign-off of each level,
+flat timing at every mode and corner and the project's checks were started
+by hand on the same build as soon as each level's views were written:
+
+::
+
+    SIGNOFF PASS mir_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  electrical   slew/func/SS: 1 pins over; worst place1793/A 0.3265 ns (at most 0.32)
+    FAIL  clocks       fail pending/*: nothing fails under the pending row mir_top:clocks: remove the row
+    FAIL  record       fail cell_area_um2: 2291.3, recorded as 2491.2 (within 49.8)
+    SIGNOFF FAIL mir_top (not signed off): 26 passed; failed: clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check compared the run with the commit's ``runs/signoff.csv``,
+which still held top-5's figures, since the build's own ``make signoff``
+(whose top run records with ``--record``) had not reached its top. The
+project's checks on the same build all passed: flat timing at every mode
+and corner, the targets script (34 ok, 0 failed), the floorplan check, the
+withdrawn-shape check, the scan shift through all 37 chains, the
+four-state reset check and each check's bad input.
+
+The clock check found nothing to fail but the commit's own pending row for
+clean-4's port skew. The electrical miss is a signal net, ``outstanding0[3]``,
+whose INVx1 driver in the output queue stands 35 um from its two loads; the
+ECO repaired slew on the first route's parasitics, and the reroute drew the
+net slower. Flat timing passed in every mode and corner (the run record
+Clock slew and balance across the hierarchy has its clock figures).

@@ -150,3 +150,16 @@ with +6.2 ps where top-5 had -0.3 ps. The partition clock pins of that
 build still came late and apart (270.7 to 297.5 ps at SS) and the clock
 spread over both levels was 107.1 ps, which the run record Clock slew and
 balance across the hierarchy takes up.
+
+Clean-10 (commit 6b30f09), with the partition branch balanced again in the
+ECO on routed parasitics, passes too, with more hold margin at FF:
+
+====== ====== =========== ========== ==================================
+Mode   Corner Setup (ps)  Hold (ps)  Port reference, mean over clk (ps)
+====== ====== =========== ========== ==================================
+func   SS     +19.3       +22.5      389.6
+func   TT     +138.3      +13.9      306.3
+func   FF     +194.5      +7.8       261.6
+shift  SS     +161.8      +33.3      389.2
+shift  FF     +457.5      +10.3      263.4
+====== ====== =========== ========== ==================================

@@ -224,9 +224,19 @@ With the H 25 um above the partitions the first route put the pins 14 to 35
 ps earlier than clean-3's and 16.8 ps apart instead of 21.5, and sizing for
 speed alone brought them within 1.6 ps, so no pin buffer was slowed.
 
-What is not known yet
----------------------
+Flat timing of clean-10's final netlists and SPEF (the project's flat
+timing script at each mode and corner, run by hand on its build):
 
-The clean build of commit 3d3aea0 (clean-5) carries both changes. Its
-final figures are recorded in ``clean_rebuild.rst`` and in the README's
-targets table once it has run.
+=========================== ======================== ======================
+Figure                      SS                       TT
+=========================== ======================== ======================
+partition clock pins        224.4 to 229.9 ps        177.7 to 183.9 ps
+clock spread, 26,116 pins   60.8 ps (394.1 to 454.9) 56.6 ps
+port reference (clk mean)   389.6 ps                 306.3 ps
+=========================== ======================== ======================
+
+So on a routed top the pins meet the plan's 250 ps and lie 5.5 ps apart,
+and the skew across both levels is 60.8 ps against the 100 ps limit and
+the 90 ps aimed at (clean-4, with the H at 3 um and no balance in the ECO:
+270.7 to 297.5 ps, 26.8 ps apart, skew 107.1 ps). The release sign-off of
+clean-10's top passed its clock slew and port skew items.

@@ -17,64 +17,75 @@ partition's layout in its four places and the SRAMs drawn as outlines
 
 ## Targets and results
 
-The partition's figures come from the release sign-off of the clean build
-clean-10 (commit 6b30f09), whose partition is byte for byte that of part-8.
-The top's come from clean-4, the clean `make signoff` of commit 3e1eef5 and
-the latest top that has been through sign-off, flat timing and the targets
-script; clean-10's top was not finished (see Status). `runs/signoff.csv`
-holds every figure of clean-4's two sign-off runs, as its `make signoff`
-recorded them.
+The figures come from clean-10, the clean `make signoff` build of commit
+6b30f09: its release sign-off runs at both levels
+(`signoff run ... --release`), flat timing and the project's checks on its
+final databases. Its partition is byte for byte that of part-8 and clean-4.
+`runs/signoff.csv` holds every figure of clean-4's two sign-off runs, as its
+`make signoff` recorded them (clean-10's own `make signoff` had not reached
+its sign-off runs when these figures were taken, see Status).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 1.1 GHz (909 ps), SS and FF | setup +19.3 ps, hold +7.3 ps, extracted, all modes and corners | clean-10, release sign-off |
-| Core clock, top | 1.1 GHz | setup +18.2 ps, hold +2.3 ps, extracted, all modes and corners | clean-4, sign-off |
-| Core clock, flat | 1.1 GHz, every mode and corner | func: setup +4.6 / +108.0 / +165.1 ps, hold +23.4 / +12.9 / +2.3 ps at SS / TT / FF; shift: setup +133.8 and +399.6 ps, hold +33.3 and +6.2 ps at SS and FF | clean-4, flat timing |
-| Clock slew | at most 60 ps at TT | 30.6 ps (top), 53.5 ps (partition) | clean-4 and clean-10, sign-off |
-| Port register skew | within 45.5 ps of the mean (5% of the period) | **57.4 ps** at east_bus1[60] (open); 8.1 ps in the partition | clean-4 and clean-10, sign-off |
-| Electrical | Liberty's slew, capacitance and fanout | **0.89 ns of slew** on the reset synchronizers' tie net (open) | clean-4, sign-off |
+| Core clock, top | 1.1 GHz | setup +20.5 ps, hold +7.4 ps, extracted, all modes and corners | clean-10, release sign-off |
+| Core clock, flat | 1.1 GHz, every mode and corner | func: setup +19.3 / +138.3 / +194.5 ps, hold +22.5 / +13.9 / +7.8 ps at SS / TT / FF; shift: setup +161.8 and +457.5 ps, hold +33.3 and +10.3 ps at SS and FF | clean-10, flat timing |
+| Clock slew | at most 60 ps at TT | 40.5 ps (top), 53.5 ps (partition) | clean-10, release sign-off |
+| Port register skew | within 45.5 ps of the mean (5% of the period) | 29.9 ps (top), 8.1 ps (partition) | clean-10, release sign-off |
+| Electrical | Liberty's slew, capacitance and fanout | partition met; top **one pin at 0.3265 ns against 0.32 ns** at SS (open) | clean-10, release sign-off |
 | Trigger acceptance | 8 per cycle | 8.000 | `mir_top_tb +test=workload` |
 | Mirror output | up to 2 per cycle (goal 1.99) | 2.000 | `mir_top_tb +test=workload` |
 | Trigger to descriptor | at most 8 cycles | 7 in every run | `mir_part_tb`, all runs |
-| Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none | `make check-withdrawn`, clean-4 |
+| Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none in 104 netlists and DEFs | `make check-withdrawn`, clean-10 |
 | Macros | 30 | 30 (6 per partition, 6 at the top) | doc/macro_map.rst |
-| Die area | partition at most 12,120 um2, block at most 74,600 um2 | 12,111 um2 and 74,590 um2 | clean-10 and clean-4, sign-off goals |
-| Placed cells | about 96,000 | 4 x 33,239 + 16,139 = 149,095 with clock trees and hold buffers; doc/plan.rst, section Size, itemizes top-5's 151,358 | clean-4, `make check-targets` |
-| Clock insertion | at most 595 ps from the corner pin | 522.5 ps, SS | clean-4, flat timing |
-| Clock skew | at most 100 ps across the hierarchy (90 aimed at) | **107.1 ps**, SS (open) | clean-4, flat timing |
-| Partition clock pins | at most 250 ps, within 10 ps of each other | **270.7 to 297.5 ps, 26.8 ps apart** (open); 224.4 to 226.0 ps on clean-10's first route after the ECO's balance, before its reroute | clean-4 flat timing; clean-10 ECO |
-| SLVT share | at most 35% | 2.2% of the block | clean-4, `make check-targets` |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.450%, top 1.411% (VDD) and 1.483% (VSS), summed 1.861% and 1.936% | clean-10 and clean-4, sign-off |
-| Channels | at most 12 um | 9.98 to 10.03 um | `make check-floorplan`, clean-4 |
-| Pin edges | triggers south, mirrors north, register port west | as specified | `make check-floorplan`, clean-4 |
+| Die area | partition at most 12,120 um2, block at most 74,600 um2 | 12,111 um2 and 74,590 um2 | clean-10, sign-off goals |
+| Placed cells | about 96,000 | 4 x 33,239 + 15,907 = 148,863 with clock trees and hold buffers; doc/plan.rst, section Size, itemizes top-5's 151,358 | clean-10 |
+| Clock insertion | at most 595 ps from the corner pin | 454.9 ps, SS | clean-10, flat timing |
+| Clock skew | at most 100 ps across the hierarchy (90 aimed at) | 60.8 ps at SS, 56.6 ps at TT | clean-10, flat timing |
+| Partition clock pins | at most 250 ps, within 10 ps of each other | 224.4 to 229.9 ps at SS, 5.5 ps apart | clean-10, flat timing |
+| Channels | at most 12 um | 9.98 to 10.03 um | `make check-floorplan`, clean-10 |
+| Pin edges | triggers south, mirrors north, register port west | as specified | `make check-floorplan`, clean-10 |
 | Routing layers | partition to M6, top to M7, grid M8 and M9 | as specified | sign-off routing checks |
-| Power | for information | partition 56.0 mW (its smoke test), block 268.4 mW on the workload | clean-10 and clean-4, sign-off |
+| SLVT share | at most 35% | 2.2% of the block | clean-10, `make check-targets` |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.450%, top 1.411% (VDD) and 1.483% (VSS), summed 1.861% and 1.936% | clean-10, release sign-off and `make check-targets` |
+| Power | for information | partition 56.0 mW (its smoke test), block 268.3 mW on the workload | clean-10, release sign-off |
 
 ## Status
 
-The block is **not signed off**. Release 1.0 has not been made.
+The block is **not signed off**, and release 1.0 has not been made.
 
-The partition gives **SIGNOFF PASS mir_part** in its release run
-(`signoff run signoff/mir_part.toml --release`, 28 passed) on clean-10, the
-clean `make signoff` of commit 6b30f09, whose partition is byte for byte
-that of part-8 and clean-4.
-
-Clean-4, the clean `make signoff` of commit 3e1eef5, is the first to reach
-sign-off and the project's checks at both levels. It gave **SIGNOFF PASS
-mir_part** and **SIGNOFF FAIL mir_top** (26 passed; electrical failed,
-clocks open). Flat timing passed in every mode and corner; the targets
-script failed the clock skew and the partition clock pins. Commits
-a04565d and 6b30f09 address what failed there, and commit 3d3aea0 the
-partition clock pins, and clean-10 carries all of them. Clean-10 was in its
-top's ECO route when this session's landing time came; its top has no
-sign-off verdict and no flat timing yet, so release 1.0 waits for it.
+Clean-10 is the clean `make signoff` of commit 6b30f09. Its partition gives
+**SIGNOFF PASS mir_part** in the release run (28 passed). Its top's release
+run gives **SIGNOFF FAIL mir_top** (26 passed; failed: clocks, electrical,
+record). The clock check failed only because `signoff/pending` of that
+commit still listed clean-4's port skew, which clean-10 no longer has, and
+the record check because `runs/signoff.csv` of that commit still held
+top-5's figures, which its own `make signoff` (with `--record`) had not yet
+rewritten. The one electrical miss is a signal net (`outstanding0[3]`) whose
+INVx1 driver stands 35 um from its loads: its input slew came out 6.5 ps
+over the limit after the ECO's reroute. Flat timing passes in every mode and
+corner, and the partition clock pins, clock skew and insertion meet their
+targets. Its `make signoff` was still in its own sign-off runs when this
+session's landing time came, so the figures above come from release runs,
+flat timing, the targets script (34 ok) and the other project checks
+(floorplan, withdrawn shape, scan shift through all 37 chains, four-state
+reset, each bad input refused), all started by hand on the same build, and
+all passing. The ECO's final electrical repair, a `make signoff` that ends
+with SIGNOFF PASS at both levels, and the release are open.
 
 Closed (each with its run record in `runs/`):
-- clock slew at the top: 30.6 ps at TT against 60 (top-5 had 103.8 ps),
-  with a buffer of its own for each SRAM (runs/top_clock_balance.rst)
-- flat timing in every mode and corner on clean-4, including the trigger
-  hold in shift mode at FF (+6.2 ps where top-5 had -0.3 ps), with the two
-  levels' register means aimed at each other (runs/flat_timing_misses.rst)
+- clock slew at the top (top-5 had 103.8 ps at TT), with a buffer of its
+  own for each SRAM, and the port registers' skew, with the untouched clock
+  wires kept through the ECO's reroute (runs/top_clock_balance.rst,
+  runs/clean_rebuild.rst)
+- the partition clock pins, 224.4 to 229.9 ps and 5.5 ps apart, and skew
+  across both levels 60.8 ps, with the H 25 um above the partitions and
+  balanced again in the ECO on routed parasitics (runs/top_clock_balance.rst)
+- flat timing in every mode and corner, including the trigger hold in shift
+  mode at FF (+10.3 ps where top-5 had -0.3 ps), with the two levels'
+  register means aimed at each other (runs/flat_timing_misses.rst)
+- the tie net's slew at the top's reset synchronizers (clean-4), with a tie
+  cell for each load
 - flat timing's scan input miss in functional mode, and flat timing now
   failing on any miss (runs/flat_timing_misses.rst)
 - die-area goals in the locked limits; both outlines meet them
@@ -87,22 +98,11 @@ Closed (each with its run record in `runs/`):
   release-change notes; measured size table (doc/plan.rst, section Size)
 
 Open (each miss stands in `signoff/pending`):
-- a clean `make signoff` of one commit to the end with SIGNOFF PASS at both
-  levels and every project check passing; clean-10 (6b30f09) was not
-  finished, and clean-4 (3e1eef5) failed at the top as above
-- the top's electrical check on clean-4 (one tie-high cell for the whole
-  top, 0.89 ns of slew at the reset synchronizers); fixed in a04565d by a
-  tie cell for each load, not yet signed off
-- the port register skew on clean-4 (east_bus1[60] 57.4 ps from the mean,
-  after the ECO's full reroute slowed its leaf buffer's feed); fixed in
-  6b30f09 by keeping untouched clock wires through the reroute, not yet
-  signed off
-- the partition clock pins (budget 250 ps, within 10 ps) and the clock skew
-  across both levels (107.1 ps against 100): on clean-4 the pins came
-  270.7 to 297.5 ps. The H now stands 25 um above the partitions and the ECO
-  balances it on the first route's parasitics; on clean-10's first route
-  that gave 224.4 to 226.0 ps before the ECO's reroute, which has not been
-  measured after routing
+- the top's electrical check on clean-10 (one pin, 0.3265 ns of slew
+  against 0.32 ns at SS), and with it SIGNOFF PASS at both levels from one
+  clean `make signoff` and release 1.0
+- the integration notes (doc/integration.rst) and the size table still
+  carry top-5's figures; clean-10's are not yet written into them
 - two top mutants that no port test can catch, with the argument
   (runs/top_mutants.rst), and a weakness found on the way: with a core clock
   slower than about 18 ns the first register access after a register reset
@@ -111,8 +111,9 @@ Open (each miss stands in `signoff/pending`):
 - the top's synthesis is not repeatable bit for bit (same circuit, other
   internal net numbers), so no top figure carries over from one build to
   the next
-- the block is 149,095 standard cells (clean-4) against the planned 96,000;
-  most of the difference is logic (doc/plan.rst, section Size, on top-5)
+- the block is 148,863 standard cells (clean-10) against the planned
+  96,000; most of the difference is logic (doc/plan.rst, section Size, on
+  top-5)
 
 ## Tools
 
