@@ -151,6 +151,9 @@ set leaf_balance_passes 2
 set leaf_max_delays 4
 # Clock slew limit at the typical corner, from the specification's limits
 set clock_slew_limit_tt 60.0
+# Slew limit at every cell pin: the libraries' max_transition, which
+# sign-off's electrical check holds at the slow corner
+set max_slew_limit 320.0
 # Repair margins after the tree
 set setup_margin 10
 set hold_margin 12
