@@ -182,9 +182,15 @@ $(eval $(call hashed,$(TOP)/5_route.spef,$(TOP)/5_route.odb flow/extract.tcl $(F
 $(TOP)/5_3_eco.odb:
 	$(call stage,mir_top,eco,5_3_eco)
 $(eval $(call hashed,$(TOP)/5_3_eco.odb,$(TOP)/5_route.odb $(TOP)/5_route.spef $(PART_VIEWS) flow/eco.tcl flow/eco_clock.tcl flow/clock_report.tcl $(FLOW_TOP)))
+$(TOP)/5_3_eco.spef:
+	mkdir -p $(TOP)/logs && ROUTED=5_3_eco LEVEL=mir_top $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/5_4_extract.log > /dev/null
+$(eval $(call hashed,$(TOP)/5_3_eco.spef,$(TOP)/5_3_eco.odb flow/extract.tcl $(FLOW_TOP)))
+$(TOP)/5_4_eco_slew.odb:
+	$(call stage,mir_top,eco_slew,5_4_eco_slew)
+$(eval $(call hashed,$(TOP)/5_4_eco_slew.odb,$(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(PART_VIEWS) flow/eco_slew.tcl $(FLOW_TOP)))
 $(TOP)/6_final.odb:
 	$(call stage,mir_top,final,6_final)
-$(eval $(call hashed,$(TOP)/6_final.odb,$(TOP)/5_3_eco.odb $(PART_VIEWS) $(PART)/6_final.lef $(PART)/6_final.gds flow/final.tcl flow/stream_gds.py $(FLOW_TOP)))
+$(eval $(call hashed,$(TOP)/6_final.odb,$(TOP)/5_4_eco_slew.odb $(PART_VIEWS) $(PART)/6_final.lef $(PART)/6_final.gds flow/final.tcl flow/stream_gds.py $(FLOW_TOP)))
 $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc: $(TOP)/6_final.odb ;
 
 # Sign-off

@@ -349,6 +349,85 @@ proc driver_of {net} {
   return ""
 }
 
+# Legalization after an ECO: cells that kept their master are locked, so
+# only new and resized cells move. Returns the new and resized cells.
+proc legalize_changed {masters_before} {
+  set block [ord::get_db_block]
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed_insts $inst
+    }
+  }
+  join_regions
+  detailed_placement -max_displacement {200 20}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $changed_insts
+}
+
+# Fillers after routing, and the supply connections
+proc fill_routed {} {
+  set fillers {}
+  foreach vt $::cell_vts {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  require_supplies
+}
+
+# Figures of a routed stage with the router's violation count
+proc report_route_figures {stage violations} {
+  report_figures $stage
+  set out [open $::reports/${stage}_figures.txt a]
+  puts $out "router_violations $violations"
+  close $out
+}
+
+# Nets of the clock network: every net from a register, macro or clock
+# gate clock pin back through buffers, inverters and clock gates
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set todo {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+        lappend todo [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input [expr {[string match ICG* $master] ? "CLK" : ([regexp {^(BUF|INV)} $master] ? "A" : "")}]
+    if {$input ne "" && [$inst findITerm $input] ne "NULL" && [[$inst findITerm $input] getNet] ne "NULL"} {
+      lappend todo [[$inst findITerm $input] getNet]
+    }
+  }
+  return $nets
+}
+
 # A buffer ahead of the loads given, on their net
 proc insert_delay {master name x y net loads} {
   set delay [new_clock_buffer $master $name $x $y]

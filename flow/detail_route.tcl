@@ -19,19 +19,9 @@ puts "flow: detailed route left $violations violations"
 # Fill
 # Plain fillers only. Decap cells placed after routing can break spacing
 # to the wires already drawn.
-set fillers {}
-foreach vt $cell_vts {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-require_supplies
+fill_routed
 
-report_figures 5_route
-set out [open $reports/5_route_figures.txt a]
-puts $out "router_violations $violations"
-close $out
+report_route_figures 5_route $violations
 # Where the ECO destroys and reroutes every signal wire, this route only
 # has to be good enough to extract, and the ECO's own route is judged
 if {$violations > 0 && !$eco_full_route($level)} {

@@ -2,7 +2,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage $build_dir/5_3_eco.odb all
+# The top's last ECO repairs slew on its rerouted layout
+set last_stage [expr {$level eq "mir_top" ? "5_4_eco_slew" : "5_3_eco"}]
+load_stage $build_dir/$last_stage.odb all
 set_propagated_clock [all_clocks]
 
 # Database, DEF and netlist

@@ -217,3 +217,46 @@ whose INVx1 driver in the output queue stands 35 um from its two loads; the
 ECO repaired slew on the first route's parasitics, and the reroute drew the
 net slower. Flat timing passed in every mode and corner (the run record
 Clock slew and balance across the hierarchy has its clock figures).
+
+The electrical miss of clean-10
+-------------------------------
+
+Read on clean-10's databases in sessions of their own (all load pins of the
+top's standard cells with their slew at SS, once on the first route's
+extracted parasitics and once on the final ones):
+
+- ``place1793/A`` was already at 345.3 ps on the first route. The ECO's
+  ``repair_design -slew_margin 10`` did not mend it: run again on the same
+  database, it found 14 slew violations, sized 2 cells and added 11 buffers
+  elsewhere, and left ``place1793/A`` at 345.3 ps. It warns that it has no
+  estimated parasitics (EST-0027) and judges its own changes on wire load
+  models, which here means no wire. The reroute then brought the pin to
+  326.5 ps.
+- The full reroute made other nets slower: load pins of ``u_queue0`` driven
+  by ``place2200`` (BUFx5) went from 251 to 266 ps on the first route to
+  300 to 316 ps in the final layout, 1.19 to 1.20 times. Of the top's
+  load pins, 32 ended above 288 ps (the 10% margin) in the final layout.
+- Load pins of the partitions' output nets (``place2308/A`` 278.0 ps,
+  ``place2256/A`` 261.4 ps on the first route) moved by less than 10 ps.
+
+Sizing drivers ahead of the reroute was tried first (commit 77ac4ea):
+every driver of a load pin above 240 ps on the first route's parasitics
+(three quarters of the limit) took the next larger drive of its kind. On
+clean-10's first route it read 322 load pins above 240 ps and sized about
+130 drivers, but the ECO run with it (trial eco-11, without register
+sizing) ended worse: 15 load pins over the limit, up to 378.3 ps at
+``place2371/A``. The nets of the sized cells were routed again from a
+congested incremental global route (GRT-0115), and in the output queues'
+channels they came out with up to three times their wire capacitance
+(``u_queue1._960_``, 5.4 fF in clean-10 and 18.6 fF in eco-11).
+
+The top now has a slew ECO of its own after the timing ECO (stage
+``5_4_eco_slew``). It reads the rerouted layout's parasitics, extracted in
+a session of their own, and gives every driver of a load pin above 288 ps
+(nine tenths of the limit) the next larger drive of its kind, or the next
+faster flavour where it has the largest, until no pin is above or eight
+passes have run. A register is sized only within its own kind, and the
+clock network is left alone. Only the nets of the sized cells are routed
+again. A first try extracted in the same session, and the router then
+found some 3,000 nets broken, since extraction drops the router's patches
+from the wires it reads.
