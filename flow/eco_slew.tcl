@@ -243,8 +243,10 @@ while {[llength $changed_insts] > 0} {
     break
   }
   incr attempts
-  if {$attempts > 8 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
-    error "eco_slew: detailed route stopped: $message"
+  if {$attempts > 4 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
+    puts "eco_slew: detailed route stopped: $message"
+    set violations -1
+    break
   }
   set inst [$block findInst [string map {\\ ""} $inst_name]]
   if {$inst eq "NULL"} {
@@ -262,11 +264,22 @@ while {[llength $changed_insts] > 0} {
 
 fill_routed
 
+# A route that does not come out clean is kept for its report, and the
+# timing ECO's database goes on unchanged, so that sign-off judges its slew
 report_route_figures 5_4_eco_slew $violations
-if {$violations > 0} {
+if {$violations != 0} {
   write_stage 5_4_eco_slew_failed
-  error "eco_slew: detailed route left $violations violations, see $reports/5_4_eco_slew_drc.rpt"
+  puts "eco_slew: detailed route left $violations violations (-1: it stopped), see\
+    $reports/5_4_eco_slew_drc.rpt; the timing ECO's database is passed on without the slew repair"
+  set out [open $reports/5_4_eco_slew_figures.txt a]
+  puts $out "slew_repair_applied 0"
+  close $out
+  file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_eco_slew.odb
+  exit
 }
+set out [open $reports/5_4_eco_slew_figures.txt a]
+puts $out "slew_repair_applied 1"
+close $out
 write_stage 5_4_eco_slew
 
 # Slew as routed now, for the log (sign-off judges it). Extraction drops

@@ -54,6 +54,8 @@ clean-5   make signoff of 3d3aea0, top   global rt. +2.9     0.0      -3.1      
 clean-10  make signoff of 6b30f09, top   clock tree +12.6    0.0      +5.2      n/a      n/a   14,431    2,171
 clean-10  as above                       global rt. +16.4    0.0      -8.9      0        n/a   15,886    2,289
 clean-10  as above, ECO and extraction   final      +18.4    0.0      +5.8      0        0     15,907    2,291
+eco-11    sizing ahead of the reroute    final      +17.5    0.0      +7.9      0        0     n/a       n/a
+slew-10   slew ECO on clean-10's ECO     final      +18.4    0.0      +5.8      0        0     n/a       n/a
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -84,8 +86,9 @@ The records of the runs that decided something are in this folder:
 - ``clean_rebuild.rst``: clean-1, the first ``make signoff`` from a clean
   clone, whose partition repeated part-8 byte for byte and whose top did
   not repeat top-5, the clean builds clean-2 and clean-3 that stopped
-  before GDS, clean-4, the first to reach sign-off at both levels, and the
-  builds after it.
+  before GDS, clean-4, the first to reach sign-off at both levels, the
+  builds after it, and clean-10's slew miss with the trials eco-11 and
+  slew-10 that led to the top's slew ECO.
 - ``top_clock_balance.rst``: the clock slew miss of top-5, the partitions'
   late clock pins, and the clock tree stage that balances both levels
   (top-6); clean-3's routed branch, the H raised above the partitions

@@ -260,3 +260,19 @@ clock network is left alone. Only the nets of the sized cells are routed
 again. A first try extracted in the same session, and the router then
 found some 3,000 nets broken, since extraction drops the router's patches
 from the wires it reads.
+
+Trial slew-10 ran the stage on clean-10's ECO database. It read 30 load
+pins above 288 ps (worst ``place1793/A``, 326.5 ps), sized 3 drivers and
+then 1, and routed 9 nets again. The router stopped once on DRT-1231
+(``u_skid_eg0.entry0[89]$_DFF_P_/SE``), whose net was then routed again as
+well, and ended with no violation. The final stage on it reported no slew,
+capacitance or fanout violation, with setup +18.4 ps at SS and hold +5.8 ps
+at FF, as clean-10's final had. On eco-11's database, with a wire of about
+146 um from ``place2372`` to ``place2371``, sizing alone ran out at
+BUFx24 (332.6 ps), which is why a net that stays slow gets a repeater.
+
+Clean-11 (``make signoff`` of e8d1218) was stopped at the top's clock tree
+once the ECO change was made, and clean-12 (77ac4ea, sizing ahead of the
+reroute) in the top's detailed route once eco-11 had shown that change to
+be worse. Clean-12's partition was again byte for byte part-8's, and its
+release sign-off run gave SIGNOFF PASS mir_part (28 passed).
