@@ -365,7 +365,38 @@ proc legalize_changed {masters_before} {
     }
   }
   join_regions
-  detailed_placement -max_displacement {200 20}
+
+  # A cell resized in a full fence finds no site (DPL-0017, a queue flop in
+  # clean-14's top): it takes its old master back and stays where it was
+  for {set attempt 0} {$attempt < 20} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement -max_displacement {200 20}} message]
+    set placement_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {DPL-0017\] cannot place instance (\S+?)\.?\s*$} [string trim $placement_log] -> name]} {
+      error "flow: detailed placement failed: $message"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst ne "NULL"} {
+      set name [$inst getName]
+    }
+    if {$inst eq "NULL" || ![dict exists $masters_before $name]} {
+      error "flow: detailed placement found no site for the new cell $name"
+    }
+    puts "flow: $name finds no site as [[$inst getMaster] getName] and takes [dict get $masters_before $name] back"
+    $inst swapMaster [[ord::get_db] findMaster [dict get $masters_before $name]]
+    $inst setPlacementStatus LOCKED
+    set index [lsearch -exact $changed_insts $inst]
+    set changed_insts [lreplace $changed_insts $index $index]
+  }
+  if {$failed} {
+    error "flow: detailed placement failed: $message"
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus PLACED
