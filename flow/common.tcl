@@ -354,11 +354,13 @@ proc driver_of {net} {
 proc legalize_changed {masters_before} {
   set block [ord::get_db_block]
   set changed_insts {}
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
     } else {
       lappend changed_insts $inst
@@ -366,8 +368,11 @@ proc legalize_changed {masters_before} {
   }
   join_regions
 
-  # A cell resized in a full fence finds no site (DPL-0017, a queue flop in
-  # clean-14's top): it takes its old master back and stays where it was
+  # A cell that finds no site (DPL-0017): a resized one takes its old master
+  # back; for any other, as on clean-14's top, where an unchanged queue flop
+  # in output 1's fence was named, the locks come off, and every cell that
+  # then moves counts as changed, so that its nets are routed again.
+  set released 0
   for {set attempt 0} {$attempt < 20} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_placement -max_displacement {200 20}} message]
@@ -382,17 +387,28 @@ proc legalize_changed {masters_before} {
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ ""} $name]]
     }
-    if {$inst ne "NULL"} {
-      set name [$inst getName]
+    if {$inst eq "NULL"} {
+      error "flow: detailed placement failed on $name, which is not in the database"
     }
-    if {$inst eq "NULL" || ![dict exists $masters_before $name]} {
-      error "flow: detailed placement found no site for the new cell $name"
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      puts "flow: $name finds no site as [[$inst getMaster] getName] and takes [dict get $masters_before $name] back"
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters_before $name]]
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      set index [lsearch -exact $changed_insts $inst]
+      set changed_insts [lreplace $changed_insts $index $index]
+    } elseif {!$released} {
+      puts "flow: $name finds no site; legalizing with no cell locked"
+      set released 1
+      set locations [dict create]
+      foreach cell $locked {
+        dict set locations [$cell getName] [$cell getLocation]
+        $cell setPlacementStatus PLACED
+      }
+    } else {
+      error "flow: detailed placement failed on $name with no cell locked"
     }
-    puts "flow: $name finds no site as [[$inst getMaster] getName] and takes [dict get $masters_before $name] back"
-    $inst swapMaster [[ord::get_db] findMaster [dict get $masters_before $name]]
-    $inst setPlacementStatus LOCKED
-    set index [lsearch -exact $changed_insts $inst]
-    set changed_insts [lreplace $changed_insts $index $index]
   }
   if {$failed} {
     error "flow: detailed placement failed: $message"
@@ -401,6 +417,17 @@ proc legalize_changed {masters_before} {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus PLACED
     }
+  }
+  if {$released} {
+    set moved 0
+    dict for {name location} $locations {
+      set inst [$block findInst $name]
+      if {[$inst getLocation] ne $location && [lsearch -exact $changed_insts $inst] < 0} {
+        lappend changed_insts $inst
+        incr moved
+      }
+    }
+    puts "flow: $moved unchanged cells moved in legalization"
   }
   return $changed_insts
 }
