@@ -50,18 +50,11 @@ foreach name [lsort -unique $leaf_drivers] {
 # Fillers come out so that new buffers find sites. Unchanged cells are
 # locked, so legalization moves only what the repair added or resized.
 remove_fillers
+global_route -start_incremental
 
-# The top routes every signal net again from a global route of its own
-# below. An incremental route of the nets that the ECO touched was still
-# running after 20 minutes on clean-14b's 2,430 nets; a full one of the top
-# takes a minute or two.
-if {!$eco_full_route($level)} {
-  global_route -start_incremental
-}
-
-# Partition clock branch, balanced again on these parasitics. The nets it
-# adds must be in the global route that follows: run ahead of an
-# incremental one, a delay buffer's new net got no route and no parasitics.
+# Partition clock branch, balanced again on these parasitics. It runs
+# inside the incremental route, so that the nets it adds are routed: run
+# ahead of it, a delay buffer's new net got no route and no parasitics.
 if {$level eq "mir_top"} {
   source [file join [file dirname [info script]] eco_clock.tcl]
 }
@@ -107,9 +100,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched nets to reroute"
-if {!$eco_full_route($level)} {
-  global_route -end_incremental -allow_congestion
-}
+global_route -end_incremental -allow_congestion
 
 # At the top the router stopped on scan enable pins that the repair had not
 # touched (DRT-1231, no access point), also with free sites beside every
@@ -132,9 +123,6 @@ if {$eco_full_route($level)} {
     odb::dbWire_destroy [$net getWire]
   }
   puts "eco: every signal net rerouted but $kept untouched clock nets of [dict size $clock_nets]"
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($level) 0.25
-  pin_access
-  global_route -congestion_iterations 50 -allow_congestion -verbose
 }
 
 detailed_route -output_drc $reports/5_3_eco_drc.rpt \
