@@ -56,6 +56,10 @@ clean-10  as above                       global rt. +16.4    0.0      -8.9      
 clean-10  as above, ECO and extraction   final      +18.4    0.0      +5.8      0        0     15,907    2,291
 eco-11    sizing ahead of the reroute    final      +17.5    0.0      +7.9      0        0     n/a       n/a
 slew-10   slew ECO on clean-10's ECO     final      +18.4    0.0      +5.8      0        0     n/a       n/a
+clean-14  make signoff of 93dcfc1, top   clock tree +20.7    0.0      +7.2      n/a      n/a   14,528    2,175
+clean-14  as above                       global rt. +18.6    0.0      -1.0      0        n/a   16,668    2,347
+clean-14  as above, stopped in its ECO   det. route n/a      n/a      n/a       0        2     n/a       n/a
+clean-14b ECO continued, full glob. rt.  det. route n/a      n/a      n/a       0        n/a   n/a       n/a
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition

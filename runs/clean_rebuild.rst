@@ -276,3 +276,55 @@ once the ECO change was made, and clean-12 (77ac4ea, sizing ahead of the
 reroute) in the top's detailed route once eco-11 had shown that change to
 be worse. Clean-12's partition was again byte for byte part-8's, and its
 release sign-off run gave SIGNOFF PASS mir_part (28 passed).
+
+Clean-14 (commit 93dcfc1)
+-------------------------
+
+Clean-13 (29bee5d) was stopped in its partition once the slew ECO was made
+to pass a route that is not clean on, and clean-14 started from 93dcfc1.
+Its partition was byte for byte part-8's once more, and its release
+sign-off run gave SIGNOFF PASS mir_part (28 passed). Its top met setup at
+the clock tree (+20.7 ps) and at global route (+18.6 ps, no overflow), and
+the first route ended with 2 violations for the ECO's reroute. The ECO then
+stopped in legalization, about two hours into the build:
+
+::
+
+    [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 11 hold buffers.
+    flow: 2 cells joined a fence
+    [ERROR DPL-0017] cannot place instance u_queue1.buffer\[65\]$_DFF_P_.
+
+The named flop, in output 1's fence, had kept its master (SDFHx1) and was
+locked with every other unchanged cell, so the first remedy (b67ebf2, a
+resized cell takes its old master back) did not apply and the error
+repeated. We have not found why the placer names a locked cell. Since
+ae49d82 the locks come off for one more try when the named cell is
+unchanged, and every cell that moves counts as changed. On clean-14's
+database that try passed and moved 1,799 unchanged cells (up to 6.5 um),
+whose nets then had to be routed again with the rest: 2,430 nets, whose
+incremental global route was still running on one thread after 20
+minutes. Since e5b96b3 the top's ECO, which routes every signal net again
+anyway, skips the incremental route and runs one full global route after
+its wires are taken out.
+
+Clean-14 was therefore not a complete clean build. Its top was continued
+from its routed database with the scripts of e5b96b3, the stages run one at
+a time (run clean-14b). The ECO legalized with the locks off as above, and
+its full global route finished with no overflow in about a minute, but the
+detailed route stopped in its fourth iteration:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 11874.
+    [INFO DRT-0199]   Number of violations = 2680.
+    [INFO DRT-0199]   Number of violations = 1748.
+    Error: clkbuf_tree_delay_3_net 1 pin not visited #guides = 5
+    Error: checkConnectivity break, net clkbuf_tree_delay_3_net
+    [ERROR DRT-0206] checkConnectivity error.
+
+The net is that of a delay buffer that the ECO's clock balancing adds to
+the top's tree. Every top ECO that passed had routed such nets through the
+incremental global route, so 5588f6d brings that back, and clean-14b gave
+no slew ECO, final database or sign-off verdict. The slew ECO has so far
+run only on clean-10's databases (trials slew-10 and eco-11).

@@ -52,26 +52,38 @@ its sign-off runs when these figures were taken, see Status).
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made.
+The block is **not signed off**, and release 1.0 has not been made. No
+`make signoff` has yet run end to end from a clean checkout with the
+current flow.
 
-Clean-10 is the clean `make signoff` of commit 6b30f09. Its partition gives
-**SIGNOFF PASS mir_part** in the release run (28 passed). Its top's release
-run gives **SIGNOFF FAIL mir_top** (26 passed; failed: clocks, electrical,
-record). The clock check failed only because `signoff/pending` of that
-commit still listed clean-4's port skew, which clean-10 no longer has, and
-the record check because `runs/signoff.csv` of that commit still held
-top-5's figures, which its own `make signoff` (with `--record`) had not yet
-rewritten. The one electrical miss is a signal net (`outstanding0[3]`) whose
-INVx1 driver stands 35 um from its loads: its input slew came out 6.5 ps
-over the limit after the ECO's reroute. Flat timing passes in every mode and
-corner, and the partition clock pins, clock skew and insertion meet their
-targets. Its `make signoff` was still in its own sign-off runs when this
-session's landing time came, so the figures above come from release runs,
-flat timing, the targets script (34 ok) and the other project checks
-(floorplan, withdrawn shape, scan shift through all 37 chains, four-state
-reset, each bad input refused), all started by hand on the same build, and
-all passing. The ECO's final electrical repair, a `make signoff` that ends
-with SIGNOFF PASS at both levels, and the release are open.
+The figures in the table come from clean-10 (commit 6b30f09), whose
+partition release run gave **SIGNOFF PASS mir_part** (28 passed) and whose
+top release run gave **SIGNOFF FAIL mir_top** on one pin's slew
+(`place1793/A`, 0.3265 ns against 0.32 ns at SS), besides a stale pending
+row and the record of an older run. Flat timing passed in every mode and
+corner, and the targets script and the other project checks passed on that
+build.
+
+Since then (runs/clean_rebuild.rst, sections The electrical miss of
+clean-10 and Clean-14):
+- The top has a slew ECO of its own after the timing ECO. It reads the
+  rerouted layout's parasitics, sizes the drivers of load pins above 288 ps
+  (a repeater where sizing runs out), and routes only their nets again. On
+  clean-10's ECO database (trial slew-10) it left no slew, capacitance or
+  fanout violation, at the same setup (+18.4 ps) and hold (+5.8 ps).
+  Sizing ahead of the reroute, tried first (eco-11), made the slew worse.
+- Clean-12 and clean-14 gave SIGNOFF PASS mir_part in their release runs,
+  with the partition byte for byte part-8's.
+- Clean-14 (93dcfc1) stopped in the top's ECO on a placement error
+  (DPL-0017 on an unchanged flop in output 1's fence). Legalization now
+  takes the locks off when that happens (ae49d82). Clean-14's top was
+  continued from its routed database one stage at a time (run clean-14b,
+  with one full global route in the ECO, e5b96b3). Legalization passed with
+  the locks off, but the detailed route stopped on a connectivity error
+  (DRT-0206) in the net of a clock delay buffer that the ECO adds, so the
+  ECO's incremental route is back (5588f6d), and clean-14b gave no
+  sign-off verdict. The slew ECO has so far run only on clean-10's
+  databases.
 
 Closed (each with its run record in `runs/`):
 - clock slew at the top (top-5 had 103.8 ps at TT), with a buffer of its
@@ -98,11 +110,11 @@ Closed (each with its run record in `runs/`):
   release-change notes; measured size table (doc/plan.rst, section Size)
 
 Open (each miss stands in `signoff/pending`):
-- the top's electrical check on clean-10 (one pin, 0.3265 ns of slew
-  against 0.32 ns at SS), and with it SIGNOFF PASS at both levels from one
-  clean `make signoff` and release 1.0
+- SIGNOFF PASS at both levels from one clean `make signoff`, and with it
+  release 1.0; the top's electrical check stays in `signoff/pending` until
+  such a run passes it
 - the integration notes (doc/integration.rst) and the size table still
-  carry top-5's figures; clean-10's are not yet written into them
+  carry top-5's figures
 - two top mutants that no port test can catch, with the argument
   (runs/top_mutants.rst), and a weakness found on the way: with a core clock
   slower than about 18 ns the first register access after a register reset
@@ -110,7 +122,7 @@ Open (each miss stands in `signoff/pending`):
   minimum ratio between `clk` and `reg_clk`
 - the top's synthesis is not repeatable bit for bit (same circuit, other
   internal net numbers), so no top figure carries over from one build to
-  the next
+  the next, and a top build can meet a new fault (clean-14's DPL-0017)
 - the block is 148,863 standard cells (clean-10) against the planned
   96,000; most of the difference is logic (doc/plan.rst, section Size, on
   top-5)
