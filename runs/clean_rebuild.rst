@@ -298,7 +298,11 @@ stopped in legalization, about two hours into the build:
 The named flop, in output 1's fence, had kept its master (SDFHx1) and was
 locked with every other unchanged cell, so the first remedy (b67ebf2, a
 resized cell takes its old master back) did not apply and the error
-repeated. We have not found why the placer names a locked cell. Since
+repeated. We have not found why the placer names a locked cell. On
+clean-14's routed database, with every placed cell locked and nothing
+changed, legalization passed, and it passed again with one new buffer
+joined to output 1's fence, so the cause lies in what the ECO changes
+before it (clock balancing, repair and hold buffers). Since
 ae49d82 the locks come off for one more try when the named cell is
 unchanged, and every cell that moves counts as changed. On clean-14's
 database that try passed and moved 1,799 unchanged cells (up to 6.5 um),
