@@ -5,11 +5,16 @@ The switch carries two Graffias-MIR blocks, one per die half. Each block
 (``mir_top``, 380 by 196.29 um) takes the mirror triggers of four packet
 pipelines on its south edge and sends mirror words to the packet buffer from
 its north edge. This note gives what chip integration must provide around
-the block and what the block hands over. The figures come from the routed
-partition of run part-8 and the routed top of run top-5. Top-5 is not
-signed off, because its sign-off run fails the clock slew check at the
-typical corner (12 register clock pins over 60 ps), so these are the views
-of a top that may still change.
+the block and what the block hands over. Every figure comes from clean-10, a
+``make signoff`` build of commit 6b30f09 from a clean clone, unless it names
+another run. The partition of clean-10 is part-8's, rebuilt. Its final
+netlist, DEF, LEF and Liberty views are byte for byte those of part-8, and
+its SPEF and GDS differ from part-8's only in their date stamps. The
+partition's release sign-off run of clean-10 passes. The top's release
+sign-off run fails, so these are the views of a top that is not signed off.
+It has one pin over the slew limit at SS (0.3265 ns against 0.32 ns,
+electrical check), a row of the pending list under which nothing fails any
+more, and sign-off figures that differ from the recorded ones.
 
 Clocks and port timing
 ----------------------
@@ -30,29 +35,30 @@ register port      ``reg_clk`` 2.0 ns each way
 The budgets count from the mean clock arrival at the block's registers (the
 sign-off's ``at_mean_arrival``), not from the clock pin. The neighbours must
 therefore be clocked with that latency, within the chip's skew budget. The
-table gives the latency measured on top-5, which is the neighbours'
-requirement until the top's tree is rebuilt (see below).
+table gives the latency that flat timing of clean-10 measured, which is the
+neighbours' requirement.
 
-.. table:: Clock latency from the clock pin, flat timing of part-8 and top-5, functional mode
+.. table:: Clock latency from the clock pin, flat timing of clean-10, functional mode
 
-   ====== ======== ===================================== ========= ========
-   Corner Clock    Reference register                    Reference Mean
-                                                         (ps)      (ps)
-   ====== ======== ===================================== ========= ========
-   SS     clk      ``u_part1/u_eg.u_age.ages[419]``      428.0     428.0
-   TT     clk      ``u_part1/u_eg.u_age.ages[244]``      333.0     333.0
-   FF     clk      ``u_part1/ig_length[9]``              281.6     281.6
-   SS     reg_clk  ``u_reg_port.state[0]``               144.5     144.4
-   TT     reg_clk  ``u_reg_port.core_address[8]``        101.6     101.6
-   FF     reg_clk  ``u_reg_port.core_address[8]``        79.2      79.2
-   ====== ======== ===================================== ========= ========
+   ====== ======= ===================================== ========= =====
+   Corner Clock   Reference register                    Reference Mean
+                                                        (ps)      (ps)
+   ====== ======= ===================================== ========= =====
+   SS     clk     ``u_part2/u_eg.u_age.ages[144]``      389.6     389.6
+   TT     clk     ``u_part2/rdata_eg[9]``               306.3     306.3
+   FF     clk     ``u_part1/u_eg.u_queue.entries[217]`` 261.6     261.6
+   SS     reg_clk ``u_reg_port.core_write_data[0]``     128.0     128.0
+   TT     reg_clk ``u_reg_port.csr_rdata[2]``           90.5      90.4
+   FF     reg_clk ``u_reg_port.csr_rdata[10]``          70.0      70.0
+   ====== ======= ===================================== ========= =====
 
-We measured these with the flat timing script on the final netlists and
-SPEF of both levels, one corner a session, from the top of the repository:
+These figures come from the flat timing script, run on the final netlists
+and SPEF of both levels of clean-10, one corner a session, from the top of
+the build's source clone:
 
 ::
 
-    MODE=func CORNER=SS REPORT_DIR=<folder> sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+    MODE=func CORNER=SS REPORT_DIR=build/checks_early sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
 
 and the same with ``CORNER=TT`` and ``CORNER=FF``. The script reads the
 top's functional constraints, whose port delays come from
@@ -63,66 +69,68 @@ At ``clk`` that is 26,116 pins of both levels (23,152 partition registers,
 2,934 top registers and the 30 SRAM clock pins, which move the mean by less
 than 0.1 ps). The reference register is the one whose latency lies nearest
 the mean, and the port delays are set against it. The script prints both
-figures on its ``port_reference`` and ``port_reference_mean_ps`` lines.
-Flat timing met every check in these functional sessions, with the budgets
+figures on its ``port_reference`` and ``port_reference_mean_ps`` lines. Flat
+timing met every check in these functional sessions, with the budgets
 counted from this reference:
 
-====== ============ ============ =================================
-Corner Setup (ps)   Hold (ps)    Clock spread over 26,116 pins (ps)
-====== ============ ============ =================================
-SS     +14.7        +20.7        96.9
-TT     +152.8       +11.8        81.7
-FF     +211.4       +0.5         79.7
-====== ============ ============ =================================
+====== ========== ========= ==================================
+Corner Setup (ps) Hold (ps) Clock spread over 26,116 pins (ps)
+====== ========== ========= ==================================
+SS     +19.3      +22.5     60.8
+TT     +138.3     +13.9     56.6
+FF     +194.5     +7.8      60.9
+====== ========== ========= ==================================
 
-The ports' own registers sit on both sides of the mean. Note that the
-trigger ports have no register at the top. Each trigger goes through an
-input buffer straight to the S0 register of its partition.
+The ports' own registers lie at most 37.6 ps from the ``clk`` reference at
+SS, 23.8 ps at TT and 24.1 ps at FF. Note that the trigger ports have no
+register at the top. Each trigger goes through an input buffer straight to
+the S0 register of its partition.
 
-.. table:: Latency of the port registers, flat timing of part-8 and top-5, low to high (mean), ps
+.. table:: Latency of the port registers, flat timing of clean-10, low to high (mean), ps
 
    ======================= ========= ====================== ====================== ======================
    Ports                   Registers SS                     TT                     FF
    ======================= ========= ====================== ====================== ======================
-   triggers (partition S0) 472       407.4 to 449.4 (425.1) 318.2 to 352.1 (332.3) 269.9 to 299.6 (282.4)
-   mirror outputs          226       435.0 to 477.0 (471.8) 332.6 to 365.0 (360.8) 277.1 to 304.5 (300.5)
-   mirror credits          22        431.1 to 442.4 (436.6) 327.5 to 339.1 (333.4) 271.2 to 283.5 (277.6)
-   register port           83        140.9 to 149.2 (144.3) 98.2 to 106.3 (101.4)  75.8 to 84.2 (79.1)
+   triggers (partition S0) 472       380.6 to 397.3 (389.3) 299.3 to 315.9 (308.6) 255.3 to 272.7 (265.4)
+   mirror outputs          226       386.5 to 425.8 (393.7) 290.1 to 328.8 (296.7) 237.6 to 277.8 (245.1)
+   mirror credits          22        390.6 to 427.2 (405.0) 294.1 to 330.1 (308.4) 242.0 to 279.0 (257.4)
+   register port           83        125.6 to 130.9 (127.6) 88.4 to 93.1 (90.1)    67.9 to 72.7 (69.7)
    ======================= ========= ====================== ====================== ======================
 
-The port registers are the first registers that each port reaches. We
-found them with ``get_fanin`` and ``get_fanout`` in an SS session that ran
-the flat timing script first, and read their latencies from the arrival
+The port registers are the first registers that each port reaches. We found
+them with ``get_fanin`` and ``get_fanout`` in an SS session of clean-10 that
+ran the flat timing script first, and read their latencies from the arrival
 files of the three runs above. The credit registers include the outstanding
 counts and the ``mirror<k>_valid`` register.
 
-Note that the top's own sign-off (top-5) reads a different mean. It times
-the top with the partitions as timing views, so its mean covers only the
-top's registers: 456.5 ps at SS, 350.1 ps at TT and 292.3 ps at FF for
-``clk``, with its 250 ``clk`` port registers within 25.4 ps of it. That is
-later than the flat figure by 28.5 ps at SS, 17.1 ps at TT and 10.7 ps at
-FF. The register port agrees with flat
-timing to 0.1 ps. We give the flat figure as the requirement because it is
-the only session that holds the registers of both levels. The gap is open,
-so the neighbours' clock should not be frozen on either figure until the
-rebuilt tree has been measured.
+Note that the top's own sign-off reads a different mean. It times the top
+with the partitions as timing views, so its mean covers only the top's 2,934
+``clk`` registers: 397.8 ps at SS, 300.7 ps at TT and 249.1 ps at FF, with
+its 250 ``clk`` port registers within 29.9 ps of it. We read these from the
+clocks check of the top's release sign-off run of clean-10 (the
+``port_skew/func`` items in ``build/so_release/mir_top/report.json``). That
+is later than the flat figure by 8.2 ps at SS, and earlier by 5.6 ps at TT
+and 12.5 ps at FF. The gap is only a matter of which registers are counted.
+Over the same 2,934 top registers, flat timing gives the sign-off's mean to
+within 0.1 ps at every corner, while the partitions' registers average
+388.5, 307.0 and 263.2 ps at SS, TT and FF. The register port agrees with
+flat timing to within 0.1 ps. We give the flat figure as the requirement
+because it is the only session that holds the registers of both levels.
 
-The top's clock tree is being rebuilt, with the partition clock pins on a
-branch of their own and the top's registers balanced to the partitions'
-mean. Every latency in this section will change. The tables are to be
-replaced from the ``port_reference`` lines of a new flat timing run at the
-three corners, together with the run's name.
+Every latency in this section comes from clean-10, whose top has the rebuilt
+clock tree, so the figures of part-8 and top-5 no longer apply.
 
 Pins
 ----
 
-The pin list below was read from the DEF of the routed top (top-5). The
-reading of the hand-off LEF (the run record Reading the hand-off views
-(part-8 and top-5), section LEF in OpenROAD) found the same counts per
-edge. Signal pins are on
-M5 on the south and north edges and on M4 on the west edge. Every bus runs
-with its bit 0 first, that is west to east on the south and north edges and
-south to north on the west edge.
+The pin list below was read from the DEF of clean-10's routed top. We also
+read clean-10's hand-off LEF in OpenROAD, with the ASAP7 technology LEF, and
+sorted its pins by the die edge that each pin's box touches. It gave the
+same counts per edge, as did the earlier reading of top-5's views (the run
+record Reading the hand-off views (part-8 and top-5), section LEF in
+OpenROAD). Signal pins are on M5 on the south and north edges and on M4 on
+the west edge. Every bus runs with its bit 0 first, that is west to east on
+the south and north edges and south to north on the west edge.
 
 ===== ======================================================= ==== ====================
 Edge  Group, in order along the edge                          Pins Position (um)
@@ -150,9 +158,9 @@ west edge, 863 signal pins in all. Within a pipeline, each direction has its
 timestamp (16), ingress first. Each pipeline's group lies under its
 partition, whose lower-left corners are at x = 7.056, 101.040, 195.024 and
 289.056 um. The mirror pins stand above their output's queue macros. The
-west pins lie beside ``u_part0``, below the strip. The pitch is 0.384 um on
-the south and west edges and 0.48 um on the north edge (0.336 um and
-0.432 um at some group boundaries).
+west pins lie beside ``u_part0``, below the strip. The pitch is mostly
+0.384 um on the south and west edges and 0.48 um on the north edge, with
+some steps of 0.336 um and 0.432 um respectively.
 
 Power
 -----
@@ -175,19 +183,22 @@ from the floorplan by ``scripts/power_sources.tcl`` and listed in the top's
 sign-off configuration. A chip with a coarser bump pitch, or with bumps
 that miss the straps, needs the top's drop analysed again.
 
-============================== ========== ========== ====================
-Static drop                    VDD        VSS        Run
-============================== ========== ========== ====================
-partition, its own grid        0.449%     0.450%     part-8, sign-off
-top grid, at the bumps above   1.411%     1.483%     top-5, sign-off
-summed, against 2.5%           1.861%     1.936%     targets script, part-8 and top-5
-============================== ========== ========== ====================
+============================ ====== ====== ============================
+Static drop                  VDD    VSS    Run
+============================ ====== ====== ============================
+partition, its own grid      0.449% 0.450% clean-10, partition sign-off
+top grid, at the bumps above 1.412% 1.483% clean-10, top sign-off
+summed, against 2.5%         1.861% 1.936% clean-10, targets script
+============================ ====== ====== ============================
 
-The targets script adds 0.450% and 1.486% on ``VSS``, a top figure 0.003
-points above the one in the sign-off report, and we have not traced that
-difference. The drop is static only, with the power of the top's workload test at TT
-(block 268.6 mW in top-5's sign-off, each partition counted at the 56.0 mW
-of its own smoke test). Dynamic drop has not been analysed.
+The sign-off rows are the release sign-off runs of each level. The targets
+script reads the worst drop from the log of each IR run, which prints it to
+three digits, so it takes the top at 1.411% and 1.486% and the partition at
+0.450% on both rails. The sign-off reports work from the full figure, which
+explains the small differences against the first two rows. The drop is
+static only, with the power of the top's workload test at TT (block 268.3 mW
+in the top's release sign-off, each partition counted at the 56.0 mW of its
+own smoke test). Dynamic drop has not been analysed.
 
 Resets
 ------
@@ -239,9 +250,9 @@ Hand-off views
 ``make handoff`` copies or writes the views of both levels from the final
 databases under ``build/handoff/mir_top`` and ``build/handoff/mir_part``,
 with a manifest that names the commit and the checksums of the final
-databases. The top's views are the ones integration uses. The partition's
-views are needed only with the top's netlist, which instantiates
-``mir_part`` four times.
+databases (6b30f09 in clean-10). The top's views are the ones integration
+uses. The partition's views are needed only with the top's netlist, which
+instantiates ``mir_part`` four times.
 
 ========================= ==================================== ==============================================
 View                      Files                                Use
@@ -255,13 +266,14 @@ SDC, per mode             ``mir_top_func.sdc``,                the block's own t
                           ``mir_top_shift.sdc``
 ========================= ==================================== ==============================================
 
-These points were found when the views were read back (the run record
-Reading the hand-off views (part-8 and top-5)):
+These points were found when top-5's views were read back (the run record
+Reading the hand-off views (part-8 and top-5)). Where a point gives a figure
+of clean-10, it was read from clean-10's views:
 
 - The top's Liberty views must be read with propagated clocks. Each view
-  holds one early and one late insertion for ``clk`` (199.6 and 471.8 ps at
-  SS), and with ideal clocks the tool takes that path off every arc, which
-  cannot give each output the latency of its own register.
+  holds one early and one late insertion for ``clk`` (173.3 and 394.9 ps at
+  SS in clean-10's view), and with ideal clocks the tool takes that path off
+  every arc, which cannot give each output the latency of its own register.
 - One SPEF per level serves SS, TT and FF, because the ASAP7 platform has a
   single set of extraction rules. Wire parasitics are the same at every
   corner.
@@ -273,19 +285,21 @@ Reading the hand-off views (part-8 and top-5)):
   ``::clock_tree_built`` set and without propagated clocks, the budgets
   count from the clock edge at the port instead of the mean arrival at the
   registers.
-- The SDC files in the hand-off are the current constraints, which end the
-  reset bounds at the synchronizers' reset pins and cut the scan inputs in
-  functional mode. Top-5 was signed off with the earlier files. The flat
-  timing figures in this note were run with the current ones.
+- The SDC files in the hand-off are the constraints of the commit that the
+  manifest names, the same files that the top's sign-off and the flat timing
+  of clean-10 read. They end the reset bounds at the synchronizers' reset
+  pins. In functional mode they give the paths from the scan inputs a second
+  cycle for setup and keep their hold check.
 - The SRAM cells in the GDS are empty, because the kit's macros ship no
   layout. Integration must merge the memories' layout or treat them as
   black boxes. DRC and LVS were not run on the hand-off GDS, which is a
   byte copy of the final GDS.
 - The LEF obstructs every layer from M1 to M9 over the whole die, so no chip
   wire can cross the block.
-- In a netlist session, 32 drivers at the top have no parasitics. They are
-  bits 48 to 63 of the read data of ``u_oq0_hi`` and ``u_oq1_hi``, whose nets
-  have no load, because a mirror word uses 48 bits of the high macro.
+- In a netlist session of top-5's views, 32 drivers at the top have no
+  parasitics. They are bits 48 to 63 of the read data of ``u_oq0_hi`` and
+  ``u_oq1_hi``, whose nets have no load, because a mirror word uses 48 bits
+  of the high macro.
 
 Estimates
 ---------

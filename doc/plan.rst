@@ -342,8 +342,8 @@ the straps under each bump. For drop analysis each macro draws 3.0 mW
 Size
 ----
 
-The block was measured on the final databases of run part-8 (partition) and
-run top-5 (top). Every figure in this section was written by the size
+The block was measured on the final databases of the clean build clean-10
+(commit 6b30f09), whose partition is byte for byte that of run part-8. Every figure in this section was written by the size
 script (``SIZE_FORMAT=rst openroad -no_init -no_splash -exit
 scripts/size_report.tcl``), except the planned figures. Standard cells
 leave out the tap cells, the fillers and the two tie cells of each level,
@@ -353,34 +353,34 @@ and the block counts each partition four times.
 Level        Cells, planned Cells          Flops, planned Flops        Macros
 ============ ============== ============== ============== ============ ======
 ``mir_part`` 21,000 each    33,237 each    4,400 each     5,788 each   6
-``mir_top``  12,000         18,410         2,000          3,033        6
-block        96,000         151,358        19,600         26,185       30
+``mir_top``  12,000         15,605         2,000          3,033        6
+block        96,000         148,553        19,600         26,185       30
 ============ ============== ============== ============== ============ ======
 
-Flops account for only 6,585 of the 55,358 cells by which the block
+Flops account for only 6,585 of the 52,553 cells by which the block
 exceeds the estimate (1,388 per partition and 1,033 at the top), so the
 pipeline registers and the skid buffers are not what drives the difference.
 Most of it is logic, since a partition's session ages need about 5,100 logic
 cells for the per-session write decode and saturating step beside their
 1,024 flops, and 3,065 inverters sit on its flop outputs because the kit's
-scan flop has only an inverted output. The hold buffers come to 18,222
+scan flop has only an inverted output. The hold buffers come to 15,477
 against about 14,900 planned (five on each of the block's 2,988 macro
-inputs), and only 1,953 of them end at a macro input, because
+inputs), and only 1,802 of them end at a macro input, because
 most delay register inputs, at the top chiefly those of the skid buffers
-(3,288) and the output queues (1,952).
+(1,767) and the output queues (993).
 
 The cells of each level are:
 
 ================== ================== =========== =======
 Item               ``mir_part``, each ``mir_top`` Block
 ================== ================== =========== =======
-Standard cells     33,237             18,410      151,358
+Standard cells     33,237             15,605      148,553
 Flops              5,788              3,033       26,185
 Clock gates        10                 22          62
 Latches            0                  0           0
-Clock tree buffers 680                367         3,087
-Hold buffers       2,936              6,478       18,222
-Repair cells       1,826              2,087       9,391
+Clock tree buffers 680                385         3,105
+Hold buffers       2,936              3,733       15,477
+Repair cells       1,826              2,009       9,313
 Logic cells        21,997             6,423       94,411
 SRAM macros        6                  6           30
 ================== ================== =========== =======
@@ -418,9 +418,9 @@ Repair cells       0     0           0           1,826
 ``u_skid_ig3``       200   2           31          233
 No load              0     0           4           4
 Own registers        392   0           2,705       3,097
-Clock tree buffers   0     0           0           367
-Hold buffers         0     0           0           6,478
-Repair cells         0     0           0           2,087
+Clock tree buffers   0     0           0           385
+Hold buffers         0     0           0           3,733
+Repair cells         0     0           0           2,009
 ==================== ===== =========== =========== =====
 
 Synthesis flattens the partition and all of the top except its region

@@ -39,7 +39,7 @@ its sign-off runs when these figures were taken, see Status).
 | Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none in 104 netlists and DEFs | `make check-withdrawn`, clean-10 |
 | Macros | 30 | 30 (6 per partition, 6 at the top) | doc/macro_map.rst |
 | Die area | partition at most 12,120 um2, block at most 74,600 um2 | 12,111 um2 and 74,590 um2 | clean-10, sign-off goals |
-| Placed cells | about 96,000 | 4 x 33,239 + 15,907 = 148,863 with clock trees and hold buffers; doc/plan.rst, section Size, itemizes top-5's 151,358 | clean-10 |
+| Placed cells | about 96,000 | 4 x 33,239 + 15,907 = 148,863 with clock trees and hold buffers; doc/plan.rst, section Size, itemizes the same build (148,553 without its tie cells) | clean-10 |
 | Clock insertion | at most 595 ps from the corner pin | 454.9 ps, SS | clean-10, flat timing |
 | Clock skew | at most 100 ps across the hierarchy (90 aimed at) | 60.8 ps at SS, 56.6 ps at TT | clean-10, flat timing |
 | Partition clock pins | at most 250 ps, within 10 ps of each other | 224.4 to 229.9 ps at SS, 5.5 ps apart | clean-10, flat timing |
@@ -107,14 +107,13 @@ Closed (each with its run record in `runs/`):
   equivalence proof (doc/plan.rst, section RTL freeze)
 - `make handoff` for both levels, read once as chip integration would
   (runs/handoff_reading.rst); macro map; routed picture; integration and
-  release-change notes; measured size table (doc/plan.rst, section Size)
+  release-change notes; measured size table (doc/plan.rst, section Size);
+  the integration notes and the size table carry clean-10's figures
 
 Open (each miss stands in `signoff/pending`):
 - SIGNOFF PASS at both levels from one clean `make signoff`, and with it
   release 1.0; the top's electrical check stays in `signoff/pending` until
   such a run passes it
-- the integration notes (doc/integration.rst) and the size table still
-  carry top-5's figures
 - two top mutants that no port test can catch, with the argument
   (runs/top_mutants.rst), and a weakness found on the way: with a core clock
   slower than about 18 ns the first register access after a register reset
@@ -124,8 +123,7 @@ Open (each miss stands in `signoff/pending`):
   internal net numbers), so no top figure carries over from one build to
   the next, and a top build can meet a new fault (clean-14's DPL-0017)
 - the block is 148,863 standard cells (clean-10) against the planned
-  96,000; most of the difference is logic (doc/plan.rst, section Size, on
-  top-5)
+  96,000; most of the difference is logic (doc/plan.rst, section Size)
 
 ## Tools
 
