@@ -11,7 +11,7 @@ pipeline, under the top `mir_top`, with 30 SRAM macros.
 
 ![Routed block: the four partitions with their own layouts along the south edge, each with its six SRAMs, and the strip above them with the four output queue macros at its centre and an encapsulation macro at each end](doc/layout.png)
 
-The picture is the routed block of the clean build clean-4, with the
+The picture is the routed block of the clean build clean-10, with the
 partition's layout in its four places and the SRAMs drawn as outlines
 (`make picture`, a generated file).
 
