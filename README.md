@@ -36,7 +36,7 @@ its sign-off runs when these figures were taken, see Status).
 | Trigger acceptance | 8 per cycle | 8.000 | `mir_top_tb +test=workload` |
 | Mirror output | up to 2 per cycle (goal 1.99) | 2.000 | `mir_top_tb +test=workload` |
 | Trigger to descriptor | at most 8 cycles | 7 in every run | `mir_part_tb`, all runs |
-| Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none in 104 netlists and DEFs | `make check-withdrawn`, clean-10 |
+| Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none in 143 netlists and DEFs | `scripts/check_no_withdrawn.sh` on clean-10's build folder, hand-off views included |
 | Macros | 30 | 30 (6 per partition, 6 at the top) | doc/macro_map.rst |
 | Die area | partition at most 12,120 um2, block at most 74,600 um2 | 12,111 um2 and 74,590 um2 | clean-10, sign-off goals |
 | Placed cells | about 96,000 | 4 x 33,239 + 15,907 = 148,863 with clock trees and hold buffers; doc/plan.rst, section Size, itemizes the same build (148,553 without its tie cells) | clean-10 |
