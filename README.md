@@ -117,8 +117,9 @@ Open (each miss stands in `signoff/pending`):
 - the slew ECO and the legalization with the locks off have not run in a
   clean build; with the locks off, clean-14b's incremental global route of
   2,430 nets had not finished after 20 minutes on one thread, and the slew
-  ECO's repeater was only tried on eco-11's database, whose route then did
-  not come out clean (the timing ECO's database was passed on)
+  ECO's repeater was only tried on eco-11's database, whose route then
+  stuck at 141 violations (since then such a route passes the timing ECO's
+  database on)
 - two top mutants that no port test can catch, with the argument
   (runs/top_mutants.rst), and a weakness found on the way: with a core clock
   slower than about 18 ns the first register access after a register reset
