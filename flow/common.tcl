@@ -195,14 +195,22 @@ proc join_regions {} {
 
 # The global placer spreads a fence's cells over its bounding box, macros
 # included. Each member left over a macro moves to the nearest point of
-# its fence, from where legalization finds it a site.
-proc pull_into_fences {} {
+# its fence, from where legalization finds it a site. Given a list of
+# instances, only those members are looked at.
+proc pull_into_fences {{only {}}} {
   set block [ord::get_db_block]
   set moved 0
+  set selected [dict create]
+  foreach inst $only {
+    dict set selected $inst 1
+  }
   foreach region [$block getRegions] {
     set boxes [$region getBoundaries]
     foreach group [$region getGroups] {
       foreach inst [$group getInsts] {
+        if {[llength $only] && ![dict exists $selected $inst]} {
+          continue
+        }
         set cell [$inst getBBox]
         set width [expr {[$cell xMax] - [$cell xMin]}]
         set height [expr {[$cell yMax] - [$cell yMin]}]
@@ -226,7 +234,7 @@ proc pull_into_fences {} {
     }
   }
   if {$moved} {
-    puts "flow: $moved fence members moved off the macros into their fence"
+    puts "flow: $moved fence members moved inside their fence"
   }
 }
 
@@ -367,6 +375,12 @@ proc legalize_changed {masters_before} {
     }
   }
   join_regions
+  # A new cell joins a fence when its centre lies inside it, and may still
+  # reach over the fence's edge. On clean-14's top a repair buffer 0.085 um
+  # over output 1's edge made legalization fail (DPL-0017) on an unchanged,
+  # locked flop of that fence; moved inside, it found a site 3.7 um away
+  # with every unchanged cell locked.
+  pull_into_fences $changed_insts
 
   # A cell that finds no site (DPL-0017): a resized one takes its old master
   # back; for any other, as on clean-14's top, where an unchanged queue flop
