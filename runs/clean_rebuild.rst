@@ -332,3 +332,32 @@ the top's tree. Every top ECO that passed had routed such nets through the
 incremental global route, so 5588f6d brings that back, and clean-14b gave
 no slew ECO, final database or sign-off verdict. The slew ECO has so far
 run only on clean-10's databases (trials slew-10 and eco-11).
+
+
+The fence edge (commit c4a070d)
+-------------------------------
+
+The ECO of clean-14 was run again on its routed top up to legalization,
+the database saved there, and legalization tried on it with every
+unchanged cell locked (a probe, not a committed test). It failed as in the
+build, on u_queue1.buffer[65]; with the one resized cell, an AO21 of output
+1's queue, given its old master back, it failed on another unchanged flop
+of the same fence. Of the 41 changed cells, the repair and hold buffers
+hold8418 and wire8416 had joined output 1's fence, since their centres lay
+inside it. Taken out of the fence, both were legalized and the whole
+database passed with every unchanged cell locked; hold8418 alone taken out
+still failed. wire8416's left edge lay 0.085 um west of the fence's west
+edge (218.075 um against 218.160 um). Moved to the fence's edge and left in
+the fence, it found a site 3.7 um away, and legalization passed with every
+unchanged cell locked (largest move 4.8 um). Why the placer then names an
+unchanged, locked member of the same fence was not read from its source;
+the re-placement of some 1,800 of that fence's cells once the locks came
+off suggests that it places the whole fence group again when one member
+finds no site.
+
+c4a070d moves each new or resized cell that belongs to a fence inside it
+before legalization (``pull_into_fences``, which the placement stage
+already used for members left over a macro). The partition has no fence,
+so its stages are unchanged. The locks-off fallback stays for a named cell
+that is neither new nor resized.
+
