@@ -1,4 +1,4 @@
-# Slew ECO on the routed top, on its own extracted parasitics
+# Slew and setup ECO on the routed top, on its own extracted parasitics
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
@@ -192,16 +192,32 @@ upsize_for_slew [expr {0.9 * $max_slew_limit}]
 set slew_repeater BUFx6f_ASAP7_75t_$primary_vt
 set clock_nets [clock_network_nets]
 set repeated [dict create]
+set repeaters 0
 foreach row [slow_load_pins [expr {0.9 * $max_slew_limit}]] {
   set net [[lindex $row 2] getNet]
   if {[dict exists $repeated [$net getName]] || [dict exists $clock_nets [$net getName]]} {
     continue
   }
-  set name slew_repeater_[dict size $repeated]
+  set name slew_repeater_$repeaters
+  incr repeaters
   set moved [add_repeater [lindex $row 2] $name]
+  # One repeater a net: on clean-16's top the repeater's own net, which
+  # took the slow pin's loads, got the next one, nine in a row on a scan
+  # enable net whose pins were at 302 ps and below, under the limit.
   dict set repeated [$net getName] 1
+  dict set repeated ${name}_net 1
   puts [format "eco_slew: %s on net %s for %s (%.1f ps), %d loads" $name [$net getName] [lindex $row 0] [lindex $row 1] $moved]
 }
+
+# Setup, on the same parasitics. The timing ECO repairs on the first
+# route's parasitics and then routes every signal net again; on clean-16's
+# top that left the credit port path from mirror1_credit to
+# u_queue1.outstanding[7] at -46.6 ps at SS (it had been repaired to
+# +16.4 ps on the first route's parasitics). Repaired here, only the
+# changed cells' nets are routed again. Their new wires are not known to
+# the repair (EST-0027), so the margin is the timing ECO's.
+set eco_setup_margin 15
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -max_passes 100
 
 # Faster drivers can bring hold below its margin on the paths through them
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_$primary_vt]
