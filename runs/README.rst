@@ -60,6 +60,11 @@ clean-14  make signoff of 93dcfc1, top   clock tree +20.7    0.0      +7.2      
 clean-14  as above                       global rt. +18.6    0.0      -1.0      0        n/a   16,668    2,347
 clean-14  as above, stopped in its ECO   det. route n/a      n/a      n/a       0        2     n/a       n/a
 clean-14b ECO continued, full glob. rt.  det. route n/a      n/a      n/a       0        n/a   n/a       n/a
+clean-16  make signoff of c4a070d, top   clock tree -27.7    -120.9   +7.1      n/a      n/a   14,595    2,176
+clean-16  as above                       global rt. -2.8     -6.6     +1.8      0        n/a   17,311    2,391
+clean-16  as above, ECO and extraction   final      -46.6    -117.2   -9.9      0        0     n/a       n/a
+clean-16  as above, slew ECO             sign-off   -41.9    -92.2    +5.3      0        0     17,539    2,410
+clean-16b setup repair in the slew ECO   sign-off   +27.9    0.0      +5.4      0        0     17,532    2,409
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -91,8 +96,9 @@ The records of the runs that decided something are in this folder:
   clone, whose partition repeated part-8 byte for byte and whose top did
   not repeat top-5, the clean builds clean-2 and clean-3 that stopped
   before GDS, clean-4, the first to reach sign-off at both levels, the
-  builds after it, and clean-10's slew miss with the trials eco-11 and
-  slew-10 that led to the top's slew ECO.
+  builds after it, clean-10's slew miss with the trials eco-11 and
+  slew-10 that led to the top's slew ECO, clean-14's legalization failure
+  at a fence's edge, and clean-16 with its continuation clean-16b.
 - ``top_clock_balance.rst``: the clock slew miss of top-5, the partitions'
   late clock pins, and the clock tree stage that balances both levels
   (top-6); clean-3's routed branch, the H raised above the partitions

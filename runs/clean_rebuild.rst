@@ -361,3 +361,87 @@ already used for members left over a macro). The partition has no fence,
 so its stages are unchanged. The locks-off fallback stays for a named cell
 that is neither new nor resized.
 
+
+Clean-16 (commit c4a070d)
+-------------------------
+
+Clean-16 is one ``make signoff`` from a clean clone of c4a070d, in 3 h 11
+min at 8 threads. Its partition was byte for byte part-8's once more, and
+both its recording sign-off run and its release run gave SIGNOFF PASS
+mir_part (27 passed in the recording run). Its top netlist again differed
+from the last build's in internal net numbers (656 lines of u_cfg's,
+u_queue0's and u_queue1's nets against clean-14), so its top was a new
+layout: setup -27.7 ps at the clock tree, -2.8 ps at global route (no
+overflow), 3 violations after the first route for the ECO's reroute.
+
+In the ECO, 6 new cells joined a fence and 2 of them were moved inside it;
+legalization then passed with every unchanged cell locked (258 cells
+added or resized, 299 nets routed again besides every signal net), and
+the detailed route came out clean in 53 minutes. On the extracted
+parasitics of that route the top missed setup by 46.6 ps at SS and hold
+by 9.9 ps at FF. The slew ECO sized 5 drivers, strung 9 repeaters in a row
+on a scan enable net of u_queue0 (its pins at 302 ps and below, under the
+320 ps limit), added one hold buffer and routed its 21 nets clean: hold
++5.3 ps at FF, setup unchanged. The top's sign-off run gave SIGNOFF FAIL
+mir_top on two checks:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 80 s
+            fail pending/*: nothing fails under the pending row mir_top:electrical: remove the row
+    FAIL  slack        41 of 42 items passed, 81 s
+            fail setup/func/SS: -0.041883 ns (at least 0), mirror1_credit to u_queue1.outstanding[7]$_SDFF_PN0_/D; 5 of 7134 endpoints miss, by 0.0922 ns in all
+
+No pin was over a slew, capacitance or fanout limit, so the slew ECO
+closed the electrical miss of clean-10 in a clean build. Flat timing
+failed in func mode at SS on the same path (-23.2 ps, 3 endpoints); the
+other project checks passed.
+
+The failing path runs from the credit input through six gates of output
+1's credit counter. Timed at SS without derates in a session of its own
+(a probe), it had -30.7 ps on the first route's parasitics, with the
+capture flop's clock 67.6 ps before that of the register that the port's
+budget is counted from. The ECO's repair brought it to +16.4 ps on those
+parasitics, with the new and resized cells' nets judged without wires
+(EST-0027); after every signal net was routed again it had -36.8 ps, the
+data path from the port 24.5 ps slower (373.0 to 397.5 ps; the sized
+AOI211's net now carries 10.0 fF where it had 5.2 fF) and the capture
+clock 49.2 ps before the reference.
+
+So 51d63ca gives the slew ECO a setup repair (``repair_timing -setup``,
+margin 15 ps, the timing ECO's) on the rerouted layout's extracted
+parasitics, after the sizing and repeaters and before hold. Only the
+changed cells' nets are routed again. It also no longer puts a repeater
+on its own last repeater's net.
+
+
+Clean-16b (clean-16 continued with commit 51d63ca)
+--------------------------------------------------
+
+Clean-16's build folder was copied and its top continued from the timing
+ECO's database with the slew ECO of 51d63ca, then the final stage and the
+hand-off views (``make final-top handoff``, the stamps of the unchanged
+stages kept). The slew ECO sized the same drivers and put one repeater on
+the scan enable net (46 loads). The setup repair took the credit path from
+-46.6 ps to +18.1 ps as judged, with 16 cells resized, one buffer and two
+pin swaps; one hold buffer followed. 15 cells changed and 34 nets were
+routed again, clean after 14 iterations. Extracted again, the flow read
+setup +27.9 ps at SS and hold +5.4 ps at FF.
+
+The top's sign-off run (not recording, with clean-16's partition views and
+an empty pending list) passed every check but one:
+
+::
+
+    SIGNOFF FAIL mir_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+            fail cell_area_um2: 2408.7, recorded as 2311.2 (within 46.2)
+            fail wire_length_um: 3.3115e+05, recorded as 3.1745e+05 (within 6.35e+03)
+
+The record check compares with ``runs/signoff.csv``, which still holds
+clean-4's figures; a recording run writes them instead. Setup +27.9 ps,
+hold +5.4 ps, clock slew 31.7 ps at TT, port register skew 29.9 ps, no
+electrical violation, DRC and LVS clean, static drop 1.483% (VSS).
+Clean-16b is not a clean build: a ``make signoff`` of 51d63ca from a clean
+checkout has not been run, and since the top's synthesis is not repeatable
+bit for bit, such a build meets a new top layout.
+

@@ -13,77 +13,75 @@ pipeline, under the top `mir_top`, with 30 SRAM macros.
 
 The picture is the routed block of the clean build clean-10, with the
 partition's layout in its four places and the SRAMs drawn as outlines
-(`make picture`, a generated file).
+(`make picture`, a generated file); it was not drawn again from the later
+builds.
 
 ## Targets and results
 
-The figures come from clean-10, the clean `make signoff` build of commit
-6b30f09: its release sign-off runs at both levels
-(`signoff run ... --release`), flat timing and the project's checks on its
-final databases. Its partition is byte for byte that of part-8 and clean-4.
-`runs/signoff.csv` holds every figure of clean-4's two sign-off runs, as its
-`make signoff` recorded them (clean-10's own `make signoff` had not reached
-its sign-off runs when these figures were taken, see Status).
+The partition's figures come from clean-16, the clean `make signoff` build
+of commit c4a070d (its release sign-off run; the partition is byte for byte
+that of part-8 and clean-10). The top's and the flat figures come from
+clean-16b: clean-16's routed top continued with the slew and setup ECO of
+commit 51d63ca, then its sign-off run (not recording), flat timing and the
+project's checks on its final databases. Clean-16b is not a clean build
+(see Status). `runs/signoff.csv` still holds clean-4's record.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 1.1 GHz (909 ps), SS and FF | setup +19.3 ps, hold +7.3 ps, extracted, all modes and corners | clean-10, release sign-off |
-| Core clock, top | 1.1 GHz | setup +20.5 ps, hold +7.4 ps, extracted, all modes and corners | clean-10, release sign-off |
-| Core clock, flat | 1.1 GHz, every mode and corner | func: setup +19.3 / +138.3 / +194.5 ps, hold +22.5 / +13.9 / +7.8 ps at SS / TT / FF; shift: setup +161.8 and +457.5 ps, hold +33.3 and +10.3 ps at SS and FF | clean-10, flat timing |
-| Clock slew | at most 60 ps at TT | 40.5 ps (top), 53.5 ps (partition) | clean-10, release sign-off |
-| Port register skew | within 45.5 ps of the mean (5% of the period) | 29.9 ps (top), 8.1 ps (partition) | clean-10, release sign-off |
-| Electrical | Liberty's slew, capacitance and fanout | partition met; top **one pin at 0.3265 ns against 0.32 ns** at SS (open) | clean-10, release sign-off |
+| Core clock, partition | 1.1 GHz (909 ps), SS and FF | setup +19.3 ps, hold +7.3 ps, extracted, all modes and corners | clean-16, release sign-off |
+| Core clock, top | 1.1 GHz | setup +27.9 ps, hold +5.4 ps, extracted, all modes and corners | clean-16b, sign-off |
+| Core clock, flat | 1.1 GHz, every mode and corner | func: setup +4.7 / +131.3 / +209.1 ps, hold +23.7 / +13.3 / +5.4 ps at SS / TT / FF; shift: setup +217.7 and +500.3 ps, hold +28.2 and +7.2 ps at SS and FF | clean-16b, flat timing |
+| Clock slew | at most 60 ps at TT | 31.7 ps (top), 53.5 ps (partition) | clean-16b and clean-16, sign-off |
+| Port register skew | within 45.5 ps of the mean (5% of the period) | 29.9 ps (top), 8.1 ps (partition) | clean-16b and clean-16, sign-off |
+| Electrical | Liberty's slew, capacitance and fanout | met at both levels (the top also in clean-16 before the setup repair) | clean-16b and clean-16, sign-off |
 | Trigger acceptance | 8 per cycle | 8.000 | `mir_top_tb +test=workload` |
 | Mirror output | up to 2 per cycle (goal 1.99) | 2.000 | `mir_top_tb +test=workload` |
 | Trigger to descriptor | at most 8 cycles | 7 in every run | `mir_part_tb`, all runs |
-| Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none in 143 netlists and DEFs | `scripts/check_no_withdrawn.sh` on clean-10's build folder, hand-off views included |
+| Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none in 143 netlists and DEFs | `scripts/check_no_withdrawn.sh` on clean-16's build folder, hand-off views included |
 | Macros | 30 | 30 (6 per partition, 6 at the top) | doc/macro_map.rst |
-| Die area | partition at most 12,120 um2, block at most 74,600 um2 | 12,111 um2 and 74,590 um2 | clean-10, sign-off goals |
-| Placed cells | about 96,000 | 4 x 33,239 + 15,907 = 148,863 with clock trees and hold buffers; doc/plan.rst, section Size, itemizes the same build (148,553 without its tie cells) | clean-10 |
-| Clock insertion | at most 595 ps from the corner pin | 454.9 ps, SS | clean-10, flat timing |
-| Clock skew | at most 100 ps across the hierarchy (90 aimed at) | 60.8 ps at SS, 56.6 ps at TT | clean-10, flat timing |
-| Partition clock pins | at most 250 ps, within 10 ps of each other | 224.4 to 229.9 ps at SS, 5.5 ps apart | clean-10, flat timing |
-| Channels | at most 12 um | 9.98 to 10.03 um | `make check-floorplan`, clean-10 |
-| Pin edges | triggers south, mirrors north, register port west | as specified | `make check-floorplan`, clean-10 |
+| Die area | partition at most 12,120 um2, block at most 74,600 um2 | 12,111 um2 and 74,590 um2 | clean-16 and clean-16b, sign-off goals |
+| Placed cells | about 96,000 | 4 x 33,239 + 17,532 = 150,488 with clock trees and hold buffers; doc/plan.rst, section Size, itemizes clean-10 (148,553 without its tie cells) | clean-16b, `make check-targets` |
+| Clock insertion | at most 595 ps from the corner pin | 464.0 ps, SS | clean-16b, flat timing |
+| Clock skew | at most 100 ps across the hierarchy (90 aimed at) | 73.3 ps at SS, 53.9 ps at TT | clean-16b, flat timing |
+| Partition clock pins | at most 250 ps, within 10 ps of each other | 212.4 to 217.9 ps at SS, 5.5 ps apart | clean-16b, flat timing |
+| Channels | at most 12 um | 9.98 to 10.03 um | `make check-floorplan`, clean-16 |
+| Pin edges | triggers south, mirrors north, register port west | as specified | `make check-floorplan`, clean-16 and clean-16b |
 | Routing layers | partition to M6, top to M7, grid M8 and M9 | as specified | sign-off routing checks |
-| SLVT share | at most 35% | 2.2% of the block | clean-10, `make check-targets` |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.450%, top 1.411% (VDD) and 1.483% (VSS), summed 1.861% and 1.936% | clean-10, release sign-off and `make check-targets` |
-| Power | for information | partition 56.0 mW (its smoke test), block 268.3 mW on the workload | clean-10, release sign-off |
+| SLVT share | at most 35% | 2.2% of the block | clean-16b, `make check-targets` |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.450%, top 1.411% (VDD) and 1.483% (VSS), summed 1.861% and 1.936% | clean-16 and clean-16b, sign-off and `make check-targets` |
+| Power | for information | partition 56.0 mW (its smoke test), block 268.4 mW on the workload | clean-16 and clean-16b, sign-off |
 
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. No
-`make signoff` has yet run end to end from a clean checkout with the
-current flow.
+`make signoff` of the current flow (commit 51d63ca) has run from a clean
+checkout.
 
-The figures in the table come from clean-10 (commit 6b30f09), whose
-partition release run gave **SIGNOFF PASS mir_part** (28 passed) and whose
-top release run gave **SIGNOFF FAIL mir_top** on one pin's slew
-(`place1793/A`, 0.3265 ns against 0.32 ns at SS), besides a stale pending
-row and the record of an older run. Flat timing passed in every mode and
-corner, and the targets script and the other project checks passed on that
-build.
+The last clean build, clean-16 (commit c4a070d, `make signoff` in 3 h 11
+min), gave **SIGNOFF PASS mir_part** (27 passed; its release run passed as
+well) and **SIGNOFF FAIL mir_top** on setup alone: -41.9 ps at SS on the
+credit path from `mirror1_credit` to `u_queue1.outstanding[7]`, which the
+timing ECO had repaired on the first route's parasitics and the reroute of
+every signal net made slow again. The other top failure was the pending
+row for the electrical check, under which nothing failed any more: the
+slew ECO closed clean-10's slew miss in a clean build. Flat timing failed
+on the same path (-23.2 ps, func mode at SS); the other project checks
+passed.
 
-Since then (runs/clean_rebuild.rst, sections The electrical miss of
-clean-10 and Clean-14):
-- The top has a slew ECO of its own after the timing ECO. It reads the
-  rerouted layout's parasitics, sizes the drivers of load pins above 288 ps
-  (a repeater where sizing runs out), and routes only their nets again. On
-  clean-10's ECO database (trial slew-10) it left no slew, capacitance or
-  fanout violation, at the same setup (+18.4 ps) and hold (+5.8 ps).
-  Sizing ahead of the reroute, tried first (eco-11), made the slew worse.
-- Clean-12 and clean-14 gave SIGNOFF PASS mir_part in their release runs,
-  with the partition byte for byte part-8's.
-- Clean-14 (93dcfc1) stopped in the top's ECO on a placement error
-  (DPL-0017 on an unchanged flop in output 1's fence). Legalization now
-  takes the locks off when that happens (ae49d82). Clean-14's top was
-  continued from its routed database one stage at a time (run clean-14b,
-  with one full global route in the ECO, e5b96b3). Legalization passed with
-  the locks off, but the detailed route stopped on a connectivity error
-  (DRT-0206) in the net of a clock delay buffer that the ECO adds, so the
-  ECO's incremental route is back (5588f6d), and clean-14b gave no
-  sign-off verdict. The slew ECO has so far run only on clean-10's
-  databases.
+Commit 51d63ca adds a setup repair on the rerouted layout's extracted
+parasitics to the top's slew ECO. Clean-16's routed top continued with it
+(clean-16b, not a clean build) gave setup +27.9 ps and hold +5.4 ps, and
+its sign-off run passed every check but the record of figures, which that
+run was not asked to write (28 passed; runs/clean_rebuild.rst, sections
+Clean-16 and Clean-16b). The targets table below comes from clean-16's
+partition and clean-16b's top. The pending list is empty.
+
+Clean-14's legalization failure in the top's ECO (DPL-0017 on a locked
+flop) is found and fixed in c4a070d: a repair buffer that joined output
+1's fence reached 0.085 um over its edge; new and resized fence members
+are now moved inside their fence first (runs/clean_rebuild.rst, section
+The fence edge). Clean-16 met the same case twice and legalized with
+every unchanged cell locked.
 
 Closed (each with its run record in `runs/`):
 - clock slew at the top (top-5 had 103.8 ps at TT), with a buffer of its
@@ -91,11 +89,18 @@ Closed (each with its run record in `runs/`):
   wires kept through the ECO's reroute (runs/top_clock_balance.rst,
   runs/clean_rebuild.rst)
 - the partition clock pins, 224.4 to 229.9 ps and 5.5 ps apart, and skew
-  across both levels 60.8 ps, with the H 25 um above the partitions and
-  balanced again in the ECO on routed parasitics (runs/top_clock_balance.rst)
+  across both levels 60.8 ps in clean-10 (212.4 to 217.9 ps and 73.3 ps in
+  clean-16b), with the H 25 um above the partitions and balanced again in
+  the ECO on routed parasitics (runs/top_clock_balance.rst)
 - flat timing in every mode and corner, including the trigger hold in shift
   mode at FF (+10.3 ps where top-5 had -0.3 ps), with the two levels'
-  register means aimed at each other (runs/flat_timing_misses.rst)
+  register means aimed at each other (runs/flat_timing_misses.rst); it
+  failed in clean-16 on the top's credit path and passed in clean-16b
+- the top's slew miss of clean-10, with the slew ECO on the rerouted
+  layout: no electrical violation in clean-16, a clean build, nor in
+  clean-16b (runs/clean_rebuild.rst)
+- clean-14's legalization failure in the top's ECO, at a fence's edge
+  (runs/clean_rebuild.rst, section The fence edge)
 - the tie net's slew at the top's reset synchronizers (clean-4), with a tie
   cell for each load
 - flat timing's scan input miss in functional mode, and flat timing now
@@ -110,26 +115,34 @@ Closed (each with its run record in `runs/`):
   release-change notes; measured size table (doc/plan.rst, section Size);
   the integration notes and the size table carry clean-10's figures
 
-Open (each miss stands in `signoff/pending`):
+Open:
 - SIGNOFF PASS at both levels from one clean `make signoff`, and with it
-  release 1.0; the top's electrical check stays in `signoff/pending` until
-  such a run passes it
-- the slew ECO and the legalization with the locks off have not run in a
-  clean build; with the locks off, clean-14b's incremental global route of
-  2,430 nets had not finished after 20 minutes on one thread, and the slew
-  ECO's repeater was only tried on eco-11's database, whose route then
-  stuck at 141 violations (since then such a route passes the timing ECO's
-  database on)
+  release 1.0: the setup repair of 51d63ca has run only on clean-16's
+  routed top (clean-16b); `runs/signoff.csv` still holds clean-4's record
+- the legalization with the locks off (the fallback for a named cell that
+  is neither new nor resized) has not run in a clean build; on clean-14b
+  its incremental global route of 2,430 nets had not finished after 20
+  minutes on one thread
+- the slew ECO's repeaters have not met a net with pins over the limit in
+  a clean build: on clean-16 the pins they served were under it (302 ps
+  and below against 320 ps), and on eco-11's database such a route stuck at
+  141 violations (since then such a route passes the timing ECO's database
+  on)
 - two top mutants that no port test can catch, with the argument
   (runs/top_mutants.rst), and a weakness found on the way: with a core clock
   slower than about 18 ns the first register access after a register reset
   can return the previous access's data; the specification states no
   minimum ratio between `clk` and `reg_clk`
 - the top's synthesis is not repeatable bit for bit (same circuit, other
-  internal net numbers), so no top figure carries over from one build to
-  the next, and a top build can meet a new fault (clean-14's DPL-0017)
-- the block is 148,863 standard cells (clean-10) against the planned
-  96,000; most of the difference is logic (doc/plan.rst, section Size)
+  internal net numbers in u_cfg, u_queue0 and u_queue1), so no top figure
+  carries over from one build to the next, and a top build can meet a new
+  fault (clean-14's DPL-0017, clean-16's setup miss)
+- the block is 4 x 33,239 + 17,532 = 150,488 standard cells (clean-16b)
+  against the planned 96,000; most of the difference is logic (doc/plan.rst,
+  section Size, itemizes clean-10)
+- doc/integration.rst, doc/plan.rst (Size), doc/macro_map.rst and the
+  layout picture carry clean-10's figures; they were not generated again
+  from clean-16 or clean-16b
 
 ## Tools
 
