@@ -446,6 +446,75 @@ proc legalize_changed {masters_before} {
   return $changed_insts
 }
 
+# Detailed route of an ECO on a routed database; returns the violations
+# left, or -1 where the router stopped. The router can stop on a pin of a
+# net that the ECO did not touch (DRT-1231, no access point; seen on scan
+# enable pins with every other wire kept): that net's wire is taken out as
+# well and the route started again. Where violations are left after the
+# last iteration, the signal nets that the report names lose their wires
+# and are routed again, twice at most; clock nets keep theirs, since a
+# rerouted clock wire moves the balanced arrivals. On clean-14's top the
+# ECO's route stood at one violation from its 35th to its 55th iteration.
+proc detailed_route_eco {report tag} {
+  set block [ord::get_db_block]
+  set clock_nets [clock_network_nets]
+  set stops 0
+  set rounds 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
+      incr stops
+      if {$stops > 4 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
+        puts "$tag: detailed route stopped: $message"
+        return -1
+      }
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+      }
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+        error "$tag: no net found for $inst_name/$pin_name"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      puts "$tag: $inst_name/$pin_name has no access point; net [$net getName] is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      continue
+    }
+    set violations [detailed_route_num_drvs]
+    if {$violations == 0 || $rounds >= 2} {
+      return $violations
+    }
+    incr rounds
+    # Net names as the report writes them, brackets escaped
+    set in [open $report]
+    set names [regexp -all -inline {net:\S+} [read $in]]
+    close $in
+    set rerouted {}
+    foreach entry [lsort -unique $names] {
+      set name [string range $entry 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted [$net getName]
+      }
+    }
+    puts "$tag: $violations violations left; round $rounds routes [llength $rerouted] signal nets of them again: [lrange $rerouted 0 9]"
+    if {![llength $rerouted]} {
+      return $violations
+    }
+  }
+}
+
 # Fillers after routing, and the supply connections
 proc fill_routed {} {
   set fillers {}

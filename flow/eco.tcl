@@ -125,15 +125,13 @@ if {$eco_full_route($level)} {
   puts "eco: every signal net rerouted but $kept untouched clock nets of [dict size $clock_nets]"
 }
 
-detailed_route -output_drc $reports/5_3_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
+set violations [detailed_route_eco $reports/5_3_eco_drc.rpt eco]
 
 fill_routed
 
 report_route_figures 5_3_eco $violations
-if {$violations > 0} {
+if {$violations != 0} {
   write_stage 5_3_eco_failed
-  error "eco: detailed route left $violations violations, see $reports/5_3_eco_drc.rpt"
+  error "eco: detailed route left $violations violations (-1: it stopped), see $reports/5_3_eco_drc.rpt"
 }
 write_stage 5_3_eco

@@ -245,37 +245,9 @@ foreach inst $changed_insts {
 }
 puts "eco_slew: [dict size $touched] nets to reroute"
 global_route -end_incremental -allow_congestion
-# The router can stop on a pin of a net that nothing here touched (DRT-1231,
-# no access point; seen on scan enable pins with every other wire kept).
-# That net's wire is taken out as well and the route started again.
 set violations 0
-set attempts 0
-while {[llength $changed_insts] > 0} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/5_4_eco_slew_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    set violations [detailed_route_num_drvs]
-    break
-  }
-  incr attempts
-  if {$attempts > 4 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
-    puts "eco_slew: detailed route stopped: $message"
-    set violations -1
-    break
-  }
-  set inst [$block findInst [string map {\\ ""} $inst_name]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $inst_name]
-  }
-  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
-    error "eco_slew: no net found for $inst_name/$pin_name"
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  puts "eco_slew: $inst_name/$pin_name has no access point; net [$net getName] is routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+if {[llength $changed_insts] > 0} {
+  set violations [detailed_route_eco $reports/5_4_eco_slew_drc.rpt eco_slew]
 }
 
 fill_routed
