@@ -454,7 +454,8 @@ proc legalize_changed {masters_before} {
 # last iteration, the signal nets that the report names lose their wires
 # and are routed again, twice at most; clock nets keep theirs, since a
 # rerouted clock wire moves the balanced arrivals. On clean-14's top the
-# ECO's route stood at one violation from its 35th to its 55th iteration.
+# ECO's route reached one violation by its 33rd reported iteration and was
+# still there at its 50th.
 proc detailed_route_eco {report tag} {
   set block [ord::get_db_block]
   set clock_nets [clock_network_nets]

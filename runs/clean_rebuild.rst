@@ -445,3 +445,30 @@ Clean-16b is not a clean build: a ``make signoff`` of 51d63ca from a clean
 checkout has not been run, and since the top's synthesis is not repeatable
 bit for bit, such a build meets a new top layout.
 
+
+Routing the ECO to the end (commit f9323e3)
+-------------------------------------------
+
+Two probes on clean-14's routed top showed how the timing ECO's route can
+stop a build. Its ECO, run again with c4a070d at 6 threads on clean-14's
+first route, reached one violation in the detailed route's 33rd reported
+iteration and was still there at its 50th, the later iterations taking six
+minutes and more each, and was stopped there; the ECO would have failed
+the build on any violation left. A detailed route started on clean-14's
+first routed database, whose report names two signal nets in violation,
+stopped on DRT-1231 at ``u_skid_eg1.entry1[52]/SE`` in its first
+iteration, a pin that nothing had touched.
+
+f9323e3 gives both ECO stages one procedure, ``detailed_route_eco``: on
+DRT-1231 the named pin's net loses its wire and the route starts again
+(the slew ECO did this already), and where violations are left after the
+last iteration, the signal nets that the report names lose their wires and
+are routed again, twice at most, clock nets excepted. On clean-14's first
+routed database the restart rerouted the scan enable net and the route
+went on; it was at one violation from its 7th reported iteration to at
+least its 20th, and was stopped before its end, so the rounds have not
+been seen on a real route. With the router stubbed to leave 2 and then 0
+violations, 2 every time, or none, the procedure rerouted the report's two
+signal nets and ended at 0, ended after its second round with nothing left
+to reroute, or ended at once. A route that ends clean takes the same path
+as before.

@@ -54,7 +54,7 @@ project's checks on its final databases. Clean-16b is not a clean build
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. No
-`make signoff` of the current flow (commit 51d63ca) has run from a clean
+`make signoff` of the current flow (commit f9323e3) has run from a clean
 checkout.
 
 The last clean build, clean-16 (commit c4a070d, `make signoff` in 3 h 11
@@ -75,6 +75,12 @@ its sign-off run passed every check but the record of figures, which that
 run was not asked to write (28 passed; runs/clean_rebuild.rst, sections
 Clean-16 and Clean-16b). The targets table below comes from clean-16's
 partition and clean-16b's top. The pending list is empty.
+
+Commit f9323e3 lets the ECOs' detailed route go on where it used to stop
+the build: it restarts after a pin without access point (DRT-1231), and
+routes the signal nets of violations left at the end again, twice at most.
+The restart was seen on a real route; the rounds only with the router
+stubbed (runs/clean_rebuild.rst, section Routing the ECO to the end).
 
 Clean-14's legalization failure in the top's ECO (DPL-0017 on a locked
 flop) is found and fixed in c4a070d: a repair buffer that joined output
@@ -123,6 +129,8 @@ Open:
   is neither new nor resized) has not run in a clean build; on clean-14b
   its incremental global route of 2,430 nets had not finished after 20
   minutes on one thread
+- the ECO route's rounds for violations left at the end have run only
+  with the router stubbed
 - the slew ECO's repeaters have not met a net with pins over the limit in
   a clean build: on clean-16 the pins they served were under it (302 ps
   and below against 320 ps), and on eco-11's database such a route stuck at
