@@ -11,10 +11,10 @@ pipeline, under the top `mir_top`, with 30 SRAM macros.
 
 ![Routed block: the four partitions with their own layouts along the south edge, each with its six SRAMs, and the strip above them with the four output queue macros at its centre and an encapsulation macro at each end](doc/layout.png)
 
-The picture is the routed block of the clean build clean-10, with the
-partition's layout in its four places and the SRAMs drawn as outlines
-(`make picture`, a generated file); it was not drawn again from the later
-builds.
+The picture is the routed block of clean-16b (clean-16's partition, and
+its top continued with commit 51d63ca, see Status), with the partition's
+layout in its four places and the SRAMs drawn as outlines (`make picture`,
+a generated file).
 
 ## Targets and results
 
@@ -148,9 +148,9 @@ Open:
 - the block is 4 x 33,239 + 17,532 = 150,488 standard cells (clean-16b)
   against the planned 96,000; most of the difference is logic (doc/plan.rst,
   section Size, itemizes clean-10)
-- doc/integration.rst, doc/plan.rst (Size), doc/macro_map.rst and the
-  layout picture carry clean-10's figures; they were not generated again
-  from clean-16 or clean-16b
+- doc/integration.rst and doc/plan.rst (Size) carry clean-10's figures;
+  they were not generated again from clean-16 or clean-16b (the macro map
+  and the picture were, from clean-16 and clean-16b)
 
 ## Tools
 
