@@ -44,6 +44,18 @@ if {$level eq "mir_top"} {
   }
 }
 
+# splitnets leaves the top's wires in an order that differs from run to
+# run: three syntheses of one commit gave three top netlists, with other
+# internal net numbers in u_cfg, u_queue0 and u_queue1, and each clean
+# build another layout. Sorting the design after it, six syntheses (three
+# at once, in different build folders) gave one netlist. The partition's
+# netlist repeats without it and is left as it is.
+proc sort_top {} {
+  if {$::level eq "mir_top"} {
+    yosys sort
+  }
+}
+
 # Generic synthesis
 synth -top $level -flatten -booth -noabc -run :fine \
   -extra-map $platform_dir/../common/lcu_kogge_stone.v
@@ -53,6 +65,7 @@ opt -purge
 
 # Registers keep their RTL names, which equivalence and the scan step rely on
 splitnets
+sort_top
 yosys rename -wire t:*DFF*
 
 # Flops
@@ -80,6 +93,7 @@ foreach lib $synth_libs {
 }
 abc -script $abc_script -constr $constraints {*}$lib_args {*}$dont_use_args
 splitnets
+sort_top
 opt_clean -purge
 
 # Region modules are flattened last, each cell named under its instance
