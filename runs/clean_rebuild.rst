@@ -472,3 +472,20 @@ violations, 2 every time, or none, the procedure rerouted the report's two
 signal nets and ended at 0, ended after its second round with nothing left
 to reroute, or ended at once. A route that ends clean takes the same path
 as before.
+
+
+A repeatable top netlist (commit afc1c31)
+-----------------------------------------
+
+Three syntheses of the top from one commit, one after the other in the
+same build folder, gave three netlists; so did three at once in three
+folders. The partition's came out the same each time. Intermediate RTLIL
+dumps of two runs agreed after reading and after generic synthesis, and
+differed first after ``splitnets``, in the order in which the split wires
+stand in the module; every later pass, ABC included, then worked on
+another order. afc1c31 runs Yosys's ``sort`` after each ``splitnets`` at
+the top only. Seven syntheses then gave one netlist, of 9,988 cells
+against clean-16's 10,057 (the same RTL mapped from another order). The
+partition's netlist is unchanged. No layout of the new top netlist has
+been made yet.
+

@@ -54,7 +54,7 @@ project's checks on its final databases. Clean-16b is not a clean build
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. No
-`make signoff` of the current flow (commit f9323e3) has run from a clean
+`make signoff` of the current flow (commit afc1c31) has run from a clean
 checkout.
 
 The last clean build, clean-16 (commit c4a070d, `make signoff` in 3 h 11
@@ -141,10 +141,12 @@ Open:
   slower than about 18 ns the first register access after a register reset
   can return the previous access's data; the specification states no
   minimum ratio between `clk` and `reg_clk`
-- the top's synthesis is not repeatable bit for bit (same circuit, other
-  internal net numbers in u_cfg, u_queue0 and u_queue1), so no top figure
-  carries over from one build to the next, and a top build can meet a new
-  fault (clean-14's DPL-0017, clean-16's setup miss)
+- the top's synthesis was not repeatable bit for bit (other internal net
+  numbers in u_cfg, u_queue0 and u_queue1 each run), so each clean build
+  met a new top layout (clean-14's DPL-0017, clean-16's setup miss). Since
+  afc1c31 it sorts the design after splitnets and repeats (seven runs, one
+  netlist); that netlist (9,988 cells against clean-16's 10,057) has not
+  yet been laid out, so the next clean build's top is again a new layout
 - the block is 4 x 33,239 + 17,532 = 150,488 standard cells (clean-16b)
   against the planned 96,000; most of the difference is logic (doc/plan.rst,
   section Size, itemizes clean-10)
