@@ -73,7 +73,7 @@ parasitics to the top's slew ECO. Clean-16's routed top continued with it
 (clean-16b, not a clean build) gave setup +27.9 ps and hold +5.4 ps, and
 its sign-off run passed every check but the record of figures, which that
 run was not asked to write (28 passed; runs/clean_rebuild.rst, sections
-Clean-16 and Clean-16b). The targets table below comes from clean-16's
+Clean-16 and Clean-16b). The targets table above comes from clean-16's
 partition and clean-16b's top. The pending list is empty.
 
 Commit f9323e3 lets the ECOs' detailed route go on where it used to stop
@@ -88,6 +88,11 @@ flop) is found and fixed in c4a070d: a repair buffer that joined output
 are now moved inside their fence first (runs/clean_rebuild.rst, section
 The fence edge). Clean-16 met the same case twice and legalized with
 every unchanged cell locked.
+
+Commit afc1c31 makes the top's synthesis repeatable (it was not: each
+clean build met a new top layout). Its netlist differs from clean-16's and
+has not been through a clean build (runs/clean_rebuild.rst, section A
+repeatable top netlist).
 
 Closed (each with its run record in `runs/`):
 - clock slew at the top (top-5 had 103.8 ps at TT), with a buffer of its
