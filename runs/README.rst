@@ -65,6 +65,9 @@ clean-16  as above                       global rt. -2.8     -6.6     +1.8      
 clean-16  as above, ECO and extraction   final      -46.6    -117.2   -9.9      0        0     n/a       n/a
 clean-16  as above, slew ECO             sign-off   -41.9    -92.2    +5.3      0        0     17,539    2,410
 clean-16b setup repair in the slew ECO   sign-off   +27.9    0.0      +5.4      0        0     17,532    2,409
+top-10    sorted top netlist, afc1c31    clock tree -7.7     -7.7     +9.8      n/a      n/a   14,887    2,198
+top-10    as above                       global rt. +10.2    0.0      -1.5      0        n/a   16,940    2,363
+top-10    first route, extracted         det. route +14.9    0.0      -4.1      0        0     n/a       n/a
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -98,7 +101,8 @@ The records of the runs that decided something are in this folder:
   before GDS, clean-4, the first to reach sign-off at both levels, the
   builds after it, clean-10's slew miss with the trials eco-11 and
   slew-10 that led to the top's slew ECO, clean-14's legalization failure
-  at a fence's edge, and clean-16 with its continuation clean-16b.
+  at a fence's edge, clean-16 with its continuation clean-16b, and top-10,
+  the first layout of the repeatable top netlist.
 - ``top_clock_balance.rst``: the clock slew miss of top-5, the partitions'
   late clock pins, and the clock tree stage that balances both levels
   (top-6); clean-3's routed branch, the H raised above the partitions

@@ -489,3 +489,16 @@ against clean-16's 10,057 (the same RTL mapped from another order). The
 partition's netlist is unchanged. No layout of the new top netlist has
 been made yet.
 
+Run top-10 laid afc1c31's top netlist out on clean-16's partition views,
+with the committed top stages run one after the other at 8 threads
+(afc1c31 synthesizes the partition to the same netlist as clean-16, and
+its later partition stages differ from c4a070d's only where a route is not
+clean). Setup was -7.7 ps at the clock tree and +10.2 ps at global route
+at SS, hold -1.5 ps at FF before the ECO's repair, with no overflow.
+The first route came out clean after its 10th iteration; on its extracted
+parasitics setup was +14.9 ps at SS and hold -4.1 ps at FF. In the ECO, 86
+cells were added or resized, one new fence member was moved inside its
+fence, and legalization passed with every unchanged cell locked. The run
+was stopped in the ECO's detailed route, at the end of the session, so it
+gave no final database or sign-off verdict.
+

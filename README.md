@@ -91,8 +91,8 @@ every unchanged cell locked.
 
 Commit afc1c31 makes the top's synthesis repeatable (it was not: each
 clean build met a new top layout). Its netlist differs from clean-16's and
-has not been through a clean build (runs/clean_rebuild.rst, section A
-repeatable top netlist).
+has not been through a clean build; run top-10 took it as far as the
+ECO's route (runs/clean_rebuild.rst, section A repeatable top netlist).
 
 Closed (each with its run record in `runs/`):
 - clock slew at the top (top-5 had 103.8 ps at TT), with a buffer of its
@@ -150,8 +150,10 @@ Open:
   numbers in u_cfg, u_queue0 and u_queue1 each run), so each clean build
   met a new top layout (clean-14's DPL-0017, clean-16's setup miss). Since
   afc1c31 it sorts the design after splitnets and repeats (seven runs, one
-  netlist); that netlist (9,988 cells against clean-16's 10,057) has not
-  yet been laid out, so the next clean build's top is again a new layout
+  netlist); that netlist (9,988 cells against clean-16's 10,057) was laid
+  out once, on clean-16's partition views, as far as the ECO's route (run
+  top-10: setup +10.2 ps at global route, first route clean, +14.9 ps on
+  its extracted parasitics), and has no final database or verdict yet
 - the block is 4 x 33,239 + 17,532 = 150,488 standard cells (clean-16b)
   against the planned 96,000; most of the difference is logic (doc/plan.rst,
   section Size, itemizes clean-10)
