@@ -40,17 +40,22 @@ detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 200
-free_hold_cells hold
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-set_dont_use $hold_cells
-global_route -start_incremental
-join_regions
-detailed_placement -max_displacement {1000 200}
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $reports/5_1_congestion_repaired.rpt
-set overflow [route_overflow [utl::teeStringEnd]]
+
+# Setup and hold repair, legalization and an incremental route of the
+# changes; returns the route's overflow
+proc repair_timing_and_reroute {congestion_report} {
+  repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp -max_passes 200
+  free_hold_cells hold
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 30
+  set_dont_use $::hold_cells
+  global_route -start_incremental
+  join_regions
+  detailed_placement -max_displacement {1000 200}
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $congestion_report
+  return [route_overflow [utl::teeStringEnd]]
+}
+set overflow [repair_timing_and_reroute $reports/5_1_congestion_repaired.rpt]
 puts "flow: global route overflow after repair $overflow"
 # The incremental route can leave a little overflow where the repairs
 # moved cells (clean-5's top: 1), which a full route of the same placement
@@ -61,6 +66,30 @@ if {$overflow > 0} {
     -congestion_report_file $reports/5_1_congestion_again.rpt
   set overflow [route_overflow [utl::teeStringEnd]]
   puts "flow: global route overflow after a full route of the repaired placement $overflow"
+}
+
+# Repair again after the reroute
+# The hold repair, the fence legalization and the incremental route change
+# the parasitics that the repair above worked on. In clean-18's top they
+# left 15 slew misses (up to 435 ps against 320 ps, on a configuration
+# write data buffer chain whose first net got a longer route) and setup at
+# -77.2 ps on that chain, where the same cells had routed to +58.2 ps in
+# top-10. While the reroute leaves a slew, capacitance or setup miss, the
+# stage repairs on the new parasitics and routes the changes again, twice
+# at most.
+for {set round 1} {$round <= 2 && $overflow == 0} {incr round} {
+  estimate_parasitics -global_routing
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$slew_misses == 0 && $cap_misses == 0 && $setup_wns >= 0} {
+    break
+  }
+  puts [format "flow: repair round %d after the reroute: %d slew and %d capacitance misses, setup WNS %.1f ps" \
+    $round $slew_misses $cap_misses $setup_wns]
+  repair_design -slew_margin 20 -cap_margin 20
+  set overflow [repair_timing_and_reroute $reports/5_1_congestion_round$round.rpt]
+  puts "flow: global route overflow after repair round $round $overflow"
 }
 check_placement -verbose
 

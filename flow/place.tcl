@@ -49,7 +49,17 @@ if {$repair_setup} {
   detailed_placement -max_displacement {1000 200}
 }
 check_placement -verbose
-optimize_mirroring
+
+# Mirroring
+# optimize_mirroring gives the partition the same placement run after run.
+# At the top, two runs on one scan-stitched database at 8 threads gave two
+# placements (HPWL 247,707.2 and 247,706.7 um, runs top-10 and clean-18),
+# and every later stage differed: global route met setup by 10.2 ps in one
+# and missed by 77.2 ps in the other. The top is not mirrored, so that a
+# build repeats; it gave 0.5% of the wire length.
+if {$level eq "mir_part"} {
+  optimize_mirroring
+}
 
 # Supplies
 global_connect
