@@ -68,6 +68,13 @@ clean-16b setup repair in the slew ECO   sign-off   +27.9    0.0      +5.4      
 top-10    sorted top netlist, afc1c31    clock tree -7.7     -7.7     +9.8      n/a      n/a   14,887    2,198
 top-10    as above                       global rt. +10.2    0.0      -1.5      0        n/a   16,940    2,363
 top-10    first route, extracted         det. route +14.9    0.0      -4.1      0        0     n/a       n/a
+top-10    ECO on the first route         ECO        +14.7    0.0      n/a       0        0     n/a       n/a
+top-10    slew ECO, extracted            final      +21.7    0.0      +6.3      0        0     n/a       n/a
+top-10    final stage, sign-off (-j 4)   sign-off   +2.8     0.0      +6.3      0        0     17,012    2,369
+clean-18  make signoff of e8e4339, top   clock tree -7.7     -7.7     +9.8      n/a      n/a   14,887    2,198
+clean-18  as above, stopped at its gate  global rt. -77.2    -115.7   +5.3      0        n/a   17,736    2,422
+top-11    34b3405 on clean-18's scan db  clock tree +5.0     0.0      +10.7     n/a      n/a   14,385    2,157
+top-11    as above, one repair round     global rt. +10.7    0.0      +12.0     0        n/a   16,413    2,325
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -101,8 +108,9 @@ The records of the runs that decided something are in this folder:
   before GDS, clean-4, the first to reach sign-off at both levels, the
   builds after it, clean-10's slew miss with the trials eco-11 and
   slew-10 that led to the top's slew ECO, clean-14's legalization failure
-  at a fence's edge, clean-16 with its continuation clean-16b, and top-10,
-  the first layout of the repeatable top netlist.
+  at a fence's edge, clean-16 with its continuation clean-16b, top-10, the
+  first layout of the repeatable top netlist, clean-18, whose top placement
+  did not repeat top-10's, and trial top-11.
 - ``top_clock_balance.rst``: the clock slew miss of top-5, the partitions'
   late clock pins, and the clock tree stage that balances both levels
   (top-6); clean-3's routed branch, the H raised above the partitions

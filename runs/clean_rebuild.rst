@@ -498,7 +498,78 @@ at SS, hold -1.5 ps at FF before the ECO's repair, with no overflow.
 The first route came out clean after its 10th iteration; on its extracted
 parasitics setup was +14.9 ps at SS and hold -4.1 ps at FF. In the ECO, 86
 cells were added or resized, one new fence member was moved inside its
-fence, and legalization passed with every unchanged cell locked. The run
-was stopped in the ECO's detailed route, at the end of the session, so it
-gave no final database or sign-off verdict.
+fence, and legalization passed with every unchanged cell locked. The ECO's
+route and the slew ECO then finished before the run was stopped: the ECO
+wrote its database with setup at +14.7 ps on the first route's parasitics,
+and the slew ECO, on the rerouted layout's extraction, ended with setup at
++21.7 ps and hold at +26.8 ps at SS and +6.3 ps at FF, and no router
+violation.
+
+Top-10 was continued later with the final stage (4 threads) and the top's
+sign-off run (``-j 4``, not recording) in the preview's own folder. It
+passed 27 checks, with setup at +2.8 ps (SS, ``mirror0_credit`` to
+``u_queue0.outstanding[6]``) and hold at +6.3 ps (FF). It failed
+``levels``, since no sign-off run of the partition had judged that folder's
+partition GDS, and ``record`` (cell area, wire length and power against
+clean-4's record; the power figure, 44.6 mW, is the top's alone, against
+268.4 mW in clean-16b, whose folder held the partition's sign-off run).
+Setup at sign-off was 18.9 ps below the slew ECO's last figure (+21.7 ps).
+
+Clean-18 (commit e8e4339)
+-------------------------
+
+``make signoff`` from a clean clone of e8e4339, at 8 threads. The
+partition came out as clean-16's (same DEF, netlist and Liberty views; its
+release sign-off passed 28 checks), and the top's synthesis gave top-10's
+netlist. The top's floorplan, power grid, global placement and scan
+stitching gave top-10's databases byte for byte. Its placement did not: the
+logs agree up to ``optimize_mirroring``, which ended at an HPWL of
+247,706.7 um against top-10's 247,707.2 um. Two more runs of the placement
+stage on clean-18's scan database, one after the other at 8 threads, gave
+one of each, so the mirroring step does not repeat at the top.
+
+The clock tree stage still gave the same figures as top-10 (setup -7.7 ps,
+14,887 cells). Global route did not. Its setup repair reached +13.0 ps;
+the hold repair, 408 cells joining their fences, the legalization and the
+incremental route of 5,205 nets followed, with no repair after them, and
+the stage ended at -77.2 ps and stopped at its gate (-30 ps):
+
+::
+
+    u_cfg.cfg_wdata[20]$_DFFE_PP_/CLK                           494.5
+    ... three hold buffers, u_cfg._724_ (INVx4)                  725.6
+    place2049/Y   BUFx2   36.3 fF   slew 240.2 ps               804.0
+    place2048/Y   BUFx2   18.1 fF   slew 128.6 ps, 228.3 ps    1032.2
+    place2047/Y   BUFx2   42.8 fF   slew 288.8 ps              1154.6
+    u_part3/cfg_wdata[20]           slew 406.3 ps              1261.7
+    slack                                                       -77.2
+
+The same cells stood in the same places in top-10, where the first net of
+the chain had 27.7 fF and the path +58.2 ps: the chain of placement buffers
+that carries configuration write data some 275 um east to u_part3 is weak, and
+a longer route of one net tips it. Both layouts ended the stage with slew
+misses that nothing repaired (15 up to 435 ps in clean-18, 7 up to 402 ps
+in top-10, against 320 ps). ``make signoff`` stopped after 35 minutes.
+
+Placement that repeats, and a second repair at global route (commit 34b3405)
+------------------------------------------------------------------------------
+
+34b3405 makes two changes:
+
+- The top is no longer mirrored (it gave 0.5% of the wire length). The
+  partition keeps ``optimize_mirroring``, which has given the same
+  placement in every build.
+- After its incremental route the global route stage counts slew,
+  capacitance and setup misses on the rerouted parasitics; while any
+  remains it runs the electrical, setup and hold repairs again, legalizes
+  and routes the changes (two rounds at most). The partition's route ends
+  with none, and its global route database came out as clean-16's.
+
+Trial top-11 ran the top's placement, clock tree and global route of
+34b3405 on clean-18's scan database at 6 threads. The clock tree stage gave
++5.0 ps setup and +10.7 ps hold at FF (14,385 cells). At global route, one
+round ran (1 slew miss and setup at -1.7 ps after the first reroute;
+repair_design, with its 20% margin, buffered 16 nets and the hold repair
+added 71 buffers) and the stage ended at +10.7 ps setup, +12.0 ps hold at
+FF, no overflow, 16,413 cells.
 
