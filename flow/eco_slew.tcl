@@ -263,6 +263,9 @@ if {$violations != 0} {
   puts $out "slew_repair_applied 0"
   close $out
   file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_eco_slew.odb
+  # The copy keeps the timing ECO's date, older than this stage's stamp, and
+  # make would then redo the stage on every later call (clean-19's checks)
+  file mtime $build_dir/5_4_eco_slew.odb [clock seconds]
   exit
 }
 set out [open $reports/5_4_eco_slew_figures.txt a]
