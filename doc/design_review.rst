@@ -170,8 +170,8 @@ row gives the case that made the plan as first written fail.
    * - C3
      - At a queue depth of 8 the partition synthesized to 32,490 cells, so the block would be about 140,000 placed cells against about 96,000.
      - low
-     - Depth 4, the smallest allowed, since trigger acceptance does not depend on it. The block stays about 35% over the planned size because the plan's flop count left out most pipeline registers and the skid buffers.
-     - runs part-2 and part-3 in runs/
+     - Depth 4, the smallest allowed, since trigger acceptance does not depend on it. The built block is still well over the planned size. The measured count (doc/plan.rst, section Size) puts most of the difference in logic cells rather than in flops, so the pipeline registers and skid buffers are not what drives it.
+     - runs part-2 and part-3 in runs/; the size script on the final databases (doc/plan.rst, section Size)
    * - C4
      - The 42 um encapsulation macros in a strip with 44 um of rows leave only M6 for horizontal wires across them, about 450 tracks. Beside the allocator, with the cluster 80 um wide and 7.5 um channels, the top's global route overflowed by 12,649 (run top-3). At the ends of a 140 um cluster it still overflowed by 6,162, because about 750 wires (buses, configuration to the partitions, register port) cross there.
      - high

@@ -5,16 +5,13 @@ The switch carries two Graffias-MIR blocks, one per die half. Each block
 (``mir_top``, 380 by 196.29 um) takes the mirror triggers of four packet
 pipelines on its south edge and sends mirror words to the packet buffer from
 its north edge. This note gives what chip integration must provide around
-the block and what the block hands over. Every figure comes from clean-10, a
-``make signoff`` build of commit 6b30f09 from a clean clone, unless it names
-another run. The partition of clean-10 is part-8's, rebuilt. Its final
+the block and what the block hands over. Every figure comes from clean-19, a
+``make signoff`` build of commit 34b3405 from a clean clone, unless it names
+another run. The partition of clean-19 is part-8's, rebuilt. Its final
 netlist, DEF, LEF and Liberty views are byte for byte those of part-8, and
-its SPEF and GDS differ from part-8's only in their date stamps. The
-partition's release sign-off run of clean-10 passes. The top's release
-sign-off run fails, so these are the views of a top that is not signed off.
-It has one pin over the slew limit at SS (0.3265 ns against 0.32 ns,
-electrical check), a row of the pending list under which nothing fails any
-more, and sign-off figures that differ from the recorded ones.
+its SPEF and GDS differ from part-8's only in their date stamps. Both levels
+passed their release sign-off runs (SIGNOFF PASS mir_part and SIGNOFF PASS
+mir_top), so these are the views of release 1.0.
 
 Clocks and port timing
 ----------------------
@@ -35,25 +32,25 @@ register port      ``reg_clk`` 2.0 ns each way
 The budgets count from the mean clock arrival at the block's registers (the
 sign-off's ``at_mean_arrival``), not from the clock pin. The neighbours must
 therefore be clocked with that latency, within the chip's skew budget. The
-table gives the latency that flat timing of clean-10 measured, which is the
+table gives the latency that flat timing of clean-19 measured, which is the
 neighbours' requirement.
 
-.. table:: Clock latency from the clock pin, flat timing of clean-10, functional mode
+.. table:: Clock latency from the clock pin, flat timing of clean-19, functional mode
 
-   ====== ======= ===================================== ========= =====
-   Corner Clock   Reference register                    Reference Mean
-                                                        (ps)      (ps)
-   ====== ======= ===================================== ========= =====
-   SS     clk     ``u_part2/u_eg.u_age.ages[144]``      389.6     389.6
-   TT     clk     ``u_part2/rdata_eg[9]``               306.3     306.3
-   FF     clk     ``u_part1/u_eg.u_queue.entries[217]`` 261.6     261.6
-   SS     reg_clk ``u_reg_port.core_write_data[0]``     128.0     128.0
-   TT     reg_clk ``u_reg_port.csr_rdata[2]``           90.5      90.4
-   FF     reg_clk ``u_reg_port.csr_rdata[10]``          70.0      70.0
-   ====== ======= ===================================== ========= =====
+   ====== ======= ================================== ========= =====
+   Corner Clock   Reference register                 Reference Mean
+                                                     (ps)      (ps)
+   ====== ======= ================================== ========= =====
+   SS     clk     ``u_part1/u_eg.wait_count[6]``     389.4     389.4
+   TT     clk     ``u_part2/u_eg.s3_handle[12]``     304.5     304.5
+   FF     clk     ``u_part3/u_ig.s2_handle[14]``     259.1     259.1
+   SS     reg_clk ``u_reg_port.csr_rdata[23]``       138.6     138.6
+   TT     reg_clk ``u_reg_port.csr_rdata[7]``        97.6      97.6
+   FF     reg_clk ``u_reg_port.core_write_data[26]`` 75.9      76.0
+   ====== ======= ================================== ========= =====
 
 These figures come from the flat timing script, run on the final netlists
-and SPEF of both levels of clean-10, one corner a session, from the top of
+and SPEF of both levels of clean-19, one corner a session, from the top of
 the build's source clone:
 
 ::
@@ -76,61 +73,60 @@ counted from this reference:
 ====== ========== ========= ==================================
 Corner Setup (ps) Hold (ps) Clock spread over 26,116 pins (ps)
 ====== ========== ========= ==================================
-SS     +19.3      +22.5     60.8
-TT     +138.3     +13.9     56.6
-FF     +194.5     +7.8      60.9
+SS     +19.3      +14.9     79.5
+TT     +124.7     +13.6     76.5
+FF     +179.7     +1.4      75.4
 ====== ========== ========= ==================================
 
-The ports' own registers lie at most 37.6 ps from the ``clk`` reference at
-SS, 23.8 ps at TT and 24.1 ps at FF. Note that the trigger ports have no
+The ports' own registers lie at most 42.2 ps from the ``clk`` reference at
+SS, 29.3 ps at TT and 23.0 ps at FF. Note that the trigger ports have no
 register at the top. Each trigger goes through an input buffer straight to
 the S0 register of its partition.
 
-.. table:: Latency of the port registers, flat timing of clean-10, low to high (mean), ps
+.. table:: Latency of the port registers, flat timing of clean-19, low to high (mean), ps
 
    ======================= ========= ====================== ====================== ======================
    Ports                   Registers SS                     TT                     FF
    ======================= ========= ====================== ====================== ======================
-   triggers (partition S0) 472       380.6 to 397.3 (389.3) 299.3 to 315.9 (308.6) 255.3 to 272.7 (265.4)
-   mirror outputs          226       386.5 to 425.8 (393.7) 290.1 to 328.8 (296.7) 237.6 to 277.8 (245.1)
-   mirror credits          22        390.6 to 427.2 (405.0) 294.1 to 330.1 (308.4) 242.0 to 279.0 (257.4)
-   register port           83        125.6 to 130.9 (127.6) 88.4 to 93.1 (90.1)    67.9 to 72.7 (69.7)
+   triggers (partition S0) 472       380.9 to 394.7 (388.8) 298.0 to 312.0 (306.3) 252.2 to 268.5 (262.5)
+   mirror outputs          226       381.2 to 430.9 (405.9) 286.7 to 333.0 (306.8) 236.5 to 281.4 (253.9)
+   mirror credits          22        381.2 to 431.6 (405.3) 286.7 to 333.8 (309.3) 236.5 to 282.1 (258.5)
+   register port           83        136.2 to 142.1 (138.8) 95.2 to 101.1 (97.8)   73.3 to 79.6 (76.2)
    ======================= ========= ====================== ====================== ======================
 
 The port registers are the first registers that each port reaches. We found
-them with ``get_fanin`` and ``get_fanout`` in an SS session of clean-10 that
+them with ``get_fanin`` and ``get_fanout`` in an SS session of clean-19 that
 ran the flat timing script first, and read their latencies from the arrival
 files of the three runs above. The credit registers include the outstanding
 counts and the ``mirror<k>_valid`` register.
 
 Note that the top's own sign-off reads a different mean. It times the top
 with the partitions as timing views, so its mean covers only the top's 2,934
-``clk`` registers: 397.8 ps at SS, 300.7 ps at TT and 249.1 ps at FF, with
-its 250 ``clk`` port registers within 29.9 ps of it. We read these from the
-clocks check of the top's release sign-off run of clean-10 (the
+``clk`` registers: 400.1 ps at SS, 302.4 ps at TT and 250.2 ps at FF, with
+its 250 ``clk`` port registers within 31.9 ps of it. We read these from the
+clocks check of the top's release sign-off run of clean-19 (the
 ``port_skew/func`` items in ``build/so_release/mir_top/report.json``). That
-is later than the flat figure by 8.2 ps at SS, and earlier by 5.6 ps at TT
-and 12.5 ps at FF. The gap is only a matter of which registers are counted.
+is later than the flat figure by 10.7 ps at SS, and earlier by 2.1 ps at TT
+and 8.9 ps at FF. The gap is only a matter of which registers are counted.
 Over the same 2,934 top registers, flat timing gives the sign-off's mean to
 within 0.1 ps at every corner, while the partitions' registers average
-388.5, 307.0 and 263.2 ps at SS, TT and FF. The register port agrees with
+388.1, 304.7 and 260.3 ps at SS, TT and FF. The register port agrees with
 flat timing to within 0.1 ps. We give the flat figure as the requirement
 because it is the only session that holds the registers of both levels.
 
-Every latency in this section comes from clean-10, whose top has the rebuilt
-clock tree, so the figures of part-8 and top-5 no longer apply.
+Every latency in this section comes from clean-19.
 
 Pins
 ----
 
-The pin list below was read from the DEF of clean-10's routed top. We also
-read clean-10's hand-off LEF in OpenROAD, with the ASAP7 technology LEF, and
+The pin list below was read from the DEF of clean-19's routed top. We also
+read clean-19's hand-off LEF in OpenROAD, with the ASAP7 technology LEF, and
 sorted its pins by the die edge that each pin's box touches. It gave the
-same counts per edge, as did the earlier reading of top-5's views (the run
-record Reading the hand-off views (part-8 and top-5), section LEF in
-OpenROAD). Signal pins are on M5 on the south and north edges and on M4 on
-the west edge. Every bus runs with its bit 0 first, that is west to east on
-the south and north edges and south to north on the west edge.
+same counts per edge (the run record Reading the hand-off views (clean-19),
+section LEF in OpenROAD). Signal pins are on M5 on the south and north edges
+and on M4 on the west edge. Every bus runs with its bit 0 first, that is
+west to east on the south and north edges and south to north on the west
+edge.
 
 ===== ======================================================= ==== ====================
 Edge  Group, in order along the edge                          Pins Position (um)
@@ -186,9 +182,9 @@ that miss the straps, needs the top's drop analysed again.
 ============================ ====== ====== ============================
 Static drop                  VDD    VSS    Run
 ============================ ====== ====== ============================
-partition, its own grid      0.449% 0.450% clean-10, partition sign-off
-top grid, at the bumps above 1.412% 1.483% clean-10, top sign-off
-summed, against 2.5%         1.861% 1.936% clean-10, targets script
+partition, its own grid      0.449% 0.450% clean-19, partition sign-off
+top grid, at the bumps above 1.412% 1.483% clean-19, top sign-off
+summed, against 2.5%         1.861% 1.936% clean-19, targets script
 ============================ ====== ====== ============================
 
 The sign-off rows are the release sign-off runs of each level. The targets
@@ -196,7 +192,7 @@ script reads the worst drop from the log of each IR run, which prints it to
 three digits, so it takes the top at 1.411% and 1.486% and the partition at
 0.450% on both rails. The sign-off reports work from the full figure, which
 explains the small differences against the first two rows. The drop is
-static only, with the power of the top's workload test at TT (block 268.3 mW
+static only, with the power of the top's workload test at TT (block 268.4 mW
 in the top's release sign-off, each partition counted at the 56.0 mW of its
 own smoke test). Dynamic drop has not been analysed.
 
@@ -250,7 +246,7 @@ Hand-off views
 ``make handoff`` copies or writes the views of both levels from the final
 databases under ``build/handoff/mir_top`` and ``build/handoff/mir_part``,
 with a manifest that names the commit and the checksums of the final
-databases (6b30f09 in clean-10). The top's views are the ones integration
+databases (34b3405 in clean-19). The top's views are the ones integration
 uses. The partition's views are needed only with the top's netlist, which
 instantiates ``mir_part`` four times.
 
@@ -266,13 +262,12 @@ SDC, per mode             ``mir_top_func.sdc``,                the block's own t
                           ``mir_top_shift.sdc``
 ========================= ==================================== ==============================================
 
-These points were found when top-5's views were read back (the run record
-Reading the hand-off views (part-8 and top-5)). Where a point gives a figure
-of clean-10, it was read from clean-10's views:
+These points were found when the views were read back as chip integration
+would read them (the run record Reading the hand-off views (clean-19)):
 
 - The top's Liberty views must be read with propagated clocks. Each view
-  holds one early and one late insertion for ``clk`` (173.3 and 394.9 ps at
-  SS in clean-10's view), and with ideal clocks the tool takes that path off
+  holds one early and one late insertion for ``clk`` (324.0 and 406.7 ps at
+  SS in clean-19's view), and with ideal clocks the tool takes that path off
   every arc, which cannot give each output the latency of its own register.
 - One SPEF per level serves SS, TT and FF, because the ASAP7 platform has a
   single set of extraction rules. Wire parasitics are the same at every
@@ -287,7 +282,7 @@ of clean-10, it was read from clean-10's views:
   registers.
 - The SDC files in the hand-off are the constraints of the commit that the
   manifest names, the same files that the top's sign-off and the flat timing
-  of clean-10 read. They end the reset bounds at the synchronizers' reset
+  of clean-19 read. They end the reset bounds at the synchronizers' reset
   pins. In functional mode they give the paths from the scan inputs a second
   cycle for setup and keep their hold check.
 - The SRAM cells in the GDS are empty, because the kit's macros ship no
@@ -296,10 +291,10 @@ of clean-10, it was read from clean-10's views:
   byte copy of the final GDS.
 - The LEF obstructs every layer from M1 to M9 over the whole die, so no chip
   wire can cross the block.
-- In a netlist session of top-5's views, 32 drivers at the top have no
-  parasitics. They are bits 48 to 63 of the read data of ``u_oq0_hi`` and
-  ``u_oq1_hi``, whose nets have no load, because a mirror word uses 48 bits
-  of the high macro.
+- In a netlist session of the top's views, 32 drivers have no parasitics.
+  They are bits 48 to 63 of the read data of ``u_oq0_hi`` and ``u_oq1_hi``,
+  whose nets have no load, because a mirror word uses 48 bits of the high
+  macro.
 
 Estimates
 ---------

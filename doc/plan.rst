@@ -342,46 +342,47 @@ the straps under each bump. For drop analysis each macro draws 3.0 mW
 Size
 ----
 
-The block was measured on the final databases of the clean build clean-10
-(commit 6b30f09), whose partition is byte for byte that of run part-8. Every figure in this section was written by the size
+The block was measured on the final databases of clean-19, the release
+build (commit 34b3405), whose partition is byte for byte that of run part-8. Every figure in this section was written by the size
 script (``SIZE_FORMAT=rst openroad -no_init -no_splash -exit
 scripts/size_report.tcl``), except the planned figures. Standard cells
-leave out the tap cells, the fillers and the two tie cells of each level,
-and the block counts each partition four times.
+leave out the tap cells, the fillers and the tie cells (two in the
+partition, and 302 at the top, where each tie load has its own), and the
+block counts each partition four times.
 
 ============ ============== ============== ============== ============ ======
 Level        Cells, planned Cells          Flops, planned Flops        Macros
 ============ ============== ============== ============== ============ ======
 ``mir_part`` 21,000 each    33,237 each    4,400 each     5,788 each   6
-``mir_top``  12,000         15,605         2,000          3,033        6
-block        96,000         148,553        19,600         26,185       30
+``mir_top``  12,000         16,153         2,000          3,033        6
+block        96,000         149,101        19,600         26,185       30
 ============ ============== ============== ============== ============ ======
 
-Flops account for only 6,585 of the 52,553 cells by which the block
+Flops account for only 6,585 of the 53,101 cells by which the block
 exceeds the estimate (1,388 per partition and 1,033 at the top), so the
 pipeline registers and the skid buffers are not what drives the difference.
 Most of it is logic, since a partition's session ages need about 5,100 logic
 cells for the per-session write decode and saturating step beside their
 1,024 flops, and 3,065 inverters sit on its flop outputs because the kit's
-scan flop has only an inverted output. The hold buffers come to 15,477
+scan flop has only an inverted output. The hold buffers come to 16,091
 against about 14,900 planned (five on each of the block's 2,988 macro
-inputs), and only 1,802 of them end at a macro input, because
+inputs), and only 1,838 of them end at a macro input, because
 most delay register inputs, at the top chiefly those of the skid buffers
-(1,767) and the output queues (993).
+(1,871) and the output queues (1,479).
 
 The cells of each level are:
 
 ================== ================== =========== =======
 Item               ``mir_part``, each ``mir_top`` Block
 ================== ================== =========== =======
-Standard cells     33,237             15,605      148,553
+Standard cells     33,237             16,153      149,101
 Flops              5,788              3,033       26,185
 Clock gates        10                 22          62
 Latches            0                  0           0
-Clock tree buffers 680                385         3,105
-Hold buffers       2,936              3,733       15,477
+Clock tree buffers 680                366         3,086
+Hold buffers       2,936              4,347       16,091
 Repair cells       1,826              2,009       9,313
-Logic cells        21,997             6,423       94,411
+Logic cells        21,997             6,376       94,364
 SRAM macros        6                  6           30
 ================== ================== =========== =======
 
@@ -401,12 +402,12 @@ Repair cells       0     0           0           1,826
 ==================== ===== =========== =========== =====
 ``mir_top`` unit     Flops Clock gates Logic cells Cells
 ==================== ===== =========== =========== =====
-``u_alloc``          8     0           299         307
-``u_cfg``            150   0           597         747
+``u_alloc``          8     0           321         329
+``u_cfg``            150   0           582         732
 ``u_core_reset``     4     0           5           9
-``u_queue0``         390   3           1,136       1,529
-``u_queue1``         390   3           1,153       1,546
-``u_reg_port``       95    0           271         366
+``u_queue0``         390   3           1,116       1,509
+``u_queue1``         390   3           1,116       1,509
+``u_reg_port``       95    0           274         369
 ``u_register_reset`` 4     0           5           9
 ``u_skid_eg0``       200   2           31          233
 ``u_skid_eg1``       200   2           31          233
@@ -418,8 +419,8 @@ Repair cells       0     0           0           1,826
 ``u_skid_ig3``       200   2           31          233
 No load              0     0           4           4
 Own registers        392   0           2,705       3,097
-Clock tree buffers   0     0           0           385
-Hold buffers         0     0           0           3,733
+Clock tree buffers   0     0           0           366
+Hold buffers         0     0           0           4,347
 Repair cells         0     0           0           2,009
 ==================== ===== =========== =========== =====
 
@@ -477,3 +478,18 @@ output queue. That signal enables the descriptor's clock gate and is
 registered as well, and Verilator counts the latch in the gate's model as
 an asynchronous use. This is the ordinary clock-gate pattern, so the code
 stays as it is.
+
+Releases
+--------
+
+============ ======== ========== ===================================================
+Release      Commit   Run date   Sign-off
+============ ======== ========== ===================================================
+1.0          34b3405  2026-12-22 clean-19: ``make signoff`` from a clean clone, then
+                                 ``signoff run --release``; SIGNOFF PASS ``mir_part``
+                                 and ``mir_top``
+============ ======== ========== ===================================================
+
+Release 1.0 is the RTL of the freeze above with the flow of commit 34b3405.
+Its hand-off views are those that ``make handoff`` builds from that commit,
+and its figures are in the README and in the run record of clean-19.

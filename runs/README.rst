@@ -75,6 +75,13 @@ clean-18  make signoff of e8e4339, top   clock tree -7.7     -7.7     +9.8      
 clean-18  as above, stopped at its gate  global rt. -77.2    -115.7   +5.3      0        n/a   17,736    2,422
 top-11    34b3405 on clean-18's scan db  clock tree +5.0     0.0      +10.7     n/a      n/a   14,385    2,157
 top-11    as above, one repair round     global rt. +10.7    0.0      +12.0     0        n/a   16,413    2,325
+clean-19  make signoff of 34b3405, top   clock tree +5.0     0.0      +10.7     n/a      n/a   14,385    2,157
+clean-19  as above, one repair round     global rt. +10.7    0.0      +12.0     0        n/a   16,413    2,325
+clean-19  first route, extracted         det. route -11.9    -11.9    +0.6      0        0     n/a       n/a
+clean-19  ECO, rerouted, extracted       final      +19.5    0.0      +1.4      0        0     n/a       n/a
+clean-19  slew ECO, route not clean      final      n/a      n/a      n/a       0        46    n/a       n/a
+clean-19  release 1.0, top               sign-off   +12.4    0.0      +1.4      0        0     16,455    2,329
+clean-19  release 1.0, partition         sign-off   +19.3    0.0      +7.3      0        0     33,239    4,728
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -110,7 +117,7 @@ The records of the runs that decided something are in this folder:
   slew-10 that led to the top's slew ECO, clean-14's legalization failure
   at a fence's edge, clean-16 with its continuation clean-16b, top-10, the
   first layout of the repeatable top netlist, clean-18, whose top placement
-  did not repeat top-10's, and trial top-11.
+  did not repeat top-10's, trial top-11, and clean-19, the release build.
 - ``top_clock_balance.rst``: the clock slew miss of top-5, the partitions'
   late clock pins, and the clock tree stage that balances both levels
   (top-6); clean-3's routed branch, the H raised above the partitions

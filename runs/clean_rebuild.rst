@@ -573,3 +573,52 @@ repair_design, with its 20% margin, buffered 16 nets and the hold repair
 added 71 buffers) and the stage ended at +10.7 ps setup, +12.0 ps hold at
 FF, no overflow, 16,413 cells.
 
+Clean-19 (commit 34b3405), release 1.0
+--------------------------------------
+
+``make signoff`` from a clean clone of 34b3405, at 8 threads, started on
+2026-12-22. The partition came out as clean-16's and clean-18's (same DEF,
+netlist and views, and the global route database byte for byte clean-16's),
+so the new repair round did not run there. Every top stage up to the slew
+ECO gave the same databases as trial top-11, which ran at 6 threads and
+was continued through the ECOs.
+
+============================== ========== ======== ========= ======= ========
+Top stage                      Setup (ps) TNS (ps) Hold (ps) Cells   Router
+============================== ========== ======== ========= ======= ========
+clock tree                     +5.0       0.0      +10.7     14,385  n/a
+global route, one repair round +10.7      0.0      +12.0     16,413  n/a
+first route, extracted         -11.9      -11.9    +0.6      n/a     0
+ECO, rerouted, extracted       +19.5      0.0      +1.4      n/a     0
+sign-off (release run)         +12.4      0.0      +1.4      16,455  n/a
+============================== ========== ======== ========= ======= ========
+
+The global route stage ran one round after its reroute (1 slew miss and
+-1.7 ps). The ECO sized the six top macro clock buffers, brought the
+partition clock pins within 1.2 ps of each other (223.9 to 225.1 ps on the
+first route's parasitics), moved eight late ``u_queue0`` credit registers
+to an earlier leaf, and repaired setup from -11.9 to +15.4 ps on its own
+estimate.
+
+The slew ECO found three load pins above 288 ps (90% of the 320 ps limit,
+worst 288.9 ps), sized two drivers and added one hold buffer. Its route
+then stopped on a pin without access point that it had not touched
+(``u_skid_ig1.entry1[17]`` SE, DRT-1231); the procedure routed that net
+again, and 46 violations stood after 64 iterations and after both rounds
+over the 20 signal nets in them. The violations sit in the channel above
+the partitions (y = 151 to 154 um) and involve clock nets and VSS too,
+which the rounds leave alone. As designed, the stage passed the timing
+ECO's database on without its repair, and sign-off judged that database's
+slew (electrical check passed, worst pin 288.9 ps at SS against 320 ps). The copy kept the
+older file date, so make ran the slew ECO and the final stage once more
+during the project checks (fixed in 0969208, which gives the copy the
+stage's own date).
+
+Both levels gave SIGNOFF PASS in ``make signoff`` (mir_part 27 passed,
+mir_top 28, both recording ``runs/signoff.csv``) and in the release runs
+(``signoff run --release``: mir_part 28 passed, mir_top 29). The top's
+hold at FF is +1.4 ps, the thinnest figure of the release, on the bus
+register ``east_bus0[67]`` into ``u_queue0.queue_write_data[67]``. The
+flow's last extraction gave the same +1.4 ps, so the flow and sign-off
+agree on it, and the next paths have +6.5 ps and more.
+

@@ -1,22 +1,21 @@
-Reading the hand-off views (part-8 and top-5)
-=============================================
+Reading the hand-off views (clean-19)
+=====================================
 
 ``make handoff`` collects the views that chip integration takes of both
-levels under ``build/handoff``, from the final databases of runs part-8 and
-top-5, and writes ``build/handoff/MANIFEST.txt``. The manifest of this
-reading gives commit ``9a7fe83-dirty``, with these final databases:
+levels under ``build/handoff``, from the final databases of the build, and
+writes ``build/handoff/MANIFEST.txt``. The release views are those of
+clean-19, a clean clone built with ``make signoff``. Its manifest gives
+commit ``34b3405``, with no ``-dirty`` mark, and these final databases:
 
 ::
 
     database mir_part/6_final.odb sha256 f73533c5e31ed3c68910a086bc6d9a8de3685e7e1479138aba84de724298f822
-    database mir_top/6_final.odb sha256 4945efcbc91424759afef6745149b36fc7f7e2b75b667121d66dfd32a598c996
+    database mir_top/6_final.odb sha256 78e2398d7a09b408e02fed8cda3c215c15a561fc59bf3f7b0e57bbef9c732c72
 
-From scratch the target took between 1 min 10 s and 1 min 30 s in five
-runs with ``THREADS=4``, most of it in the four OpenROAD sessions of the
-top. Run again on an unchanged tree it
-rebuilt no view and took about 1 s. Note that top-5's full sign-off run
-failed the clocks check (clock slew at TT, listed in ``signoff/pending``),
-so these are the views of a top that is not signed off.
+Every one of the 18 files matched its checksum in the manifest before the
+views were read. The views were read as they are, and none was rebuilt.
+Both levels of clean-19 passed sign-off. Clean-19's log does not time the
+hand-off target on its own, so no build time is given here.
 
 What was built
 --------------
@@ -34,21 +33,13 @@ SDC        ``func`` and ``shift`` from constraints/  ``func`` and ``shift`` from
 ========== ========================================= ===============================================
 
 The partition's LEF and Liberty views are those that ``flow/abstract.tcl``
-wrote from the routed partition of part-8, and the top was timed and signed
-off with the same Liberty views. The top's Liberty views are written from
-the functional SDC with its ``set_driving_cell`` line left out (a copy made
+wrote from clean-19's routed partition, and the top was timed and signed off
+with the same Liberty views. The top's Liberty views are written from the
+functional SDC with its ``set_driving_cell`` line left out (a copy made
 under ``build/handoff/run``), because ``write_timing_model`` would count the
 clock port's driver into every arc. There is one SPEF per level for SS, TT
 and FF, because the ASAP7 platform has a single set of extraction rules and
 the flow extracts once.
-
-The tree was not clean when the views were built. Besides the new hand-off
-files it held uncommitted edits to ``flow/config.tcl``, ``flow/cts.tcl``,
-the ``Makefile`` and both SDC files of the top, in which the reset bounds
-now end at the synchronizers' ``RESETN`` pins. The top's SDC files in the
-hand-off are those working copies, not the ones top-5 was signed off with.
-We wrote the top's SS view once more from the committed functional SDC, and
-it came out identical to the hand-off view.
 
 LEF in OpenROAD
 ---------------
@@ -80,17 +71,19 @@ east     none                                                       0        0
 
 ``clk`` sits on the north edge at x = 2.03 um, the northwest corner. The
 triggers of pipelines 0 to 3 run west to east and each group lies under its
-partition (x = 27.04 to 71.05, 121.02 to 165.04, 215.00 to 259.02 and 309.04 to
-353.05 um, with the partitions at x = 7.056, 101.040, 195.024 and
+partition (x = 27.04 to 71.05, 121.02 to 165.04, 215.00 to 259.02 and
+309.04 to 353.05 um, with the partitions at x = 7.056, 101.040, 195.024 and
 289.056 um in the GDS). The west pins lie between y = 89.3 and 148.0 um,
 below the strip. The mirror pins of output 0 span x = 130.2 to 183.8 um and
 those of output 1 x = 196.2 to 249.8 um. The supply pins are the full-height
 M9 straps and their ends at the die edge on M7 to M9. Every layer from M1
-to M9, and the implant layers, is obstructed over the whole die.
+to M9, and the six implant layers, is obstructed over the whole die.
 
 The partition's LEF (84 by 144.18 um) has its 118 trigger pins on the south
 edge and the other 298 on the north edge, ``clk`` at x = 42.01 um (the
-centre), with its supply pins on M6 (27 shapes each).
+centre), with its supply pins on M6 (27 shapes each). M1 to M6 and the
+implant layers are obstructed from x = 1.08 to 82.89 um over the full
+height.
 
 Liberty in sta
 --------------
@@ -130,13 +123,14 @@ Level        Corner Ports With arc Timed through it Without an arc
 ``mir_part`` FF     416   412      411              the same
 ============ ====== ===== ======== ================ ===================================================
 
-The two clock pins carry the arcs of the others and are not counted as
-timed. The views are of the functional mode, where case analysis holds
-``scan_en`` and ``test_mode`` at 0, so they have no arc. The direction bit
-of each partition descriptor is tied inside the partition, and the top's
-SDC sets it by case analysis. The ``scan_in`` bits keep setup and hold arcs
-in the functional views. The shift mode has no Liberty view, and its
-timing is read from the netlist and its SDC.
+No port with an arc was left without a path. The two clock pins carry the
+arcs of the others and are not counted as timed. The views are of the
+functional mode, where case analysis holds ``scan_en`` and ``test_mode`` at
+0, so they have no arc. The direction bit of each partition descriptor is
+tied inside the partition, and the top's SDC sets it by case analysis. The
+``scan_in`` bits keep setup and hold arcs in the functional views. The
+shift mode has no Liberty view, and its timing is read from the netlist and
+its SDC.
 
 Each view carries its own corner. Figures of the top's arcs, with clocks
 propagated and zero load:
@@ -144,21 +138,21 @@ propagated and zero load:
 =================================================== ======== ======== ========
 Arc                                                 SS (ps)  TT (ps)  FF (ps)
 =================================================== ======== ======== ========
-``trig_ig0_valid`` setup, from the clock pin edge   -282.5   -236.7   -210.8
-``trig_ig0_valid`` hold                             319.6    262.0    234.1
-``clk`` to ``mirror0_valid``, max                   684.5    509.4    411.8
-``clk`` to ``mirror0_valid``, min                   678.9    507.0    410.9
-``reg_clk`` to ``csr_ack``, max                     304.7    219.7    178.0
-``clk`` clock tree path, min and max                199.6    161.6    141.5
-                                                    471.8    379.0    328.5
+``trig_ig0_valid`` setup, from the clock pin edge   -194.7   -174.9   -163.9
+``trig_ig0_valid`` hold                             229.2    198.9    186.8
+``clk`` to ``mirror0_valid``, max                   653.8    491.8    403.3
+``clk`` to ``mirror0_valid``, min                   651.3    491.4    402.0
+``reg_clk`` to ``csr_ack``, max                     301.5    232.2    192.0
+``clk`` clock tree path, min and max                324.0    248.1    207.3
+                                                    406.7    325.8    282.9
 =================================================== ======== ======== ========
 
 With ideal clocks, sta takes the clock tree path off the arcs, and at SS
-``mirror0_valid`` then reads 212.8 ps late and 479.4 ps early, the early
+``mirror0_valid`` then reads 247.1 ps late and 327.2 ps early, the early
 arrival after the late one. The view holds one minimum and one maximum
-insertion for ``clk`` (199.6 and 471.8 ps), while the clock pins at the top
-are reached from 234.8 ps (``u_part1``) to 528.0 ps (the macro of
-``u_encap1``) in the netlist session below. Subtracting one pair cannot
+insertion for ``clk`` (324.0 and 406.7 ps), while in the netlist session
+below the top's registers are reached from 346.5 to 471.4 ps and the
+partitions' clock pins from 199.1 to 226.0 ps. Subtracting one pair cannot
 give each output the latency of its own register, so integration must time
 the top's views with propagated clocks, under which the arcs keep their
 full clock-to-output. The partition's view holds 157.1 and 195.2 ps at SS.
@@ -190,8 +184,8 @@ input pins.
 Session          Unannotated     Worst setup    Worst hold     Clock latency
                  drivers         (ps, SS)       (ps, SS)       of ``clk`` (ps)
 ================ =============== ============== ============== ================
-top, ``func``    32              +10.8          +21.1          234.8 to 528.0
-top, ``shift``   32              +188.0         +35.3
+top, ``func``    32              +19.5          +22.9          346.5 to 471.4
+top, ``shift``   32              +94.7          +35.0
 part, ``func``   1               +19.3          +19.9          189.2 to 250.3
 part, ``shift``  1               +9110.3        +31.4
 ================ =============== ============== ============== ================
@@ -200,9 +194,16 @@ The 32 drivers at the top are ``rdata_out[48]`` to ``rdata_out[63]`` of
 ``u_oq0_hi`` and ``u_oq1_hi``, whose nets have no load, because a 112-bit
 mirror word uses 48 bits of the high macro. The one in the partition is
 ``test_mode_input_buffer2591``, a buffer whose output net has no load. The
-setup figure of the top is at SS only and lies below the sign-off run's
-+14.7 ps. The sign-off command extracts its own parasitics, and we did not
-trace the difference.
+setup figure of the top is at SS only and lies above the +12.4 ps of
+clean-19's sign-off run of the top. The sign-off command extracts its own
+parasitics, and the difference was not traced.
+
+At the top, ``report_clock_latency`` gives ``west_bus1[83]`` (346.5 ps) and
+``u_queue0.queue_read_address[4]`` (471.4 ps) as the ends of the range. It
+leaves out the partitions' clock pins, which the clock paths of
+``report_checks`` reach at 199.1 to 226.0 ps through the ``clkbuf_part_*``
+branch. In the partition's wrapper the same command does list the
+partition's clock pin, and why it skips them at the top was not traced.
 
 Note that the hand-off SDC files source the sign-off command's
 ``sdc.tcl`` for their port budgets. Read without ``::clock_tree_built`` set
@@ -214,29 +215,65 @@ GDS in KLayout
 
 ::
 
-    gds: mir_top top cells ['mir_top'], 153 cells, bbox 0.000 0.000 380.000 196.290
+    gds: mir_top top cells ['mir_top'], 150 cells, bbox 0.000 0.000 380.000 196.290
     gds: mir_top empty cells ['fakeram7_256x32', 'fakeram_256x64', 'fakeregfile_128x64', 'fakeregfile_64x64']
     gds: mir_part in the top: 4 placements, bbox 0.000 0.000 84.000 144.180, 331693 shapes in the cell itself, 514160 child instances
+    gds: mir_part.gds cell shapes 331693 child instances 514160
 
 The top's GDS has one top cell of the LEF's size, and its ``mir_part`` cell
-has the same 331,693 shapes and 514,160 cell instances as the partition's
-own GDS. The memory cells are empty, because the kit's macros ship no
-layout, so integration must merge the memories' layout or treat them as
-black boxes.
+is placed four times, unrotated, at y = 5 um and the x positions given
+above. It has the same 331,693 shapes and 514,160 cell instances as the
+partition's own GDS. The memory cells are empty, because the kit's macros
+ship no layout, so integration must merge the memories' layout or treat
+them as black boxes.
+
+Against the earlier reading
+---------------------------
+
+The earlier reading was of the views of part-8 and top-5, built from commit
+``9a7fe83-dirty``, whose top SDC files were uncommitted working copies.
+Clean-19's partition database has the same checksum as part-8's, so its
+LEF, Liberty views, netlist and SDC files are byte for byte the same. Its
+GDS differs only in the date stamps of the library and structure headers,
+and its SPEF only in the ``*DATE`` line. Every figure of the partition
+above is unchanged.
+
+The top's LEF and shift SDC are also unchanged, and with them every pin
+figure. The functional SDC now adds two cycles of setup, with hold kept, on
+the paths from ``scan_in``. The top itself is a new layout:
+
+============================================= ================ ================
+Figure                                        top-5            clean-19
+============================================= ================ ================
+``clk`` clock tree path in the SS view (ps)   199.6 and 471.8  324.0 and 406.7
+``trig_ig0_valid`` setup and hold, SS (ps)    -282.5, 319.6    -194.7, 229.2
+``clk`` to ``mirror0_valid``, SS max (ps)     684.5            653.8
+``reg_clk`` to ``csr_ack``, SS max (ps)       304.7            301.5
+Instances in the top's netlist                18,422           16,465
+Worst setup, ``func`` and ``shift`` (ps)      +10.8, +188.0    +19.5, +94.7
+Worst hold, ``func`` and ``shift`` (ps)       +21.1, +35.3     +22.9, +35.0
+``clk`` latency range, ``func`` (ps)          234.8 to 528.0   346.5 to 471.4
+Cells in the top's GDS                        153              150
+============================================= ================ ================
+
+The earliest and latest clock pins have moved as well. Top-5's range ran
+from ``u_part1/clk`` to the macro of ``u_encap1``, and clean-19's runs
+between two of the top's own registers. The three cells fewer in the GDS
+are a different set of standard cells in use.
 
 Failed and unchecked
 --------------------
 
-The rules were seen to stop on bad inputs, in a copy of the tree outside
-the repository: a level without its SPEF (``stamp: missing input`` and a
-failed copy), an SDC line that names a missing port
-(``handoff: 1 warnings while reading ...``) and a ``set_driving_cell`` that
-runs on to the next line. In a copy without git history the manifest rule
-stopped where ``git rev-parse`` failed. The check that each written LEF and
-Liberty file is non-empty was never seen to fail, since no session wrote an
-empty file.
+Every session of this reading ran to its end without an error. A trial of
+``get_property`` on a pin's arrival in sta crashed the tool, and the clock
+pins' arrivals were read from ``report_checks`` instead.
 
 Not checked in this reading: DRC and LVS of the hand-off GDS (the files are
 byte copies of the final GDS, by checksum), the Liberty views against flat
 timing, and the netlist sessions at TT and FF. The clock tree path values of
-the top's views were not traced to the registers that set them.
+the top's views were not traced to the registers that set them. The runs of
+the hand-off rules on bad inputs (a missing SPEF, an SDC line that names a
+missing port, a ``set_driving_cell`` that runs on to the next line, a tree
+without git history) belong to the earlier reading and were not repeated on
+the rules of ``34b3405``. A second ``make handoff`` on an unchanged tree was
+not run, because clean-19's tree is not written to.
