@@ -82,6 +82,8 @@ clean-19  ECO, rerouted, extracted       final      +19.5    0.0      +1.4      
 clean-19  slew ECO, route not clean      final      n/a      n/a      n/a       0        46    n/a       n/a
 clean-19  release 1.0, top               sign-off   +12.4    0.0      +1.4      0        0     16,455    2,329
 clean-19  release 1.0, partition         sign-off   +19.3    0.0      +7.3      0        0     33,239    4,728
+clean-20  make signoff of 0969208, top   sign-off   +12.4    0.0      +1.4      0        0     16,455    2,329
+clean-20  as above, partition            sign-off   +19.3    0.0      +7.3      0        0     33,239    4,728
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -117,7 +119,8 @@ The records of the runs that decided something are in this folder:
   slew-10 that led to the top's slew ECO, clean-14's legalization failure
   at a fence's edge, clean-16 with its continuation clean-16b, top-10, the
   first layout of the repeatable top netlist, clean-18, whose top placement
-  did not repeat top-10's, trial top-11, and clean-19, the release build.
+  did not repeat top-10's, trial top-11, clean-19, the release build, and clean-20, which
+  repeated it with the slew ECO's date fix.
 - ``top_clock_balance.rst``: the clock slew miss of top-5, the partitions'
   late clock pins, and the clock tree stage that balances both levels
   (top-6); clean-3's routed branch, the H raised above the partitions

@@ -622,3 +622,16 @@ register ``east_bus0[67]`` into ``u_queue0.queue_write_data[67]``. The
 flow's last extraction gave the same +1.4 ps, so the flow and sign-off
 agree on it, and the next paths have +6.5 ps and more.
 
+Clean-20 (commit 0969208)
+-------------------------
+
+``make signoff`` from a clean clone of 0969208, the commit after the
+release that gives the slew ECO's fallback copy the stage's own date, at 8
+threads. It ran in 2 h 01 min, 21 minutes less than clean-19, because the
+slew ECO and the final stage ran once. Its slew ECO route left the same 46
+violations and passed the same database on. The final databases of both
+levels (ODB, DEF and netlist), ``runs/signoff.csv`` and every sign-off and
+flat timing figure came out as clean-19's. Both levels gave SIGNOFF PASS
+(27 and 28 passed), every project check passed, and the release runs passed
+at both levels (28 and 29 passed).
+

@@ -66,8 +66,12 @@ slew ECO's route is not clean, the timing ECO's database that it passes on
 now gets the stage's own file date. In clean-19 the copy kept the older
 date, so make ran the slew ECO and the final stage a second time inside the
 project checks; the second final database had the same checksum as the
-first, so the checks read what sign-off had judged. Every other commit
-after the release changes documents and run records only.
+first, so the checks read what sign-off had judged. Clean-20, a
+`make signoff` of 0969208 from a clean clone (2 h 01 min), ran each stage
+once and gave the same final databases, the same `runs/signoff.csv` and
+SIGNOFF PASS at both levels, with every project check and both release
+runs passing. Every other commit after the release changes documents and
+run records only.
 
 How the release was reached in this last stretch:
 - Clean-18 (e8e4339) stopped at the top's global route with setup at
@@ -87,7 +91,8 @@ Closed (each with its run record in `runs/`):
 - a repeatable build: the top's synthesis sorts the design after
   splitnets (afc1c31), and the top is not mirrored (34b3405); clean-19's
   partition and its top up to the slew ECO came out byte for byte as
-  earlier runs of the same inputs
+  earlier runs of the same inputs, and clean-20 repeated clean-19's final
+  databases
 - clock slew at the top (top-5 had 103.8 ps at TT; 48.4 ps in clean-19),
   with a buffer of its own for each SRAM, and the port registers' skew
   (runs/top_clock_balance.rst)
@@ -160,7 +165,7 @@ bench, coverage, mutants), the flow of the partition through placement,
 the top's synthesis, `signoff run --early` at both levels, the Icarus
 four-state reset check, the scan shift simulation of the placed partition,
 the floorplan check and the withdrawn-shape check. Each project check is
-also run once on a bad input, where it must fail. It takes about 11 minutes
+also run once on a bad input, where it must fail. It takes about 7 minutes
 on 15 cores.
 
 `make signoff` rebuilds both levels from an empty build folder to GDS, ECOs
