@@ -91,9 +91,10 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to 
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [get_pins {u_core_reset.sync*/RESETN u_register_reset.sync*/RESETN}]
 
 # Crossings
-# reg_clk to clk: the register port's request, through a two-flop
-# synchronizer, and the address, direction and write data that are held
-# still under it. clk to reg_clk: acknowledge, busy and active, through a
+# reg_clk to clk: the register port's request and its flush after a
+# register reset, each through a two-flop synchronizer, and the address,
+# direction and write data that are held still under the request. clk to
+# reg_clk: acknowledge, busy, active and the flush echo, each through a
 # synchronizer, and the read data held under the acknowledge. Each path is
 # bounded to one core period and has no hold check, because the clocks are
 # asynchronous.

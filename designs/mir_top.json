@@ -45,6 +45,7 @@
       "+test=credits",
       "+test=core_reset",
       "+test=reg_reset",
+      "+test=reg_reset_ratio +seed=3",
       "+test=encap",
       "+test=fairness",
       "+test=enable",

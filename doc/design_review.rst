@@ -119,7 +119,7 @@ held for the plan, and each fix is in the interface specification.
    * - S2
      - A session-table read waits in the core under full load while ``reg_rst_n`` pulses. Its late acknowledge then answered the master's next write, which was never done.
      - high
-     - A synchronized core-busy level returns to the ``reg_clk`` side, which raises no new request after a register reset until busy is low and the synchronizers have settled.
+     - A synchronized core-busy level returns to the ``reg_clk`` side, which raises no new request after a register reset until busy is low and the synchronizers have settled. Release 1.1 replaces the settle count by a flush handshake (row C5).
      - ``mir_top_tb +test=reg_reset``
    * - S3
      - With every stream disabled and a trigger in every cycle, the pending session word never reached the macros, so no session could be loaded until the pipeline paused.
@@ -177,3 +177,8 @@ row gives the case that made the plan as first written fail.
      - high
      - The encapsulation macros stand at the two ends of the strip, the register port pins move below the strip on the west edge, and the output queue macros stand against the north edge with a corridor below them. Each output's logic has its own fence in a 37 um channel. The channels between the partitions hold no rows.
      - global route of run top-4 (no overflow) in runs/
+   * - C5
+     - With ``clk`` at 11 to 16 ns and ``reg_clk`` at 5 ns, the first register access after a register reset was answered with the older access's data (the identification word ``0x4D495201``). The register side waited a fixed count of ``reg_clk`` cycles after the reset, which covers the core's synchronizer only while ``clk`` is much faster than ``reg_clk``.
+     - high
+     - Release 1.1: the register reset raises a flush level that the core echoes through a synchronizer once the request is low and no access is open. The register side raises no request until the echo has come and gone, with no cycle count (the Graffias-MIR interface, section Resets). Put on release 1.0's routed top as an ECO.
+     - ``mir_top_tb +test=reg_reset_ratio`` (``clk`` from 0.909 to 50 ns and ``reg_clk`` from 5 to 50 ns, random phases); runs/reg_reset_ratio.rst

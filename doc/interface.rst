@@ -248,6 +248,16 @@ of 64 words. The queue sends its oldest word on ``mirror<k>_valid`` and
 ``mirror<k>_data`` in every cycle in which the output's outstanding count is
 below its limit register ``LIMIT<k>``.
 
+The queue is held in two register-file macros (``fakeregfile_64x64``), bits
+63:0 of the word in one and bits 111:64 in the other. Words are read ahead
+into the output register and a one-word buffer. A macro is read only when
+the output register or the buffer will take the read data at the edge after
+the read, so each word is read once, and the macros are not read while the
+queue is empty. A read whose data nothing takes changes no port and only
+costs power. It shows at the macro as an entry read a second time with no
+write to it in between, which the macro's simulation model reports as an
+error.
+
 The outstanding count resets to 0, rises by one for each word sent and falls
 by one for each cycle with ``mirror<k>_credit`` high. When a credit and a send
 fall in one cycle, the count is unchanged. A credit that finds the count at 0
@@ -395,11 +405,20 @@ While the core reset is asserted, that is from the fifth edge after
   high until ``csr_req`` falls.
 
 While the register reset is asserted, ``csr_ack`` is low and ``csr_req`` is
-ignored. An access that had reached the core completes there, and its
+ignored. The reset reaches the port on the third ``reg_clk`` edge after
+``reg_rst_n`` falls at the pin, and until then the port runs on. An access that had reached the core completes there, and its
 acknowledgement is discarded. After ``reg_rst_n`` is released, the block
 sends no new access to the core until the core has finished the old one, so
 the first access after the register reset is answered with its own data.
-Core registers and memories are not affected by the register reset.
+This holds for any ratio of the ``clk`` and ``reg_clk`` periods and any
+phase between them, and for a reset of any length, because the register
+side waits for an answer from the core rather than for a number of cycles.
+The reset raises a flush level towards the core, and the core echoes it
+back once it sees no request and has no access open. The register side
+drops the flush when the echo arrives and raises the next request only
+after the echo has fallen again. The first access after a register reset
+therefore takes a few cycles of each clock longer than a later one. Core
+registers and memories are not affected by the register reset.
 
 Test mode
 ---------

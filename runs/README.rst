@@ -129,7 +129,10 @@ The records of the runs that decided something are in this folder:
   flat timing of top-5 missed.
 - ``top_exceptions.rst``: every timing exception of the top with the
   endpoints it covers.
-- ``top_mutants.rst``: the two mutants that no port test can catch, and a
-  weakness found on the way.
+- ``top_mutants.rst``: the top's mutants, with the two that survived on
+  release 1.0 RTL, the read check in the queue macro's model that catches
+  the first, and the settle counter that the register port fix removed.
+- ``reg_reset_ratio.rst``: register resets over a sweep of clock ratios,
+  which release 1.0 RTL fails and the register port fix passes.
 - ``handoff_reading.rst``: one reading of the hand-off views as chip
   integration would read them.

@@ -1,23 +1,34 @@
-Surviving mutants of the top
-============================
+Mutants of the top
+==================
 
 The top's mutation test (``signoff run signoff/mir_top.toml --only
-bench,coverage,mutants``) catches 29 of 30 mutants of the full draw and 19
-of 20 of the control draw. The same two survive as in earlier runs:
+design,bench,coverage,mutants``) on the register port fix, with the
+``reg_reset_ratio`` run and the read check in the queue macro's model,
+catches every mutant of both draws:
 
 ::
 
-    15,all,survived,,rtl/top/mir_rf_64x64.v:13: u_oq1_hi.read_enable stuck at 1 at pin ren_in of u_oq1_hi.u_macro
-    control draw: the register port's settle counter one reg_clk cycle early
+    bench        16 of 16 items passed (12 runs)
+    coverage     lines 100% (684 of 684), branches 99.67% (302 of 303)
+    mutants      all 30 of 30 (100%), control 20 of 20 (100%), 0 proved equivalent
 
-    bench        15 of 15 runs passed
-    coverage     lines 100%, branches 99.668%
-    mutants      all 29 of 30 (96.667%), control 19 of 20 (95%)
+The branch left out is ``rtl/top/mir_reset_sync.v:26``, the test-mode arm
+of the reset synchronizer. An earlier run, before the last change to the
+run's trial mix, drew the same 50 mutants and gave the same figures. Among
+them are the output queue's read enable and the new flush synchronizer in
+the core:
 
-We looked for a port-level test that catches each one. Neither can be seen
-at the block's ports at the specified clocks in functional mode, so no test
-was added, and the design and the draw stay as they are. Both are listed in
-the README as weaknesses of the testbench.
+::
+
+    15,all,caught,test=reg_reset,rtl/top/mir_rf_64x64.v:13: u_oq1_hi.read_enable stuck at 1 at pin ren_in of u_oq1_hi.u_macro
+    17,all,caught,test=reg_reset,rtl/top/mir_sync.v:13: u_cfg.u_flush_sync.stage1 inverted
+
+On release 1.0 RTL with the testbench of that release the same test caught
+29 of 30 mutants of the full draw and 19 of 20 of the control draw. The
+read enable survived in the full draw and the register port's settle
+counter in the control draw. The sections below give what became of each.
+The mutation test was not run on release 1.0 RTL with the new testbench,
+because its ``reg_reset_ratio`` run fails there with no mutant on.
 
 Output queue read enable stuck at 1
 -----------------------------------
@@ -42,45 +53,64 @@ and random (seed 3) runs gave identical hashes, while the macro's read data
 differed, so the mutant was active inside. Only pulsing ``scan_en`` during a
 run made the port hashes differ, which is outside functional mode.
 
+No port test can catch it, but the extra reads cost power. The Graffias-MIR
+interface, section Merge and mirror outputs, now states the property: a
+queue macro is read only when the output register or the buffer takes the
+data at the edge after the read, so each word is read once. The macro's
+simulation model, which the sign-off uses for RTL and gate-level runs,
+checks what the macro's pins show of it. Reading an entry a second time
+with no write to it in between is an error. Each port keeps its own
+record (write counts on one side, the count seen at the last read on the
+other), so the check does not depend on the order of a write and a read on
+the same edge. The first read of each entry is not judged, which keeps the
+check quiet before reset.
+
+The clean design cannot trip it. The read pointer moves on at every read
+and never passes the write pointer, so between two reads of an entry there
+is a write to it, and while the core reset holds the pointers at 0 the
+queue is empty and nothing is read. Every run passed with the check, on
+release 1.0 RTL (apart from the ``reg_reset_ratio`` run, which fails on the
+register port) and on the register port fix. A scratch copy of the fix with
+``u_oq1_hi``'s read enable tied to 1 failed all 12 runs, each at 1 ns while
+the core reset was still asserted:
+
+::
+
+    %Error: fakeregfile_64x64.v:49: Assertion failed in mir_top_tb.dut.u_oq1_hi.u_macro: entry 0 read again with no write since its last read
+
+The top's scan shift simulation reads the queue macros at random while it
+shifts, so ``scripts/scan_shift.sh`` passes ``+no_read_check`` to it. That
+simulation needs the placed top and was not run with the change. The
+four-state reset check (``scripts/xcheck.sh``) passed with the check on, and
+still failed as it must without resets.
+
 Register port settle counter one cycle early
 --------------------------------------------
 
-After a register reset the register port waits for the core's status to
-settle through its synchronizers before it raises the first request. With
-the counter one ``reg_clk`` cycle short, the first request can rise one edge
-earlier and its decision uses the status sampled one edge earlier. The
-internal request has been low since the reset reached the logic, at least
-two ``reg_clk`` edges (10 ns) before, and at 1.1 GHz the core answers within
-about three ``clk`` cycles (2.7 ns), so busy and acknowledge cannot newly
-rise in that cycle. A falling busy or a core leaving reset makes both
-designs raise the request on the same edge, and a core entering reset holds
-the early request until the reset ends, as it holds the clean one.
-
-The only difference at the ports is that the first access after a register
-reset is acknowledged one ``reg_clk`` cycle (5 ns) sooner with the same
-data. The specification gives no latency for that access, so a test of it
-would check the RTL's cycle count rather than the specification. In 600
-register-reset trials at the specified clocks, each with an older access in
-flight, a reset of 0.1 to 30 ns and the next access raised as early as the
-protocol allows, neither design returned wrong data. The mutant acknowledged
-5.0 ns earlier in 510 trials and at the same time in 90.
+In release 1.0 RTL the register port waits for the core's status to settle
+through its synchronizers before it raises the first request after a
+register reset. With the counter one ``reg_clk`` cycle short, the first
+access after the reset was acknowledged one ``reg_clk`` cycle (5 ns) sooner
+with the same data at the specified clocks, and the specification gives no
+latency for that access. The register port fix removes the counter (see
+runs/reg_reset_ratio.rst), so this mutant is gone with the code, and the
+fix's own control draw holds no survivor.
 
 Weakness found
 --------------
 
-With a slower core clock the clean design breaks the specification's rule
-that the first access after a register reset is answered with its own data.
-In the same trials at ``clk`` periods of 11 to 16 ns it answered with the
-older access's data (for example the identification word ``0x4D495201``).
-At 18 ns and above neither design failed in 600 trials, and the mutant fails
-from about 7 ns. The protection holds only because ``clk`` is much faster
-than ``reg_clk``, and the specification states no minimum ratio between the
-two clocks. At the specified 1.1 GHz and 200 MHz it holds. No run was added
-to the testbench for it, since it would run outside the specified clocks.
+The register reset trials behind that argument also found that release 1.0
+RTL breaks the specification's rule that the first access after a register
+reset is answered with its own data when ``clk`` is slow against
+``reg_clk``. It answered with the older access's data (for example the
+identification word ``0x4D495201``). The ``reg_reset_ratio`` run now covers
+this at ``clk`` periods up to 50 ns and ``reg_clk`` periods up to 50 ns. It
+fails on release 1.0 RTL and passes on the register port fix
+(runs/reg_reset_ratio.rst).
 
 What was not done
 -----------------
 
-The trials above ran in an experimental copy of the testbench outside the
-repository. The hashing and the slow-clock runs are not part of the
-committed testbench.
+The output hashing above ran in an experimental copy of the testbench
+outside the repository and is not part of the committed testbench.
+Gate-level simulation was not run with the read check.

@@ -94,8 +94,14 @@ module mir_top_tb;
     .scan_out          (scan_out)
   );
 
-  // Clocks: clk from +period_ns, reg_clk at 5.0 ns with an unrelated phase
+  // Clocks: clk from +period_ns, reg_clk at 5.0 ns with an unrelated phase.
+  // Only the reg_reset_ratio run changes the half periods or stretches a
+  // phase, and a stretch applies to one half period.
   real period_ns;
+  real clk_half_ns;
+  real clk_stretch_ns = 0.0;
+  real reg_half_ns = 2.5;
+  real reg_stretch_ns = 0.0;
   string test_name;
   int unsigned seed;
 
@@ -103,19 +109,26 @@ module mir_top_tb;
     clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
-    forever #(period_ns / 2.0) clk = ~clk;
+    clk_half_ns = period_ns / 2.0;
+    forever begin
+      #(clk_half_ns + clk_stretch_ns) clk = ~clk;
+      clk_stretch_ns = 0.0;
+    end
   end
 
   initial begin
     reg_clk = 0;
     #1.37;
-    forever #2.5 reg_clk = ~reg_clk;
+    forever begin
+      #(reg_half_ns + reg_stretch_ns) reg_clk = ~reg_clk;
+      reg_stretch_ns = 0.0;
+    end
   end
 
-  // Watchdog, longer for the run that writes every session
+  // Watchdog, longer for the runs that write every session or slow the clocks
   initial begin
     #1;
-    #(period_ns * (test_name == "sessions" ? 900000.0 : 300000.0));
+    #(period_ns * (test_name == "sessions" || test_name == "reg_reset_ratio" ? 900000.0 : 300000.0));
     $display("ERROR watchdog expired in test %s", test_name);
     $display("BENCH FAIL");
     $finish;
@@ -126,9 +139,14 @@ module mir_top_tb;
   int errors;
   longint edge_count;
 
+  // Printed with every error while set
+  string trial_note;
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR edge %0d: %s", edge_count, message);
+    if (trial_note != "")
+      $display("ERROR   in %s", trial_note);
     if (errors >= 20) begin
       $display("BENCH FAIL");
       $finish;
@@ -476,7 +494,6 @@ module mir_top_tb;
                      input bit expect_timeout = 0, input bit check = 1, input bit early = 0,
                      input bit [7:0] optional_mask = 0);
     int start;
-    int waited;
     @(negedge reg_clk);
     if (early)
       apply_write(address, data, 0);
@@ -487,6 +504,12 @@ module mir_top_tb;
         model.stream(i).mark_optional = 1;
     start = ack_count;
     raise_request(write, address, data, check, expect_timeout, early, optional_mask);
+    complete_access(address, start, rdata);
+  endtask
+
+  // Waits for the acknowledge after raise_request, then ends the handshake
+  task automatic complete_access(bit [15:0] address, int start, output bit [31:0] rdata);
+    int waited;
     waited = 0;
     while (ack_count == start) begin
       @(negedge reg_clk);
@@ -510,7 +533,8 @@ module mir_top_tb;
     end
   endtask
 
-  // Called at a reg_clk negedge; the acknowledge is handled by the monitor
+  // Called at a reg_clk negedge, or at any time in the reg_reset_ratio run;
+  // the acknowledge is handled by the monitor
   task automatic raise_request(bit write, bit [15:0] address, bit [31:0] data, bit check = 1,
                                bit expect_timeout = 0, bit early = 0, bit [7:0] optional_mask = 0);
     access_active = 1;
@@ -1166,6 +1190,180 @@ module mir_top_tb;
     check_session(3, 12);
   endtask
 
+  // Register resets against an older access at clock ratios well away from
+  // the specified ones: clk from 0.909 to 50 ns with reg_clk at 5 ns, then
+  // reg_clk from 5 to 50 ns with clk at 0.909 ns. Every register used holds
+  // a value of its own, so an access answered with another one's data shows.
+  // Core periods between 8 and 25 ns get more trials, because there an
+  // older request can still be in the core's synchronizer when the first
+  // request after the reset is raised.
+  bit [15:0] ratio_reads [$];
+  bit [15:0] ratio_writes [$];
+  int ratio_trials;
+
+  task automatic test_reg_reset_ratio();
+    real clk_periods [$] = '{0.909, 1.5, 2.5, 3.7, 5.0, 6.3, 7.6, 8.9, 10.1, 11.0, 11.7, 12.4, 13.0, 13.6,
+                             14.3, 15.0, 15.8, 16.9, 18.2, 20.4, 23.5, 27.7, 33.0, 41.3, 50.0};
+    real reg_periods [$] = '{5.0, 6.1, 7.9, 10.3, 13.4, 17.2, 22.6, 29.3, 38.1, 50.0};
+    int reg_trials = 4;
+
+    encap_serial = 400;
+    write_encap(8'd17);
+    write_encap(8'd99);
+    write_register(top_address(TOP_LIMIT), 32'hA7);
+    write_register(top_address(TOP_LIMIT + 13'd1), 32'h3C);
+    for (int p = 0; p < 4; p++)
+      write_register({3'(p), PART_SEED}, 32'h5EED0000 + 32'h1111 * p);
+    ratio_reads = '{top_address(TOP_ID), top_address(TOP_LIMIT), top_address(TOP_ENCAP + 13'd17),
+                    top_address(TOP_ENCAP + 13'd99), {3'd0, PART_SEED}, {3'd1, PART_SEED}, {3'd2, PART_SEED},
+                    {3'd3, PART_SEED}};
+    ratio_writes = '{top_address(TOP_LIMIT + 13'd1), top_address(TOP_ENCAP + 13'd99), {3'd1, PART_SEED},
+                     {3'd3, PART_SEED}};
+    ratio_trials = 0;
+
+    // a miss leaves the model behind the registers, so the sweep ends there
+    foreach (clk_periods[n])
+      for (int t = 0; t < (clk_periods[n] > 8.0 && clk_periods[n] < 25.0 ? 24 : 10) && errors == 0; t++)
+        reset_trial(clk_periods[n], 5.0);
+    foreach (reg_periods[n])
+      for (int t = 0; t < reg_trials && errors == 0; t++)
+        reset_trial(0.909, reg_periods[n]);
+
+    set_clock_periods(period_ns, 5.0);
+    trial_note = "";
+    if (errors == 0)
+      $display("%0d register resets over %0d clk and %0d reg_clk periods", ratio_trials, clk_periods.size(),
+               reg_periods.size());
+    else
+      $display("register reset sweep stopped at trial %0d, the first miss", ratio_trials);
+  endtask
+
+  function automatic string access_kind(bit write);
+    string kind;
+    kind = "read";
+    if (write)
+      kind = "write";
+    return kind;
+  endfunction
+
+  task automatic set_clock_periods(real clk_period, real reg_period);
+    @(negedge reg_clk);
+    clk_half_ns = clk_period / 2.0;
+    reg_half_ns = reg_period / 2.0;
+  endtask
+
+  // One or two register resets, each cutting off an older access. The reset
+  // pin falls a random time after that access is raised and stays low for
+  // 0.1 ns to four reg_clk periods. The earliest time for the next access is
+  // the release, or the third reg_clk edge after the fall if that is later,
+  // because only from that edge on has the reset reached the register port
+  // and taken csr_ack low. A third of the accesses are raised then, the
+  // others up to four reg_clk and three clk periods later, while the core may
+  // still be taking the older access.
+  task automatic reset_trial(real clk_period, real reg_period);
+    bit old_write;
+    bit [15:0] old_address;
+    bit [31:0] old_data;
+    bit [15:0] cut_off [$];
+    bit new_write;
+    bit [15:0] new_address;
+    bit [31:0] new_data;
+    bit [31:0] data;
+    int resets;
+    real lead_ns;
+    real reset_ns;
+    real wait_ns;
+    int start;
+
+    set_clock_periods(clk_period, reg_period);
+    clk_stretch_ns = clk_period * $urandom_range(999) / 1000.0;
+    reg_stretch_ns = reg_period * $urandom_range(999) / 1000.0;
+    repeat (3) @(negedge reg_clk);
+    wait_cycles(3);
+    @(negedge reg_clk);
+
+    ratio_trials++;
+    trial_note = $sformatf("reg_reset_ratio seed %0d trial %0d: clk %0.3f ns, reg_clk %0.3f ns", seed,
+                           ratio_trials, clk_period, reg_period);
+    resets = $urandom_range(1) + 1;
+    wait_ns = 0.0;
+    for (int r = 0; r < resets; r++) begin
+      pick_older_access(old_write, old_address, old_data);
+      cut_off.push_back(old_address);
+      if (r > 0)
+        lead_ns = (6.0 * reg_period + 6.0 * clk_period) * $urandom_range(1000) / 1000.0;
+      else if ($urandom_range(3) == 0)
+        lead_ns = (5.0 * reg_period + 12.0 * clk_period) * $urandom_range(1000) / 1000.0;
+      else
+        lead_ns = (3.0 * reg_period + 3.0 * clk_period) * $urandom_range(1000) / 1000.0;
+      reset_ns = 0.1 * ((40.0 * reg_period) ** ($urandom_range(1000) / 1000.0));
+      trial_note = {trial_note, $sformatf(", %s of 0x%04h", access_kind(old_write), old_address)};
+      if (r > 0)
+        trial_note = {trial_note, $sformatf(" %0.2f ns after the earliest time", wait_ns)};
+      trial_note = {trial_note, $sformatf(", reset of %0.2f ns falling %0.2f ns later", reset_ns, lead_ns)};
+
+      raise_request(old_write, old_address, old_data);
+      #(lead_ns);
+      reg_rst_n = 0;
+      csr_req = 0;
+      fork
+        #(reset_ns) reg_rst_n = 1;
+        repeat (3) @(posedge reg_clk);
+      join
+      #0.01;
+      access_active = 0;
+      wait_ns = 0.0;
+      if ($urandom_range(2) != 0)
+        wait_ns = (4.0 * reg_period + 3.0 * clk_period) * $urandom_range(1000) / 1000.0;
+      #(wait_ns);
+      while (csr_ack !== 1'b0)
+        @(negedge reg_clk);
+    end
+
+    // next access, on another register with another value
+    new_write = $urandom_range(2) == 0;
+    do begin
+      if (new_write)
+        new_address = ratio_writes[$urandom_range(ratio_writes.size() - 1)];
+      else
+        new_address = ratio_reads[$urandom_range(ratio_reads.size() - 1)];
+    end while (new_address inside {cut_off});
+    if (new_address == top_address(TOP_LIMIT + 13'd1)) begin
+      new_data = 32'($urandom_range(255, 64));
+      if (new_data == expected_read(new_address))
+        new_data = new_data ^ 32'h1;
+    end else
+      new_data = $urandom() | 32'h0001_0000;
+    trial_note = {trial_note, $sformatf(", then a %s of 0x%04h %0.2f ns after the earliest time",
+                                        access_kind(new_write), new_address, wait_ns)};
+
+    start = ack_count;
+    if (new_write && new_address[15:13] == 3'd4 && new_address[12:0] >= TOP_ENCAP)
+      model.request_encap(new_address[7:0], new_data);
+    raise_request(new_write, new_address, new_data);
+    complete_access(new_address, start, data);
+    if (new_write)
+      check_register(new_address);
+    else
+      check_register(ratio_reads[$urandom_range(ratio_reads.size() - 1)]);
+  endtask
+
+  // A read, or a write that leaves its register as it was
+  task automatic pick_older_access(output bit write, output bit [15:0] address, output bit [31:0] data);
+    write = $urandom_range(2) == 0;
+    data = 0;
+    if (write) begin
+      case ($urandom_range(3))
+        0: address = top_address(TOP_ID);
+        1: address = top_address(TOP_LIMIT + 13'd1);
+        2: address = {3'($urandom_range(3)), PART_SEED};
+        default: address = {3'($urandom_range(3)), 13'h006};
+      endcase
+      data = address == top_address(TOP_ID) ? $urandom() : expected_read(address);
+    end else
+      address = ratio_reads[$urandom_range(ratio_reads.size() - 1)];
+  endtask
+
   // Encapsulation writes under traffic: order per output, new pointer after csr_ack
   task automatic test_encap();
     bit [7:0] sessions [$] = '{20, 21, 22, 23};
@@ -1598,6 +1796,7 @@ module mir_top_tb;
       "credits": test_credits();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
+      "reg_reset_ratio": test_reg_reset_ratio();
       "encap": test_encap();
       "fairness": test_fairness();
       "enable": test_enable();

@@ -4,6 +4,8 @@
 // runs on a partition's configuration bus, on a top register or on both copies of
 // the encapsulation table. The acknowledge stays high until the request falls, and
 // busy covers the whole exchange so that the other side can tell when it is over.
+// The flush echo tells the register clock side, after its reset, that no older
+// access is open or still on its way through the request synchronizer.
 module mir_cfg_master (
   input  wire        clk,
   input  wire        reset_n,
@@ -17,6 +19,8 @@ module mir_cfg_master (
   output reg         busy,
   output reg         active,
   output reg  [31:0] read_data,
+  input  wire        flush,
+  output reg         flush_echo,
 
   // Partition configuration buses
   output reg  [3:0]  cfg_req,
@@ -63,6 +67,16 @@ module mir_cfg_master (
     .clk      (clk),
     .data_in  (request),
     .data_out (request_seen)
+  );
+
+  wire flush_seen;
+
+  mir_sync #(
+    .WIDTH (1)
+  ) u_flush_sync (
+    .clk      (clk),
+    .data_in  (flush),
+    .data_out (flush_seen)
   );
 
   reg  [2:0]  state;
@@ -127,6 +141,17 @@ module mir_cfg_master (
   (* keep *)
   always @(posedge clk) begin
     active <= reset_n;
+  end
+
+  // Flush echo
+  // flush rises on the edge at which the request falls, so by the time it is seen
+  // here the request synchronizer holds a low, and a request seen low in IDLE
+  // means that nothing is open or still to arrive.
+  always @(posedge clk) begin
+    if (!reset_n)
+      flush_echo <= 1'b0;
+    else
+      flush_echo <= flush_seen & (state == IDLE) & ~request_seen;
   end
 
   // Access sequence

@@ -3,8 +3,9 @@
 // core as a level request, holding address, direction and data still until the
 // core's acknowledge is seen. An acknowledge is taken only while the core reports
 // itself out of reset, so an access cut off by a core reset stays requested and
-// runs again once the reset ends. After a register reset no request is raised
-// until the synchronizers have settled and the core has finished any older access.
+// runs again once the reset ends. A register reset raises flush, which the core
+// echoes once it sees the request low with no access open. flush falls at the echo,
+// and no request is raised until the echo has fallen too, whatever the clock ratio.
 module mir_reg_port (
   input  wire        reg_clk,
   input  wire        reset_n,
@@ -25,7 +26,9 @@ module mir_reg_port (
   input  wire        core_acknowledge,
   input  wire        core_busy,
   input  wire        core_active,
-  input  wire [31:0] core_read_data
+  input  wire [31:0] core_read_data,
+  output reg         flush,
+  input  wire        flush_echo
 );
 
   localparam [1:0] IDLE = 2'd0;
@@ -44,12 +47,21 @@ module mir_reg_port (
     .data_out ({active_seen, busy_seen, acknowledge_seen})
   );
 
+  // The echo has its own synchronizer, so that the status bits keep theirs
+  wire echo_seen;
+
+  mir_sync #(
+    .WIDTH (1)
+  ) u_echo_sync (
+    .clk      (reg_clk),
+    .data_in  (flush_echo),
+    .data_out (echo_seen)
+  );
+
   reg [1:0] state;
   reg       request_in;
-  reg [1:0] settle;
 
-  wire settled = settle == 2'd3;
-  wire ready = settled & active_seen & ~busy_seen & ~acknowledge_seen;
+  wire ready = ~flush & ~echo_seen & active_seen & ~busy_seen & ~acknowledge_seen;
   wire answer = (state == WAIT) & acknowledge_seen & active_seen;
 
   // Handshake
@@ -57,13 +69,13 @@ module mir_reg_port (
     if (!reset_n) begin
       state <= IDLE;
       request_in <= 1'b0;
-      settle <= 2'd0;
+      flush <= 1'b1;
       core_request <= 1'b0;
       csr_ack <= 1'b0;
     end else begin
       request_in <= csr_req;
-      if (!settled)
-        settle <= settle + 2'd1;
+      if (echo_seen)
+        flush <= 1'b0;
       case (state)
         IDLE: begin
           if (request_in & ready) begin

@@ -604,6 +604,8 @@ module mir_top (
   wire        core_busy;
   wire        core_active;
   wire [31:0] core_read_data;
+  wire        core_flush;
+  wire        core_flush_echo;
 
   mir_reg_port u_reg_port (
     .reg_clk          (reg_clk),
@@ -621,7 +623,9 @@ module mir_top (
     .core_acknowledge (core_acknowledge),
     .core_busy        (core_busy),
     .core_active      (core_active),
-    .core_read_data   (core_read_data)
+    .core_read_data   (core_read_data),
+    .flush            (core_flush),
+    .flush_echo       (core_flush_echo)
   );
 
   mir_cfg_master u_cfg (
@@ -635,6 +639,8 @@ module mir_top (
     .busy               (core_busy),
     .active             (core_active),
     .read_data          (core_read_data),
+    .flush              (core_flush),
+    .flush_echo         (core_flush_echo),
     .cfg_req            (cfg_req),
     .cfg_write          (cfg_write),
     .cfg_addr           (cfg_addr),
