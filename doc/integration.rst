@@ -275,16 +275,22 @@ would read them (the run record Reading the hand-off views (clean-19)):
 - The Liberty views are of the functional mode, so ``scan_en`` and
   ``test_mode`` have no arc. Shift mode has no Liberty view and is timed from
   the netlist, the SPEF and the shift SDC.
-- The SDC files source the sign-off command's ``sdc.tcl`` for their port
-  budgets, so that file must be present. Read without
-  ``::clock_tree_built`` set and without propagated clocks, the budgets
-  count from the clock edge at the port instead of the mean arrival at the
-  registers.
-- The SDC files in the hand-off are the constraints of the commit that the
-  manifest names, the same files that the top's sign-off and the flat timing
-  of clean-19 read. They end the reset bounds at the synchronizers' reset
-  pins. In functional mode they give the paths from the scan inputs a second
-  cycle for setup and keep their hold check.
+- The SDC files stand alone. Each is written by ``write_sdc`` from a timing
+  session of the final database at SS, in which the constraints of the
+  commit that the manifest names resolved the port budgets. Every port
+  delay names its reference register (``-reference_pin``), so the budget
+  counts from that register's clock arrival, and the files propagate the
+  clocks themselves. The first line is ``set_units -time ps -capacitance
+  fF``, on which OpenSTA warns if its libraries use other units.
+- The reference register is the one nearest the mean arrival at SS. At TT
+  and FF sign-off picks its own, one corner a session. On release 1.0's
+  final databases the port paths at FF then time up to 5.9 ps away from
+  sign-off at the top and 1.2 ps in the partition, whose worst hold at FF
+  reads +8.4 ps instead of sign-off's +7.3 ps (the run record Reading the
+  hand-off views (clean-19), section Stand-alone SDC).
+- The constraints end the reset bounds at the synchronizers' reset pins. In
+  functional mode they give the paths from the scan inputs a second cycle
+  for setup and keep their hold check.
 - The SRAM cells in the GDS are empty, because the kit's macros ship no
   layout. Integration must merge the memories' layout or treat them as
   black boxes. DRC and LVS were not run on the hand-off GDS, which is a

@@ -277,3 +277,211 @@ missing port, a ``set_driving_cell`` that runs on to the next line, a tree
 without git history) belong to the earlier reading and were not repeated on
 the rules of ``34b3405``. A second ``make handoff`` on an unchanged tree was
 not run, because clean-19's tree is not written to.
+
+Stand-alone SDC
+---------------
+
+Up to now the hand-off SDC files were copies of constraints/, which source
+the sign-off command's ``sdc.tcl`` to resolve the port budgets, so chip
+integration could not read them without that script. ``make handoff`` now
+writes each level's ``func`` and ``shift`` SDC from a timing session of
+its own (``flow/handoff.tcl``, views ``sdc_func`` and ``sdc_shift``). The
+session reads the final database, the SS libraries (at the top also the
+partition's SS view), the final SPEF and then the mode's SDC from
+constraints/ with ``::clock_tree_built`` set. The script then picks each
+budget's reference register on the final parasitics, as sign-off does, and
+``write_sdc -no_timestamp`` writes the constraints as the timer holds them,
+with the clocks propagated.
+
+This reading was made on release 1.0's final databases. Their checksums are
+the ones at the head of this record, and the hand-off was written from a
+working tree on commit ``0194d87`` with these changes, so its manifest says
+``0194d87-dirty``.
+
+What write_sdc writes
+~~~~~~~~~~~~~~~~~~~~~
+
+Every kind of constraint in constraints/ came through. Port by port, the
+files hold one line for each driver, load and port delay:
+
+============================= ============ ============ =========== ============
+Lines                         part, func   part, shift  top, func   top, shift
+============================= ============ ============ =========== ============
+``create_clock``              1            1            2           2
+``set_propagated_clock``      1            1            2           2
+``set_case_analysis``         2            2            10          10
+``set_timing_derate``         6            6            6           6
+``set_driving_cell``          181          181          567         567
+``set_load``                  235          235          820         820
+``set_input_delay``           360          360          1,126       1,126
+``set_output_delay``          470          470          592         592
+``set_max_delay``                                       3           4
+``set_false_path``                                      3           4
+``set_multicycle_path``                                 2
+Total lines                   1,272        1,272        3,245       3,179
+============================= ============ ============ =========== ============
+
+Clock periods and uncertainties are as written in constraints/. The cell
+and net derates of 0.95 and 1.05 come out as one ``set_timing_derate``
+each way, and the 0.90 and 1.10 of the macros by library cell. Every port
+delay carries ``-add_delay`` and ``-reference_pin``, and none needs
+``-clock_fall``, because the budgets count from the rising edge. The
+exceptions keep ``-ignore_clock_latency``, and the reset bypass of shift
+mode is written ``-through`` the drivers' output pins, as constraints/ names
+them.
+
+Two things needed care:
+
+- ``write_sdc`` writes no ``set_units``, and a reader takes its units from
+  the first library it loads. The view checks that the session times in ps
+  and fF and puts ``set_units -time ps -capacitance fF`` on the first line,
+  so that OpenSTA warns when its libraries use other units. Read back with
+  the ASAP7 libraries, ``report_units`` gave 1ps and 1fF and the line gave
+  no warning.
+- The default of four decimals in ps is ample, because every value in the
+  files is a whole number of ps or fF or a derate with two decimals.
+  ``-digits 6`` only added zeros.
+
+The reference registers are the following, at SS on the final SPEF:
+
+======== ======= ============ ===========================================
+Level    Mode    Clock        Reference register
+======== ======= ============ ===========================================
+part     func    ``clk``      ``u_eg.s4_length[4]$_DFF_P_``
+part     shift   ``clk``      ``u_ig.s5_loop_hit$_DFF_P_``
+top      func    ``clk``      ``u_queue0.buffer[29]$_DFF_P_``
+top      shift   ``clk``      ``u_queue1.queue_write_address[5]$_SDFF_PN0_``
+top      both    ``reg_clk``  ``u_reg_port.csr_rdata[23]$_DFFE_PP_``
+======== ======= ============ ===========================================
+
+The two modes pick different registers, because case analysis changes which
+registers count towards the mean. Read back in sta and written again, each
+file came out the same apart from the order of the macro derate lines.
+
+How it was read
+~~~~~~~~~~~~~~~
+
+``scripts/read_handoff_sdc.sh LEVEL MODE`` (``make handoff-sdc`` for both
+levels and modes) runs sta in a private mount namespace (``unshare
+--map-root-user --mount``),
+with an empty folder bind-mounted over ``/opt/signoff``, and stops unless
+``/opt/signoff/sdc.tcl`` is then missing. In it, sta reads the SS libraries
+of the cells and macros (at the top also ``mir_part_ss.lib`` of the
+hand-off), the hand-off netlist, the SPEF and the SDC, in that order. The
+kit's 30 warnings STA-1212 are suppressed, and any other warning or error
+stops the script. It then reports units, clocks, ``check_setup -verbose``,
+the three worst setup and hold paths of each group and the slack at every
+endpoint. As a second check, the same sessions were run under ``strace``
+with ``/opt/signoff`` in reach. None of the hand-off SDC sessions touched a
+file under it, while a session of constraints/ opened ``sdc.tcl``.
+
+The script then reads constraints/ with the sign-off script in reach, in
+openroad from the final database, which is how sign-off reads them. Slack
+at every endpoint must agree to 0.01 ps, and the ``check_setup`` items must
+be the same. At 2 threads, ``make handoff-sdc`` and ``make
+handoff-sdc-bad`` took 3 min 2 s together. A second ``make handoff``,
+after a change to ``flow/handoff.tcl``, wrote the top's LEF and Liberty
+views and the four SDC files again and gave the same manifest.
+
+Results at SS, where constraints/ gave the same figures at every endpoint:
+
+======== ======= ======== ========= ========= ========== ========= ===========
+Level    Mode    Warnings Endpoints Differing Setup (ps) Hold (ps) check_setup
+                                                                   items
+======== ======= ======== ========= ========= ========== ========= ===========
+part     func    0        12,405    0         +19.34     +19.86    0
+part     shift   0        12,405    0         +9110.34   +27.71    1,140
+top      func    0        7,472     0         +12.44     +22.93    2
+top      shift   0        7,472     0         +94.66     +34.96    2,599
+======== ======= ======== ========= ========= ========== ========= ===========
+
+The worst setup slack of both levels is sign-off's own (0.019337 ns and
+0.012438 ns at SS in the release's sign-off figures). The earlier reading above gave the top +19.5
+ps and left the difference open. It read constraints/ in sta before the
+SPEF, so the script picked its reference registers without parasitics.
+Read that way again, constraints/ gives +19.48 ps at the top and +31.36 ps
+of hold in the partition's shift mode (+31.4 ps above). The flow's final
+stage, with SS and FF loaded together, also picks another register and
+reports +19.5 ps.
+
+The top's worst setup path starts at ``mirror1_credit``, so it depends on
+the reference register. In the hand-off session the 455 ps budget counts
+from that register's clock arrival:
+
+::
+
+    0.97  426.24 ^ u_queue0.buffer[29]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  455.00  881.24 ^ input external delay
+   19.23  900.47 ^ mirror1_credit (in)
+         1203.25   data arrival time
+           12.44   slack (MET)
+
+The two ``check_setup`` items of the top's functional mode are ``rst_n``
+and ``reg_rst_n`` without an input delay, which the flow allows because the
+resets are bounded by ``set_max_delay``. In shift mode both SDC versions
+leave many endpoints unconstrained (1,140 in the partition and 2,597 at the
+top, beside the two resets), among them the partition's ``scan_out[0]``,
+``[1]``, ``[5]``, ``[6]`` and ``[7]``. The last flop of chain 0 is clocked
+through the output clock gate of ``u_ig.u_queue``, whose scan enable is
+held at 1, and why sta finds no path to these ports in shift mode was not
+traced.
+
+Bad inputs
+~~~~~~~~~~
+
+``make handoff-sdc-bad`` runs the script on three SDC files for the
+partition's functional mode, and each must fail with its own message:
+
+=================================== ==================================================================
+Input                               Result
+=================================== ==================================================================
+constraints/ itself                 ``couldn't read file "/opt/signoff/sdc.tcl"`` at line 40, as an
+                                    error while reading
+hand-off SDC with a                 ``Warning 366 ... port 'no_such_port' not found``
+``set_load`` on a missing port
+hand-off SDC without                reads cleanly, then ``627 of 12405 endpoints differ``, hold
+``-reference_pin``                  -169.66 ps against +19.86 ps
+=================================== ==================================================================
+
+The last case shows why the endpoints are compared and not only the worst
+slack. Without the reference registers the worst setup slack stays at
++19.34 ps, because the worst setup path is internal. An ``unshare`` that
+fails also stops the script, with a FAIL line.
+
+Weaknesses
+~~~~~~~~~~
+
+The reference register is chosen at SS. At TT and FF sign-off picks its
+own, one corner a session, and the hand-off SDC then times the port paths
+differently from sign-off. We measured this with ``CORNER=TT`` and
+``CORNER=FF``, which the script also takes:
+
+======== ======= ============== ================= ================================
+Level    Mode    Endpoints that Largest           Worst hold at FF (ps),
+                 differ, TT, FF difference (ps),  hand-off and constraints/
+                                TT, FF
+======== ======= ============== ================= ================================
+part     func    627, 627       0.74, 1.21        +8.41, +7.29
+part     shift   238, 238       0.25, 0.32        +8.39, +8.07
+top      func    877, 877       3.75, 5.89        +1.36, +1.36
+top      shift   642, 640       1.98, 1.42        +9.35, +9.35
+======== ======= ============== ================= ================================
+
+So at FF the partition's worst hold is 1.1 ps better through the hand-off
+SDC than sign-off's +7.29 ps (0.007291 ns in the release's figures), and
+some of the top's port paths move by up to 5.9 ps either way. A hand-off
+SDC for each corner would remove this, but the manifest lists one file for
+each mode, so it was not done.
+
+Read in sta with the sign-off script in reach, constraints/ does not give
+sign-off's budgets either. In sta the script cannot tell the macros' clock
+pins from the registers' (6 of the partition's, 6 of the top's ``clk``
+sinks), so its mean, and with it the reference register, moves. Against
+the hand-off SDC, 627 endpoints of the partition's functional mode then
+differ by up to 1.69 ps, and at the top the worst setup slack reads +12.70
+ps instead of +12.44 ps. This is why the script compares against openroad.
+
+Not checked in this section: the hand-off SDC in any tool other than
+OpenSTA and OpenROAD, and the full ``make signoff`` with the two new checks
+in it. The hand-off SDC files were read at SS only by ``make handoff-sdc``,
+and at TT and FF only for the table above.
