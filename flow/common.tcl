@@ -456,7 +456,7 @@ proc legalize_changed {masters_before} {
 # rerouted clock wire moves the balanced arrivals. On clean-14's top the
 # ECO's route reached one violation by its 33rd reported iteration and was
 # still there at its 50th.
-proc detailed_route_eco {report tag} {
+proc detailed_route_eco {report tag {free_clocks 0}} {
   set block [ord::get_db_block]
   set clock_nets [clock_network_nets]
   set stops 0
@@ -501,7 +501,7 @@ proc detailed_route_eco {report tag} {
       if {$net eq "NULL"} {
         set net [$block findNet [string map {\\ ""} $name]]
       }
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} {
+      if {$net eq "NULL" || [$net isSpecial] || (!$free_clocks && [dict exists $clock_nets [$net getName]])} {
         continue
       }
       if {[$net getWire] ne "NULL"} {

@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 # The top's last ECO repairs slew on its rerouted layout
 set last_stage [expr {$level eq "mir_top" ? "5_4_eco_slew" : "5_3_eco"}]
+# Release 1.1's top comes from the register port ECO's stages instead
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set last_stage $::env(FINAL_SOURCE)
+}
 load_stage $build_dir/$last_stage.odb all
 set_propagated_clock [all_clocks]
 

@@ -1,18 +1,21 @@
 #!/usr/bin/env bash
-# No instance of the withdrawn fakeram_256x128 in any netlist or DEF under a folder
+# No instance of the withdrawn fakeram_256x128 in any netlist or DEF under the folders given
 set -uo pipefail
 
-root=${1:-build}
+roots=("$@")
+[ "${#roots[@]}" -gt 0 ] || roots=(build)
 shape=fakeram_256x128
 
-if [ ! -d "$root" ]; then
-  echo "check_no_withdrawn: FAIL, no folder $root"
-  exit 1
-fi
+for root in "${roots[@]}"; do
+  if [ ! -d "$root" ]; then
+    echo "check_no_withdrawn: FAIL, no folder $root"
+    exit 1
+  fi
+done
 
-mapfile -t files < <(find -L "$root" -type f \( -name '*.v' -o -name '*.sv' -o -name '*.def' -o -name '*.v.gz' -o -name '*.def.gz' \) | sort)
+mapfile -t files < <(find -L "${roots[@]}" -type f \( -name '*.v' -o -name '*.sv' -o -name '*.def' -o -name '*.v.gz' -o -name '*.def.gz' \) | sort)
 if [ "${#files[@]}" -eq 0 ]; then
-  echo "check_no_withdrawn: FAIL, no netlist or DEF under $root"
+  echo "check_no_withdrawn: FAIL, no netlist or DEF under ${roots[*]}"
   exit 1
 fi
 

@@ -433,7 +433,8 @@ foreach net {VDD VSS} {
 }
 
 # Withdrawn macro
-set status [catch {exec bash $flow_root/scripts/check_no_withdrawn.sh $build_root} log]
+set withdrawn_roots [expr {[info exists ::env(WITHDRAWN_ROOTS)] && $::env(WITHDRAWN_ROOTS) ne "" ? $::env(WITHDRAWN_ROOTS) : $build_root}]
+set status [catch {exec bash $flow_root/scripts/check_no_withdrawn.sh {*}$withdrawn_roots} log]
 result [expr {$status == 0}] "withdrawn macro: [lindex [split [string trim $log] \n] end]"
 
 puts "check_targets: not measured here: signal and supply routing layers, which signoff's routing check judges against top_layer and top_supply_layer of each level's limits"

@@ -9,16 +9,20 @@ case ${1:-} in
 esac
 offset=${1:-0}
 
-# SCAN_BUILD can name a copy of build/ to read the placed databases and stitch reports from
+# SCAN_BUILD can name a copy of build/ to read the placed databases and stitch reports from,
+# and SCAN_TOP_DB another database of the top (release 1.1's final one, after its ECO)
 build=${SCAN_BUILD:-build}
+top_db=${SCAN_TOP_DB:-$build/mir_top/3_place.odb}
 out=$build/scan/$level
 mkdir -p "$out"
 platform=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # Netlists of the placed databases
 write_netlist() {
+  local db=$build/$1/3_place.odb
+  [ "$1" = mir_top ] && db=$top_db
   cat > "$out/$1_netlist.tcl" <<TCL
-read_db $build/$1/3_place.odb
+read_db $db
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [\$lib getMasters] {
@@ -30,7 +34,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells \$physical $out/$1.v
 TCL
   openroad -no_init -exit "$out/$1_netlist.tcl" > "$out/$1_netlist.log" 2>&1
-  [ -s "$out/$1.v" ] || { echo "SCAN FAIL no netlist written from $build/$1/3_place.odb"; exit 1; }
+  [ -s "$out/$1.v" ] || { echo "SCAN FAIL no netlist written from $db"; exit 1; }
 }
 
 # Cell models from the Liberty functions; the clock gate has its own model in sim/
@@ -78,6 +82,7 @@ else
   verilator --binary --timing --hierarchical -j 4 -I"$PWD/tests/scan" --top-module mir_top_scan_tb -Mdir "$out/obj" \
     tests/scan/mir_top_scan.vlt tests/scan/mir_top_scan_tb.v "$out/mir_top.v" sim/fakeram7_256x32.v sim/fakeregfile_64x64.v \
     "${sources[@]}" > "$out/verilator.log" 2>&1 || { tail -20 "$out/verilator.log"; echo "SCAN FAIL Verilator build"; exit 1; }
-  "$out/obj/Vmir_top_scan_tb" "${lengths[@]}" | tee "$out/run.log"
+  # Shifting reads the queue macros at random, which their model's read check would stop
+  "$out/obj/Vmir_top_scan_tb" "${lengths[@]}" +no_read_check | tee "$out/run.log"
 fi
 grep -q '^SCAN PASS' "$out/run.log"
