@@ -281,6 +281,26 @@ while {$changed} {
 }
 puts "eco: swept $swept cells of the old logic"
 
+# Nothing may be left reading a net without a driver
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driven 0
+  set read 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } else {
+      set read 1
+    }
+  }
+  if {$read && !$driven} {
+    error "eco: net $name is read but has no driver after the sweep"
+  }
+}
+
 # Nets left without pins go
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

@@ -368,7 +368,26 @@ def main():
             return False
         return new_values.of(new_points[point]) != old_values.of(old_points[point])
 
-    changed = sorted(p for p in new_points if compared(p) and differs(p))
+    # An input whose old logic reads a removed register takes the new logic
+    # too, even where that read made no difference to its value, since the
+    # read would be left without a driver
+    removed = {n for n, (t, _) in old.instances.items() if is_leaf(t) and n not in new.instances}
+    reaches_removed = set()
+    nets = [bit for bit, (kind, name, _) in old.drivers.items() if kind == "cell" and name in removed]
+    seen = set(nets)
+    while nets:
+        bit = nets.pop()
+        for name, label in old.loads.get(bit, []):
+            cell_type, connections = old.instances[name]
+            if is_leaf(cell_type):
+                reaches_removed.add((name, label))
+                continue
+            for pin, bits in connections.items():
+                if pin in COMB_OUTPUTS and bits[0] not in seen:
+                    seen.add(bits[0])
+                    nets.append(bits[0])
+
+    changed = sorted(p for p in new_points if compared(p) and (differs(p) or p in reaches_removed))
     new_leaves = sorted(n for n, (t, _) in new.instances.items() if is_leaf(t) and n not in old.instances)
     removed_leaves = sorted(n for n, (t, _) in old.instances.items() if is_leaf(t) and n not in new.instances)
     missing_in_final = [n for n, (t, _) in old.instances.items()
