@@ -12,10 +12,11 @@ gds = "build/mir_top/6_final.gds"
 [frozen]
 start = "build/release-1.0/build/mir_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_reg_port.settle*", "u_reg_port._5*_",
+except = ["u_reg_port.settle*", "u_reg_port._563_", "u_reg_port._564_", "u_reg_port._565_", "u_reg_port._566_", "u_reg_port._568_", "u_reg_port._571_", "u_reg_port._572_",
+  "u_reg_port._573_", "u_reg_port._574_", "u_reg_port._575_", "u_reg_port._576_", "u_reg_port._579_", "u_reg_port._585_", "u_reg_port._586_", "u_reg_port._587_", "u_reg_port._592_",
   "u_reg_port.flush$_SDFFE_PN1P_", "u_reg_port.u_echo_sync.stage1$_DFF_P_", "u_reg_port.echo_seen$_DFF_P_",
   "u_cfg.u_flush_sync.stage1$_DFF_P_", "u_cfg.flush_seen$_DFF_P_", "u_cfg.flush_echo$_SDFF_PN0_"]
-reason = "removed: u_reg_port.settle[0] and settle[1], the settle counter that release 1.1 replaces by the flush handshake (the Graffias-MIR interface, section Resets), and the gates u_reg_port._5*_ of the register port's old request, state and acknowledge logic, which the ECO swept once the new logic drove their flops; added to the clock tree as sinks on existing leaf nets: the flush flop and the echo synchronizer of the register side, and the flush synchronizer and echo flop of the core side"
+reason = "removed: u_reg_port.settle[0] and settle[1], the settle counter that release 1.1 replaces by the flush handshake (the Graffias-MIR interface, section Resets), and the gates u_reg_port._563_ to _592_ of the register port's old request, state and acknowledge logic, which the ECO swept once the new logic drove their flops; added to the clock tree as sinks on existing leaf nets: the flush flop and the echo synchronizer of the register side, and the flush synchronizer and echo flop of the core side"
 
 [[macro]]
 name = "fakeram7_256x32"
