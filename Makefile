@@ -93,7 +93,7 @@ signoff:
 
 signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad handoff-sdc handoff-sdc-bad
 
-scan-shift: $(PART)/3_place.odb $(SCAN_TOP_DB)
+scan-shift: $(PART)/3_place.odb $(SCAN_TOP_DB) $(PART_REPORTS)
 	bash scripts/scan_shift.sh
 	! bash scripts/scan_shift.sh 1
 	SCAN_TOP_DB=$(SCAN_TOP_DB) bash scripts/scan_shift.sh mir_top
@@ -159,9 +159,10 @@ ci-place: $(PART)/3_place.odb
 ci-top-synth: $(TOP)/1_synth.v
 
 # The partition is checked placed, and the top at its floorplan unless it has been placed
-check-floorplan: $(PART)/3_place.odb $(FLOORPLAN_TOP_DB)
+check-floorplan: $(PART)/3_place.odb $(FLOORPLAN_TOP_DB) $(FLOORPLAN_TOP_CHAINS) $(PART_REPORTS)
 	LEVEL=mir_part $(OPENROAD) scripts/check_floorplan.tcl
-	LEVEL=mir_top DB=$$(ls $(TOP)/3_place.odb 2>/dev/null || echo $(FLOORPLAN_TOP_DB)) $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=mir_top DB=$$(ls $(TOP)/3_place.odb 2>/dev/null || echo $(FLOORPLAN_TOP_DB)) CHAIN_LIST=$(FLOORPLAN_TOP_CHAINS) \
+		$(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must reject each spoiled partition under tests/cases
 FLOORPLAN_CASES := floorplan_flipped_macro floorplan_trigger_north

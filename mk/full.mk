@@ -137,3 +137,5 @@ SCAN_TOP_DB := $(TOP)/3_place.odb
 WITHDRAWN_ROOTS := $(BUILD)
 TOP_PLACED := $(TOP)/3_place.odb
 FLOORPLAN_TOP_DB := $(TOP)/2_floorplan.odb
+PART_REPORTS :=
+FLOORPLAN_TOP_CHAINS :=

@@ -37,7 +37,7 @@ part: final-part
 
 # Top, as released: its synthesis and final netlist for the netlist
 # difference, its placement for the floorplan and target checks
-TOP_RELEASED := 1_synth.v 3_place.odb 6_final.v
+TOP_RELEASED := 1_synth.v 3_place.odb 6_final.v reports/scan_chains.lst
 $(addprefix $(TOP)/release_1.0/,$(TOP_RELEASED)): $(TOP)/release_1.0/%: $(BASE_CHECKED)
 	mkdir -p $(@D)
 	cp $(BASE_BUILD)/mir_top/$* $@
@@ -85,5 +85,11 @@ SCAN_TOP_DB := $(TOP)/6_final.odb
 # copy of its sources, whose bad cases hold the shape on purpose
 WITHDRAWN_ROOTS := $(PART) $(TOP) $(BASE_BUILD) $(BUILD)/handoff
 TOP_PLACED := $(TOP)/release_1.0/3_place.odb
-# The top's floorplan and chains are checked on its final database
-FLOORPLAN_TOP_DB := $(TOP)/6_final.odb
+# The ECO leaves the top's floorplan as release 1.0 placed it, so the
+# floorplan check reads release 1.0's placed top with its own chains; the
+# new chains are traced by the ECO and shifted on the final database
+FLOORPLAN_TOP_DB := $(TOP)/release_1.0/3_place.odb
+FLOORPLAN_TOP_CHAINS := $(TOP)/release_1.0/reports/scan_chains.lst
+# The partition's own reports, which the floorplan check and the shift
+# simulation read
+PART_REPORTS := $(PART)/reports/floorplan.txt $(PART)/reports/scan_chains.txt $(PART)/reports/scan_chains.lst

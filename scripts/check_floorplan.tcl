@@ -490,6 +490,9 @@ proc chain_source {iterm} {
 }
 
 set chain_list $reports/scan_chains.lst
+if {[info exists ::env(CHAIN_LIST)] && $::env(CHAIN_LIST) ne ""} {
+  set chain_list [file normalize $::env(CHAIN_LIST)]
+}
 if {!$placed_stage} {
   skipped "scan chains, which are stitched after global placement"
 } elseif {![file exists $chain_list]} {
