@@ -13,6 +13,17 @@ its SPEF and GDS differ from part-8's only in their date stamps. Both levels
 passed their release sign-off runs (SIGNOFF PASS mir_part and SIGNOFF PASS
 mir_top), so these are the views of release 1.0.
 
+Release 1.1 changes only the register port's logic inside the top
+(doc/eco_1_1.rst). Its ports, pin shapes, pin order, outline and placement
+of every released cell are those of release 1.0, as signoff's frozen check
+against release 1.0's final top showed, and the partition is release 1.0's,
+byte for byte. So the pins, power and port budgets below stand for both
+releases. The timing figures below are release 1.0's; release 1.1's are in
+the README and the ECO note. In release 1.1 the hand-off SDC of each mode
+no longer sources the sign-off command's script. It is written from the
+final timing session with every port budget resolved to its reference
+register pin, and it was read in sta with the sign-off script out of reach.
+
 Clocks and port timing
 ----------------------
 

@@ -488,8 +488,18 @@ Release      Commit   Run date   Sign-off
 1.0          34b3405  2026-12-22 clean-19: ``make signoff`` from a clean clone, then
                                  ``signoff run --release``; SIGNOFF PASS ``mir_part``
                                  and ``mir_top``
+1.1          a6dd997  2026-12-22 clean-21: ``make signoff`` from a clean clone, which
+                                 rebuilt release 1.0 and put the register port ECO
+                                 on its top, then ``signoff run --release``;
+                                 SIGNOFF PASS ``mir_part`` and ``mir_top``
 ============ ======== ========== ===================================================
 
 Release 1.0 is the RTL of the freeze above with the flow of commit 34b3405.
 Its hand-off views are those that ``make handoff`` builds from that commit,
 and its figures are in the README and in the run record of clean-19.
+
+Release 1.1 changes the register port after the freeze (the Graffias-MIR
+interface, section Resets; design review row C5). Its partition is release
+1.0's, and its top is release 1.0's final top with the ECO of ``eco/``
+(doc/eco_1_1.rst). ``make release-1.0`` still builds release 1.0 from its
+commit, and ``make signoff`` builds release 1.1 on it.

@@ -84,6 +84,14 @@ clean-19  release 1.0, top               sign-off   +12.4    0.0      +1.4      
 clean-19  release 1.0, partition         sign-off   +19.3    0.0      +7.3      0        0     33,239    4,728
 clean-20  make signoff of 0969208, top   sign-off   +12.4    0.0      +1.4      0        0     16,455    2,329
 clean-20  as above, partition            sign-off   +19.3    0.0      +7.3      0        0     33,239    4,728
+rebuild-1 release 1.0 from its commit    final      +19.5    0.0      +1.4      0        46    n/a       n/a
+eco-1     ECO, touched nets routed       det. route n/a      n/a      n/a       n/a      200   n/a       n/a
+eco-2     and 250 nets over new cells    det. route n/a      n/a      n/a       n/a      456   n/a       n/a
+eco-3     and 701 nets near new cells    det. route n/a      n/a      n/a       n/a      579   n/a       n/a
+eco-4     other nets marked altered      det. route n/a      n/a      n/a       n/a      214   n/a       n/a
+eco-5     every signal net routed again  final      +17.0    0.0      +3.4      0        0     16,474    n/a
+eco-6     eco-5 with csr_ack's new logic final      +19.3    0.0      +5.6      0        0     16,472    n/a
+eco-6     as above                       sign-off   +13.4    0.0      +5.6      0        0     16,472    2,331
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -134,5 +142,8 @@ The records of the runs that decided something are in this folder:
   the first, and the settle counter that the register port fix removed.
 - ``reg_reset_ratio.rst``: register resets over a sweep of clock ratios,
   which release 1.0 RTL fails and the register port fix passes.
+- ``release_1_1.rst``: release 1.0 rebuilt from its commit (rebuild-1),
+  why the ECO routes of the top failed, the route trials eco-1 to eco-5,
+  eco-6 and the first sign-off preview of release 1.1, and clean-21.
 - ``handoff_reading.rst``: one reading of the hand-off views as chip
   integration would read them.
