@@ -56,19 +56,13 @@ $(PLATFORM):
 	tclsh flow/platform.tcl $@
 $(eval $(call hashed,$(PLATFORM),flow/platform.tcl))
 
-# Which flow builds the levels: release (the default) takes release 1.0's
-# partition and top and puts the register port ECO on the top; full runs
-# every stage from RTL, as release 1.0 was built
-FLOW ?= release
-ifeq ($(FLOW),full)
+# Release 1.2 is built by the full flow, from RTL at both levels, with
+# spare cells placed in it (mk/full.mk). Releases 1.0 and 1.1 are rebuilt
+# from their own commits (mk/releases.mk).
 include mk/full.mk
-else ifeq ($(FLOW),release)
-include mk/release.mk
-else
-$(error FLOW must be release or full, not $(FLOW))
-endif
+include mk/releases.mk
 
-# Top synthesis, the same in both flows
+# Top synthesis
 synth-top: $(TOP)/1_synth.v
 
 $(TOP)/1_synth.v:
@@ -150,9 +144,8 @@ check-targets-bad:
 		|| { echo "check-targets-bad: the late partition pin was not rejected"; exit 1; }
 
 # Continuous integration
-# CI runs the full flow's first stages, which release 1.1 does not rebuild
 ci:
-	FLOW=full bash scripts/ci.sh
+	bash scripts/ci.sh
 
 ci-place: $(PART)/3_place.odb
 
@@ -192,7 +185,7 @@ check-withdrawn-bad:
 		|| { echo "check-withdrawn-bad: the withdrawn shape was not found"; exit 1; }
 
 clean:
-	rm -rf $(PART) $(TOP) $(BUILD)/platform $(STAMPS) $(BASE)
+	rm -rf $(PART) $(TOP) $(BUILD)/platform $(STAMPS)
 
 
 # Layout picture of the routed block for the README (a generated file, committed)

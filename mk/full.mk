@@ -134,7 +134,7 @@ $(eval $(call hashed,$(TOP)/6_final.odb,$(TOP)/5_4_eco_slew.odb $(PART_VIEWS) $(
 $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc: $(TOP)/6_final.odb ;
 
 SCAN_TOP_DB := $(TOP)/3_place.odb
-WITHDRAWN_ROOTS := $(BUILD)
+WITHDRAWN_ROOTS := $(PART) $(TOP) $(wildcard $(BUILD)/handoff)
 TOP_PLACED := $(TOP)/3_place.odb
 FLOORPLAN_TOP_DB := $(TOP)/2_floorplan.odb
 PART_REPORTS :=

@@ -1,0 +1,28 @@
+# Earlier releases, each rebuilt from its own commit
+# A release is checked out from this repository's history into a folder
+# of its own and built there with its own make, with nothing of this
+# tree's environment. Its final databases must then match the checksums
+# of its hand-off manifest (eco/release_VERSION.sha256). Release 1.1's
+# make rebuilds release 1.0 inside its own folder first, as its flow
+# starts from release 1.0's layout.
+
+.PHONY: release-1.0 release-1.1
+
+RELEASES := $(BUILD)/releases
+
+# $(call release,VERSION,COMMIT)
+define release
+release-$(1): $(RELEASES)/$(1)/checked
+$(RELEASES)/$(1)/checked: eco/release_$(1).sha256
+	rm -rf $(RELEASES)/$(1) && mkdir -p $(RELEASES)
+	git clone -q --no-checkout $(CURDIR) $(RELEASES)/$(1)
+	git -C $(RELEASES)/$(1) checkout -q $(2)
+	cd $(RELEASES)/$(1) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u RTL_DIR -u BUILD_ROOT -u FLOW -u BUILD \
+		$(MAKE) THREADS=$(THREADS) final-part views final-top > $(abspath $(RELEASES))/$(1).log 2>&1 \
+		|| { tail -20 $(RELEASES)/$(1).log; echo "release-$(1): the build failed"; exit 1; }
+	cd $(RELEASES)/$(1)/build && sha256sum -c $(abspath eco/release_$(1).sha256)
+	touch $$@
+endef
+
+$(eval $(call release,1.0,34b3405))
+$(eval $(call release,1.1,a6dd997))
