@@ -18,8 +18,10 @@ export RTL_DIR := $(abspath $(RTL_DIR))
 RTL_PART := $(wildcard $(RTL_DIR)/common/*.v $(RTL_DIR)/common/*.sv $(RTL_DIR)/part/*.v $(RTL_DIR)/part/*.sv)
 RTL_TOP := $(RTL_PART) $(wildcard $(RTL_DIR)/top/*.v $(RTL_DIR)/top/*.sv)
 
-SDC_PART := constraints/mir_part_func.sdc constraints/mir_part_shift.sdc
-SDC_TOP := constraints/mir_top_func.sdc constraints/mir_top_shift.sdc
+# The stages read only the functional constraints; the shift mode's are
+# read by the hand-off views, the checks and sign-off
+SDC_PART := constraints/mir_part_func.sdc
+SDC_TOP := constraints/mir_top_func.sdc
 FLOW_PART := flow/config.tcl flow/common.tcl $(PLATFORM) $(SDC_PART)
 FLOW_TOP := flow/config.tcl flow/common.tcl $(PLATFORM) $(SDC_TOP)
 PART := $(BUILD)/mir_part
@@ -43,7 +45,7 @@ endef
 
 .PHONY: picture all platform part top synth-part synth-top floorplan-part floorplan-top place-part place-top \
 	cts-part route-part eco-part final-part cts-top route-top eco-top final-top abstract views signoff \
-	ci ci-place ci-top-synth check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad \
+	ci ci-place ci-top-synth check-spares check-spares-bad check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad \
 	flat-timing flat-timing-bad check-targets check-targets-bad signoff-checks scan-shift xcheck macro-map macro-map-bad clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
@@ -85,7 +87,7 @@ signoff:
 	@if [ -s $(BUILD)/so/failed ]; then echo "make signoff: failed:"; cat $(BUILD)/so/failed; exit 1; fi
 	@echo "make signoff: every level signed off and every project check passed"
 
-signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad handoff-sdc handoff-sdc-bad
+signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad handoff-sdc handoff-sdc-bad check-spares check-spares-bad
 
 scan-shift: $(PART)/3_place.odb $(SCAN_TOP_DB) $(PART_REPORTS)
 	bash scripts/scan_shift.sh
@@ -124,6 +126,24 @@ flat-timing-bad: $(PART)/6_final.v $(TOP)/6_final.v $(TOP)/6_final.spef
 	[ $$status -ne 0 ] && grep -q 'flat_timing: FAIL, .* endpoints behind the scan inputs are no scan input held' $(BUILD)/checks/bad/flat_timing_scan_en_free.log \
 		&& echo "flat-timing-bad: the free scan enable was rejected" \
 		|| { echo "flat-timing-bad: the free scan enable was not rejected"; exit 1; }
+
+# Spare islands of both levels: coverage, area share and hookup
+SPARE_DB_PART ?= $(PART)/6_final.odb
+SPARE_DB_TOP ?= $(TOP)/6_final.odb
+check-spares:
+	LEVEL=mir_part DB=$(SPARE_DB_PART) $(OPENROAD) scripts/spare_coverage.tcl 2>&1 | grep '^spare_coverage:'
+	LEVEL=mir_top DB=$(SPARE_DB_TOP) $(OPENROAD) scripts/spare_coverage.tcl 2>&1 | grep '^spare_coverage:'
+
+# Islands removed from the west half must fail coverage and area
+check-spares-bad:
+	mkdir -p $(BUILD)/checks/bad
+	LEVEL=mir_part DB=$(SPARE_DB_PART) CASE=tests/cases/spare_islands_west_removed.tcl $(OPENROAD) scripts/spare_coverage.tcl \
+		> $(BUILD)/checks/bad/spare_islands_west_removed.log 2>&1; \
+	status=$$?; \
+	[ $$status -ne 0 ] && grep -q 'spare_coverage: fail: fence none: .* logic cells beyond' $(BUILD)/checks/bad/spare_islands_west_removed.log \
+		&& grep -q 'spare_coverage: fail: spare area is' $(BUILD)/checks/bad/spare_islands_west_removed.log \
+		&& echo "check-spares-bad: the missing islands were found" \
+		|| { echo "check-spares-bad: the missing islands were not found"; exit 1; }
 
 # Targets that the sign-off command does not measure, on the flat timing's
 # reports (a missing report fails the items that need it)

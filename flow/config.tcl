@@ -108,6 +108,33 @@ set top_min_channel_rows 2.16
 set top_centre_pattern {u_alloc.* u_queue0.* u_queue1.*}
 set top_corner_pattern {u_reg_port.* u_cfg.* u_core_reset.* u_register_reset.*}
 
+# Spare cells
+# A full island holds the first gate mix below and a small one, for the
+# sparse edges of the top, the second. Each has two scan flops of each
+# clock of its fence and tie cells that hold every input low. Every cell
+# and port lies within spare_reach of an island of its fence, which leaves
+# 6 um of the 30 um goal to legalization and repair.
+set spare_gates {
+  INVx1 3 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1
+  AO21x1 1 OA21x2 1 AOI21x1 1 OAI21x1 1 XNOR2x2 1 AO22x1 1
+}
+set spare_small_gates {INVx1 2 NAND2x1 1 NOR2x1 1}
+set spare_flops_per_clock 2
+set spare_tie_fanout 20
+# At the top, full islands stand only in the fences, where its control
+# logic is. Outside them the top holds buffers, repeaters and skid
+# registers, and its sparse edges need many small islands to be reached.
+set spare_area_share(mir_part) 0.015
+set spare_area_share(mir_top) 0.0
+set spare_reach 27.0
+set spare_coverage_goal 30.0
+# Room in each of the top's fences for its island
+set spare_fence_share 0.015
+set spare_edge_band 10.0
+# Clocks of the spare flops, by fence ("none" for cells outside every fence)
+set spare_clocks(mir_part) {none clk}
+set spare_clocks(mir_top) {none clk output0 clk centre clk output1 clk corner {clk reg_clk}}
+
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54

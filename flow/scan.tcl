@@ -1,7 +1,7 @@
 # Scan chains, stitched by location after global placement
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage $build_dir/3_1_global_place.odb
+load_stage $build_dir/3_1_spares.odb
 set block [ord::get_db_block]
 
 proc centre {inst} {

@@ -132,7 +132,7 @@ set fences {}
 foreach {name pattern} {output0 u_queue0.* centre u_alloc.* output1 u_queue1.*} channel $channels {
   lassign $channel channel_lx channel_ux
   set members [member_instances [list $pattern]]
-  set area [expr {[cell_area $members] / $top_region_util}]
+  set area [expr {[cell_area $members] * (1 + $spare_fence_share) / $top_region_util}]
   set width [expr {$area / $rows_height}]
   set ly $strip_bottom
   set uy $core_uy
@@ -153,7 +153,7 @@ foreach {name pattern} {output0 u_queue0.* centre u_alloc.* output1 u_queue1.*} 
 
 # Register corner at the west end of the strip
 set corner_members [member_instances $top_corner_pattern]
-set corner_width [expr {[cell_area $corner_members] / $top_region_util / $rows_height}]
+set corner_width [expr {[cell_area $corner_members] * (1 + $spare_fence_share) / $top_region_util / $rows_height}]
 set corner_lx [expr {[lindex [dict get $end_boxes west] 1] + $macro_halo}]
 set corner_boxes [list [list $corner_lx $strip_bottom [snap [expr {$corner_lx + $corner_width}] $site_width] $core_uy]]
 

@@ -24,9 +24,12 @@ $(eval $(call hashed,$(PART)/2_floorplan.odb,$(PART)/2_1_floorplan.odb flow/pdn.
 $(PART)/3_1_global_place.odb:
 	$(call stage,mir_part,global_place,3_1_global_place)
 $(eval $(call hashed,$(PART)/3_1_global_place.odb,$(PART)/2_floorplan.odb flow/global_place.tcl $(FLOW_PART)))
+$(PART)/3_1_spares.odb:
+	$(call stage,mir_part,spares,3_1_spares)
+$(eval $(call hashed,$(PART)/3_1_spares.odb,$(PART)/3_1_global_place.odb flow/spares.tcl $(FLOW_PART)))
 $(PART)/3_2_scan.odb:
 	$(call stage,mir_part,scan,3_2_scan)
-$(eval $(call hashed,$(PART)/3_2_scan.odb,$(PART)/3_1_global_place.odb flow/scan.tcl $(FLOW_PART)))
+$(eval $(call hashed,$(PART)/3_2_scan.odb,$(PART)/3_1_spares.odb flow/scan.tcl $(FLOW_PART)))
 $(PART)/3_place.odb:
 	$(call stage,mir_part,place,3_3_place)
 $(eval $(call hashed,$(PART)/3_place.odb,$(PART)/3_2_scan.odb flow/place.tcl $(FLOW_PART)))
@@ -98,9 +101,12 @@ $(eval $(call hashed,$(TOP)/2_floorplan.odb,$(TOP)/2_1_floorplan.odb flow/pdn.tc
 $(TOP)/3_1_global_place.odb:
 	$(call stage,mir_top,global_place,3_1_global_place)
 $(eval $(call hashed,$(TOP)/3_1_global_place.odb,$(TOP)/2_floorplan.odb $(PART_VIEWS) flow/global_place.tcl $(FLOW_TOP)))
+$(TOP)/3_1_spares.odb:
+	$(call stage,mir_top,spares,3_1_spares)
+$(eval $(call hashed,$(TOP)/3_1_spares.odb,$(TOP)/3_1_global_place.odb flow/spares.tcl $(FLOW_TOP)))
 $(TOP)/3_2_scan.odb:
 	$(call stage,mir_top,scan,3_2_scan)
-$(eval $(call hashed,$(TOP)/3_2_scan.odb,$(TOP)/3_1_global_place.odb flow/scan.tcl $(FLOW_TOP)))
+$(eval $(call hashed,$(TOP)/3_2_scan.odb,$(TOP)/3_1_spares.odb flow/scan.tcl $(FLOW_TOP)))
 $(TOP)/3_place.odb:
 	$(call stage,mir_top,place,3_3_place)
 $(eval $(call hashed,$(TOP)/3_place.odb,$(TOP)/3_2_scan.odb flow/place.tcl $(FLOW_TOP)))

@@ -33,6 +33,8 @@ wait
 step part_early signoff run signoff/mir_part.toml --early build/mir_part/3_place.odb
 step top_early signoff run signoff/mir_top.toml --early build/mir_top/1_synth.v
 step floorplan_check make check-floorplan
+step spare_coverage bash -c 'LEVEL=mir_part DB=build/mir_part/3_place.odb openroad -no_init -no_splash -exit -threads 4 scripts/spare_coverage.tcl'
+step spare_coverage_fails make check-spares-bad SPARE_DB_PART=build/mir_part/3_place.odb
 step floorplan_check_fails make check-floorplan-bad
 step withdrawn_shape make check-withdrawn
 
