@@ -45,7 +45,7 @@ endef
 
 .PHONY: picture all platform part top synth-part synth-top floorplan-part floorplan-top place-part place-top \
 	cts-part route-part eco-part final-part cts-top route-top eco-top final-top abstract views signoff \
-	ci ci-place ci-top-synth check-spares check-spares-bad check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad \
+	ci ci-place ci-top-synth check-spares check-spares-bad shift-endpoints shift-endpoints-bad check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad \
 	flat-timing flat-timing-bad check-targets check-targets-bad signoff-checks scan-shift xcheck macro-map macro-map-bad clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
@@ -87,7 +87,7 @@ signoff:
 	@if [ -s $(BUILD)/so/failed ]; then echo "make signoff: failed:"; cat $(BUILD)/so/failed; exit 1; fi
 	@echo "make signoff: every level signed off and every project check passed"
 
-signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad handoff-sdc handoff-sdc-bad check-spares check-spares-bad
+signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad handoff-sdc handoff-sdc-bad check-spares check-spares-bad shift-endpoints shift-endpoints-bad
 
 scan-shift: $(PART)/3_place.odb $(SCAN_TOP_DB) $(PART_REPORTS)
 	bash scripts/scan_shift.sh
@@ -144,6 +144,27 @@ check-spares-bad:
 		&& grep -q 'spare_coverage: fail: spare area is' $(BUILD)/checks/bad/spare_islands_west_removed.log \
 		&& echo "check-spares-bad: the missing islands were found" \
 		|| { echo "check-spares-bad: the missing islands were not found"; exit 1; }
+
+# Unconstrained endpoints in shift mode, on the hand-off views: only the
+# reset bypass's D pins may stand. Scan enable held at the port instead of
+# at the scan flops must bring back the flops behind the clock gates.
+SHIFT_ALLOWED := bypass_reset_data
+shift-endpoints: handoff
+	for level in mir_part mir_top; do \
+		LEVEL=$$level CLASSES="$(SHIFT_ALLOWED)" sta -no_init -no_splash -threads 4 -exit scripts/shift_endpoints.tcl \
+			| grep '^shift_endpoints:' || exit 1; \
+	done
+
+shift-endpoints-bad: handoff
+	mkdir -p $(BUILD)/checks/bad
+	sed 's/^set_case_analysis 1 \[get_pins .*SDF.*$$/set_case_analysis 1 [get_ports scan_en]/' constraints/mir_part_shift.sdc \
+		> $(BUILD)/checks/bad/scan_en_at_port.sdc
+	LEVEL=mir_part CLASSES="$(SHIFT_ALLOWED)" SDC=$(BUILD)/checks/bad/scan_en_at_port.sdc REPORT=$(BUILD)/checks/bad/scan_en_at_port.txt \
+		sta -no_init -no_splash -threads 4 -exit scripts/shift_endpoints.tcl > $(BUILD)/checks/bad/scan_en_at_port.log 2>&1; \
+	status=$$?; \
+	[ $$status -ne 0 ] && grep -q 'shift_endpoints: FAIL, .* in no class' $(BUILD)/checks/bad/scan_en_at_port.log \
+		&& echo "shift-endpoints-bad: scan enable held at the port was rejected" \
+		|| { echo "shift-endpoints-bad: scan enable held at the port was not rejected"; exit 1; }
 
 # Targets that the sign-off command does not measure, on the flat timing's
 # reports (a missing report fails the items that need it)
@@ -209,8 +230,8 @@ clean:
 
 
 # Layout picture of the routed block for the README (a generated file, committed)
-picture: $(TOP)/6_final.gds $(PART)/6_final.gds scripts/picture.py
-	$${PYTHON_EXE:-python3} scripts/picture.py $(TOP)/6_final.gds $(PART)/6_final.gds doc/layout.png
+picture: $(TOP)/6_final.gds $(PART)/6_final.gds $(TOP)/6_final.def $(PART)/6_final.def scripts/picture.py
+	$${PYTHON_EXE:-python3} scripts/picture.py $(TOP)/6_final.gds $(PART)/6_final.gds doc/layout.png $(TOP)/6_final.def $(PART)/6_final.def
 
 # Macro map of the block from both final DEFs (a generated file, committed)
 macro-map: $(PART)/6_final.def $(TOP)/6_final.def scripts/macro_map.py

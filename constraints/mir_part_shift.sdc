@@ -7,7 +7,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Mode
 # Shift holds scan enable and test mode high for the whole pattern load.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is held at the scan flops' SE pins and not at the port. With
+# the clock gates' SE at 1 the timer drops their CLK to GCLK arc that has no
+# condition, which is the only rising one in the kit's ICG, so every flop
+# behind a gate would be left without a clock. The gates' SE pins are timed
+# from scan_en instead.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 set_case_analysis 1 [get_ports test_mode]
 
 # Derates

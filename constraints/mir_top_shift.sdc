@@ -12,7 +12,12 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # Mode
 # Shift holds scan enable and test mode high for the whole pattern load.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is held at the scan flops' SE pins and not at the port. With
+# the clock gates' SE at 1 the timer drops their CLK to GCLK arc that has no
+# condition, which is the only rising one in the kit's ICG, so every flop
+# behind a gate would be left without a clock. The gates' SE pins are timed
+# from scan_en instead.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 set_case_analysis 1 [get_ports test_mode]
 
 # Partition outputs
@@ -91,6 +96,10 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [get_pins {u_core_r
 set bypass [get_pins -of_objects [get_nets {core_reset_n register_reset_n}] -filter "direction == output"]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -through $bypass
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -through $bypass
+# check_setup still lists the D pins of part_reset_n[0] to [3] and
+# u_cfg.active as unconstrained. In shift they see only rst_n, which has no
+# input delay and so gives them no hold check, while the bound above covers
+# their setup side. Shift never captures a D pin, so they are left so.
 
 # Crossings
 # reg_clk to clk: the register port's request and its flush after a
