@@ -142,6 +142,9 @@ The records of the runs that decided something are in this folder:
   the first, and the settle counter that the register port fix removed.
 - ``reg_reset_ratio.rst``: register resets over a sweep of clock ratios,
   which release 1.0 RTL fails and the register port fix passes.
+- ``flush_echo.rst``: the two guard terms of the core's flush echo, the
+  cycles in which each is needed, and the late synchronizer resolution
+  under which both are reached.
 - ``release_1_1.rst``: release 1.0 rebuilt from its commit (rebuild-1),
   why the ECO routes of the top failed, the route trials eco-1 to eco-5,
   eco-6 and the first sign-off preview of release 1.1, and clean-21.

@@ -114,3 +114,24 @@ What was not done
 The output hashing above ran in an experimental copy of the testbench
 outside the repository and is not part of the committed testbench.
 Gate-level simulation was not run with the read check.
+
+With the flush_echo run
+-----------------------
+
+The mutation test was run again (``--only
+design,bench,coverage,mutants``, two jobs) after the ``flush_echo`` test
+went into the testbench as an extra bench run of ``mir_top_tb``
+(``+test=flush_echo +seed=1``). The draw is the same 50 mutants, and every
+one was caught by a run of the design's own bench before the extra run:
+
+::
+
+    bench        16 of 16 items passed (12 runs, 26.3 s of RTL simulation)
+    coverage     lines 100% (684 of 684), branches 99.67% (302 of 303)
+    mutants      all 30 of 30 (100%), control 20 of 20 (100%), 0 proved equivalent
+
+The uncovered branch is still ``rtl/top/mir_reset_sync.v:26``. The guard
+terms of the flush echo are still not in either draw. The late resolution
+runs that reach them (the run record Flush echo under late synchronizer
+resolution) reach into the design, so they cannot run in the mutation
+flow, whose netlist is flattened, and they are not part of these figures.

@@ -28,6 +28,8 @@ step xcheck bash scripts/xcheck.sh
 step xcheck_fails_without_reset bash -c '! bash scripts/xcheck.sh -DNO_RESET'
 step scan_shift bash scripts/scan_shift.sh
 step scan_shift_fails_off_by_one bash -c '! bash scripts/scan_shift.sh 1'
+step flush_echo bash scripts/flush_echo.sh
+step flush_echo_fails_without_late bash -c '! bash scripts/flush_echo.sh +late_percent=0'
 wait
 
 step part_early signoff run signoff/mir_part.toml --early build/mir_part/3_place.odb

@@ -729,22 +729,36 @@ module mir_top_tb;
   // after the last edge that sees it low.
   task automatic core_reset_pulse(int cycles, bit credits_in_reset = 0);
     @(negedge clk);
-    rst_n = 0;
-    in_reset = 1;
-    reset_fall_edge = edge_count + 1;
-    credit_return = 0;
+    core_reset_assert();
     wait_cycles(5);
-    for (int k = 0; k < 2; k++) begin
-      credit_due[k].delete();
-      outstanding[k] = 0;
-      sent[k] = 0;
-    end
+    core_reset_clear();
     wait_cycles(cycles);
     if (credits_in_reset) begin
       stray_credit[0] = 1;
       stray_credit[1] = 1;
       wait_cycles(3);
     end
+    core_reset_release();
+  endtask
+
+  task automatic core_reset_assert();
+    rst_n = 0;
+    in_reset = 1;
+    reset_fall_edge = edge_count + 1;
+    credit_return = 0;
+  endtask
+
+  // Packet buffer side once the reset has reached the outputs
+  task automatic core_reset_clear();
+    for (int k = 0; k < 2; k++) begin
+      credit_due[k].delete();
+      outstanding[k] = 0;
+      sent[k] = 0;
+    end
+  endtask
+
+  // Called at a clk negedge
+  task automatic core_reset_release();
     rst_n = 1;
     accept_from = edge_count + 7;
     model.core_reset();
@@ -759,9 +773,14 @@ module mir_top_tb;
     credit_return = 1;
   endtask
 
+  // A bench that wraps this one can add its own checks at test_end
+  event test_end;
+
   task automatic finish_test();
     drain();
     check_counters();
+    -> test_end;
+    #1;
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1364,6 +1383,99 @@ module mir_top_tb;
       address = ratio_reads[$urandom_range(ratio_reads.size() - 1)];
   endtask
 
+  // Register resets that meet the end of a core reset. An older read is
+  // raised, and the core reset falls just after the register port raises its
+  // request, so the core holds the request unstarted. The register reset
+  // then drops the request and raises flush on one reg_clk edge, and rst_n is
+  // released so that the core leaves its reset in the cycle in which flush
+  // is first seen. The first access after the resets must get its own answer.
+  realtime clk_rise_ns;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  task automatic test_flush_echo();
+    bit [15:0] reads [$] = '{top_address(TOP_ID), top_address(TOP_LIMIT), top_address(TOP_LIMIT + 13'd1),
+                             {3'd0, PART_SEED}, {3'd2, PART_SEED}};
+    bit [15:0] writes [$] = '{top_address(TOP_LIMIT + 13'd1), {3'd1, PART_SEED}, {3'd3, PART_SEED}};
+    int trials = 120;
+
+    for (int t = 1; t <= trials && errors == 0; t++)
+      echo_trial(t, reads, writes);
+    trial_note = "";
+    if (errors == 0)
+      $display("%0d register resets at the end of a core reset", trials);
+  endtask
+
+  task automatic echo_trial(int trial, bit [15:0] reads [$], bit [15:0] writes [$]);
+    real clk_period;
+    realtime flush_ns;
+    realtime first_edge_ns;
+    realtime release_ns;
+    bit [15:0] old_address;
+    bit new_write;
+    bit [15:0] new_address;
+    bit [31:0] new_data;
+    bit [31:0] data;
+    int start;
+
+    // new phase between the clocks
+    clk_period = 2.0 * clk_half_ns;
+    clk_stretch_ns = clk_period * $urandom_range(999) / 1000.0;
+    reg_stretch_ns = 2.0 * reg_half_ns * $urandom_range(999) / 1000.0;
+    repeat (3) @(negedge reg_clk);
+    wait_cycles(3);
+    @(negedge reg_clk);
+
+    old_address = reads[$urandom_range(reads.size() - 1)];
+    trial_note = $sformatf("flush_echo seed %0d trial %0d: read of 0x%04h", seed, trial, old_address);
+    raise_request(0, old_address, 0);
+    repeat (2) @(posedge reg_clk);
+    #0.01;
+    core_reset_assert();
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    csr_req = 0;
+
+    // flush rises on the third reg_clk edge after the pin falls; rst_n rises
+    // between the third and second clk edge before the first clk edge after it
+    repeat (2) @(posedge reg_clk);
+    flush_ns = $realtime + 2.0 * reg_half_ns;
+    first_edge_ns = clk_rise_ns + clk_period * ($floor((flush_ns - clk_rise_ns) / clk_period) + 1.0);
+    release_ns = first_edge_ns - 2.5 * clk_period;
+    #(release_ns - $realtime);
+    core_reset_clear();
+    core_reset_release();
+
+    @(posedge reg_clk);
+    #0.01;
+    access_active = 0;
+    repeat ($urandom_range(3)) @(negedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1;
+    while (csr_ack !== 1'b0)
+      @(negedge reg_clk);
+
+    // next access, on another register
+    new_write = $urandom_range(2) == 0;
+    do begin
+      if (new_write)
+        new_address = writes[$urandom_range(writes.size() - 1)];
+      else
+        new_address = reads[$urandom_range(reads.size() - 1)];
+    end while (new_address == old_address);
+    new_data = new_address == top_address(TOP_LIMIT + 13'd1) ? 32'($urandom_range(255, 64)) :
+               $urandom() | 32'h0001_0000;
+    trial_note = {trial_note, $sformatf(", then a %s of 0x%04h", access_kind(new_write), new_address)};
+    start = ack_count;
+    raise_request(new_write, new_address, new_data);
+    complete_access(new_address, start, data);
+    if (new_write)
+      check_register(new_address);
+    else
+      check_register(reads[$urandom_range(reads.size() - 1)]);
+  endtask
+
   // Encapsulation writes under traffic: order per output, new pointer after csr_ack
   task automatic test_encap();
     bit [7:0] sessions [$] = '{20, 21, 22, 23};
@@ -1797,6 +1909,7 @@ module mir_top_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "reg_reset_ratio": test_reg_reset_ratio();
+      "flush_echo": test_flush_echo();
       "encap": test_encap();
       "fairness": test_fairness();
       "enable": test_enable();
