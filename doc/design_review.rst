@@ -182,3 +182,50 @@ row gives the case that made the plan as first written fail.
      - high
      - Release 1.1: the register reset raises a flush level that the core echoes through a synchronizer once the request is low and no access is open. The register side raises no request until the echo has come and gone, with no cycle count (the Graffias-MIR interface, section Resets). Put on release 1.0's routed top as an ECO.
      - ``mir_top_tb +test=reg_reset_ratio`` (``clk`` from 0.909 to 50 ns and ``reg_clk`` from 5 to 50 ns, random phases); runs/reg_reset_ratio.rst
+
+Spare cells
+-----------
+
+Release 1.2 adds spare islands (doc/plan.rst, section Spare cells). Each row
+gives a decision that a later metal-only fix depends on, with the case that
+fails without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fix script that looks for spares by cell type also finds the logic's own gates, and one that takes a gate with a loaded output changes the function.
+     - high
+     - Spares are named ``spare_<island>_<gate>_<n>`` with tie nets ``spare_<island>_low_<n>``, and every gate output is open.
+     - scripts/spare_coverage.tcl (hookup items) on both final databases
+   * - S2
+     - A spare input tied straight to a rail cannot be cut off in metal without touching the rail, and one tie cell for a whole level gives a net of hundreds of pins (0.89 ns of slew on the top's tie net in clean-4).
+     - medium
+     - Every input is held low by a TIELOx1 of its own island, at most 20 inputs a tie cell, so a fix frees an input by cutting one short net.
+     - scripts/spare_coverage.tcl; the trial change in runs/spare_trial.rst
+   * - S3
+     - A spare flop added after the tree has no clock that the tree balances, and a dont_touch flop stops the tree builder.
+     - high
+     - Spare flops are created before the tree as sinks of their domain's root net, so each lands on an ungated leaf, and they are not dont_touch. Their D pins are tied low and the scan stitch takes them into their domain's chains.
+     - the scan shift simulation through every chain; sign-off's clocks check
+   * - S4
+     - Repair swaps a spare gate for a larger drive or removes it as unloaded, so the island no longer holds what the plan lists.
+     - medium
+     - Gates, tie cells and tie nets are dont_touch. All spares are LVT, and a metal-only fix pairs cells rather than swapping them.
+     - scripts/spare_coverage.tcl (dont_touch and tie items)
+   * - S5
+     - A fix in a fence that has to take a spare from outside crosses the fence edge and breaks the fence's placement rule, and a repeater far from every island cannot be rebuilt.
+     - medium
+     - Each fence has its own island, and every logic cell lies within 30 um of an island of its own fence, on the final layout. The top's free rows along the west, east and south edges are covered too, because repair strings repeaters there.
+     - scripts/spare_coverage.tcl (coverage items), ``make check-spares-bad``
+   * - S6
+     - Spare area above 2% of a level's cells would not fit the outlines at the planned utilization, and below 1% too few gates remain for a fix.
+     - low
+     - Full islands take about 1.5% of the partition's cells; at the top one full island a fence and small islands elsewhere, about 1.8% in all.
+     - scripts/spare_coverage.tcl (area item)

@@ -329,6 +329,67 @@ the reset synchronizers take the pin directly. The scan ports stand in the
 RTL with their outputs tied low until the flow stitches the chains after
 global placement, by location.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry islands of spare cells, so that a late
+logic fix can be made in the metal layers only. A spare gate has every input
+on a tie cell and its output open, so the fix cuts the gate's inputs off the
+tie net and wires them and its output into the logic. No cell is added or
+moved, and the base layers stay as they are.
+
+An island is one of two kinds. A full island holds the gate mix below, taken
+from the cells that the synthesized logic uses most and from what a control
+fix needs: inverting and plain buffering, NAND and NOR for a new gating term,
+AND-OR and OR-AND for a changed condition, an XNOR for a compare bit and an
+AO22 for a two-way select. A small island holds only inverters, one NAND and
+one NOR, and stands where the cells are mostly port buffers and repeaters.
+
+=============== ==================================================== ========================
+Kind            Gates                                                Area with flops and ties
+=============== ==================================================== ========================
+full            3 INVx1, BUFx2, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2,  2.3 um\ :sup:`2` (3.0 in
+                AO21x1, OA21x2, AOI21x1, OAI21x1, XNOR2x2, AO22x1    the register corner)
+small           2 INVx1, NAND2x1, NOR2x1                             1.1 um\ :sup:`2`
+=============== ==================================================== ========================
+
+Every island has two scan flops (SDFHx1) for each clock of its fence, so the
+register corner's islands have two on ``clk`` and two on ``reg_clk``. A flop
+is a sink of its clock's root net before the tree is built, so the tree
+builder hangs it on an ungated leaf, and its D pin is tied low. The scan
+stitch takes the spare flops into their domain's chains like any other
+flop, so a fix that uses one keeps it in its chain and can use its inverting
+output. The flops are not dont_touch, because the tree builder stops on a
+dont_touch sink. The gates and the tie cells are dont_touch, so that no
+repair resizes or removes them, and so are the tie nets.
+
+All spares are LVT, the flow's first flavour, like most of the logic. Each
+TIELOx1 holds at most 20 inputs of its island, so a full island has two. A
+metal-only fix cannot change a cell's flavour or size, so a spare that is too
+slow for a path has to be paired (two inverters for a buffer, for example)
+rather than swapped.
+
+The flow places the islands after global placement (stage ``3_1_spares``),
+before the scan stitch, and legalization then gives them sites. In the
+partition the full islands stand at a weighted k-means of the logic cells,
+which spreads them over the logic between the two macro columns, and take
+about 1.5% of the cell area. At the top each fence gets one full island,
+because the fences hold the top's control logic. Outside the fences the top
+holds port buffers, repeaters, skid registers and the hold buffers of the
+macro pins, spread along the strip and the edges of the core, so small
+islands cover it. They stand along each edge with ports, most of a reach
+past the first port left uncovered, and then at the farthest cell or free row
+along the west, east and south edges until every point is within 27 um.
+That leaves 3 um of the 30 um goal to legalization and later repair.
+
+Two figures are checked on the final databases of both levels (and on the
+placed partition in CI) by scripts/spare_coverage.tcl: every logic cell lies
+within 30 um of the centre of an island of its own fence, and the spares
+take 1 to 2% of the level's standard-cell area, spares included. The script
+also checks that every gate input and flop D pin is on a tie cell, that no
+gate output drives a load, that each flop is clocked and stitched, and that
+each island has at least two flops and sits in one fence.
+
 Power
 -----
 

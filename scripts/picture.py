@@ -1,4 +1,4 @@
-# Layout picture of the routed block, with the partition's layout in its four places
+# Layout picture of the routed block, with the partition's layout in its four places and the spare islands marked
 import os
 import re
 import sys
@@ -6,10 +6,29 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-if len(sys.argv) != 4:
-    sys.exit("usage: picture.py TOP_GDS PARTITION_GDS PNG")
-top_gds, part_gds, png = sys.argv[1:]
+if len(sys.argv) not in (4, 6):
+    sys.exit("usage: picture.py TOP_GDS PARTITION_GDS PNG [TOP_DEF PARTITION_DEF]")
+top_gds, part_gds, png = sys.argv[1:4]
+spare_defs = sys.argv[4:]
 width = 1200
+
+
+def spare_islands(def_file):
+    """Centres of the spare islands in a DEF, in microns"""
+    with open(def_file) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if units is None:
+        sys.exit("picture: no units in {}".format(def_file))
+    places = {}
+    pattern = r"^\s*- (spare_(\d+)_\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)"
+    for match in re.finditer(pattern, text, re.M):
+        places.setdefault(match.group(2), []).append((int(match.group(3)), int(match.group(4))))
+    if not places:
+        sys.exit("picture: no spare islands in {}".format(def_file))
+    scale = float(units.group(1))
+    return [(sum(x for x, _ in cells) / len(cells) / scale, sum(y for _, y in cells) / len(cells) / scale)
+            for cells in places.values()]
 
 # Top with the partition's own GDS
 layout = db.Layout()
@@ -49,6 +68,22 @@ macros = sum(1 for path in top.begin_instances_rec() if re.match(r"fake(ram|regf
 if macros != 30:
     sys.exit("picture: {} macro instances under mir_top, expected 30".format(macros))
 
+# Spare islands: a square of 5 um on each island's centre, drawn on the top
+# cell, with the partition's islands in each of its four places
+islands = 0
+if spare_defs:
+    marker = layout.layer(236, 0)
+    top_def, part_def = spare_defs
+    for x, y in spare_islands(top_def):
+        top.shapes(marker).insert(db.DBox(x - 2.5, y - 2.5, x + 2.5, y + 2.5))
+        islands += 1
+    part_islands = spare_islands(part_def)
+    for inst in instances:
+        for x, y in part_islands:
+            centre = inst.dcplx_trans * db.DPoint(x, y)
+            top.shapes(marker).insert(db.DBox(centre.x - 2.5, centre.y - 2.5, centre.x + 2.5, centre.y + 2.5))
+            islands += 1
+
 # Layers
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -64,6 +99,7 @@ layers = [
     ("40/0", "#58b07a", "#58b07a"),
     ("235/10", "#922b21", "#f5b7b1"),
     ("235/0", "#000000", None),
+    ("236/0", "#b9770e", "#f39c12"),
 ]
 for source, frame, fill in layers:
     node = lay.LayerPropertiesNode()
@@ -81,4 +117,4 @@ view.max_hier()
 view.zoom_fit()
 box = top.dbbox()
 view.save_image(png, width, round(width * box.height() / box.width()))
-print("picture: wrote {} from {} and {}".format(png, top_gds, part_gds))
+print("picture: wrote {} from {} and {}, {} spare islands marked".format(png, top_gds, part_gds, islands))
