@@ -18,7 +18,8 @@ set block [ord::get_db_block]
 # queues' crowded channels, with up to three times their wire capacitance.
 # So the slew is read here on the rerouted layout. The drivers of pins above
 # nine tenths of the limit are sized, a net that is still slow gets a
-# repeater, and only their few nets are routed again.
+# repeater, and only their few nets and the wires next to them are routed
+# again.
 
 # Larger drive of the same cell, or "" where there is none
 proc larger_master {name {any_use 0}} {
@@ -62,6 +63,73 @@ proc faster_master {name} {
     return ""
   }
   return ${cell}_ASAP7_75t_$next
+}
+
+# Wire and via boxes of a net, each {layer xMin yMin xMax yMax}
+proc wire_boxes {net} {
+  set boxes {}
+  if {[$net getWire] eq "NULL"} {
+    return $boxes
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      lappend boxes [list [[$shape cget -layer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Nets with a wire or via within margin (dbu) of any box given, on its
+# layer or, for a layer of "", on any layer. Supply nets are left out.
+proc nets_near {boxes margin} {
+  set bin 2000
+  set bins [dict create]
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    set box [list $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    lassign $box layer x0 y0 x1 y1
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend bins $i,$j $box
+      }
+    }
+  }
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set near 0
+    foreach shape [wire_boxes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      for {set i [expr {$x0 / $bin}]} {!$near && $i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {!$near && $j <= $y1 / $bin} {incr j} {
+          if {![dict exists $bins $i,$j]} {
+            continue
+          }
+          foreach box [dict get $bins $i,$j] {
+            lassign $box region_layer bx0 by0 bx1 by1
+            if {($region_layer eq "" || $region_layer eq $layer) && $x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+              set near 1
+              break
+            }
+          }
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
+      lappend found $net
+    }
+  }
+  return $found
 }
 
 # Load pins of the standard cells above a slew, worst first: pin, slew, iterm
@@ -181,6 +249,14 @@ foreach corner $timing_corners {
 }
 report_corner_slacks 5_4_eco_slew_before
 
+# Wires as routed, to find the neighbours of the nets that the repair frees
+set wires_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wires_before [$net getName] [wire_boxes $net]
+  }
+}
+
 # Sizing
 set masters_before {}
 foreach inst [$block getInsts] {
@@ -228,10 +304,28 @@ set_dont_use $hold_cells
 set changed_insts [legalize_changed $masters_before]
 puts "eco_slew: [llength $changed_insts] cells added or resized"
 
-# Only the nets of the changed cells are routed again. A resized cell's
-# nets have already lost their wires with its old master.
+# Nothing changed: the input goes on as it is
+if {[llength $changed_insts] == 0} {
+  puts "eco_slew: nothing to repair; the timing ECO's database is passed on unchanged"
+  set out [open $reports/5_4_eco_slew_figures.txt w]
+  puts $out "slew_repair_applied 0"
+  puts $out "slew_repair_reason nothing to repair"
+  close $out
+  file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_eco_slew.odb
+  # The copy keeps the timing ECO's date, older than this stage's stamp, and
+  # make would then redo the stage on every later call (clean-19's checks)
+  file mtime $build_dir/5_4_eco_slew.odb [clock seconds]
+  exit
+}
+
+# Nets of the changed cells
+# A resized cell's nets have already lost their wires with its old master.
 set touched [dict create]
+set cell_boxes {}
+set path_boxes {}
 foreach inst $changed_insts {
+  set box [$inst getBBox]
+  lappend cell_boxes [list "" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -240,35 +334,64 @@ foreach inst $changed_insts {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    if {[dict exists $wires_before [$net getName]]} {
+      lappend path_boxes {*}[dict get $wires_before [$net getName]]
+    }
     dict set touched [$net getName] 1
   }
 }
-puts "eco_slew: [dict size $touched] nets to reroute"
-global_route -end_incremental -allow_congestion
-set violations 0
-if {[llength $changed_insts] > 0} {
-  set violations [detailed_route_eco $reports/5_4_eco_slew_drc.rpt eco_slew]
+puts "eco_slew: [dict size $touched] nets of the changed cells to reroute"
+
+# Neighbours
+# The router keeps every wire that it is not given. On release 1.0's top
+# the nets of a resized AO21 (a 46-pin input net) and of a resized scan
+# flop (its clock leaf and 58-pin scan enable nets) were routed again
+# between kept wires and left 46 violations against them and the supply.
+# Every net near a changed cell, or on the same layer next to the old
+# wires of a rerouted net, is therefore routed again too, clock nets
+# included. Their guides are the ones the timing ECO routed by.
+set cell_margin 0.5
+set path_margin 0.1
+set dbu [$block getDbUnitsPerMicron]
+set neighbours [dict create]
+foreach {boxes margin} [list $cell_boxes $cell_margin $path_boxes $path_margin] {
+  foreach net [nets_near $boxes [expr {round($margin * $dbu)}]] {
+    dict set neighbours [$net getName] $net
+  }
 }
+set clock_neighbours 0
+dict for {name net} $neighbours {
+  if {[dict exists $clock_nets $name]} {
+    incr clock_neighbours
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco_slew: [dict size $neighbours] neighbouring nets to reroute ($clock_neighbours of them clock nets)"
+global_route -end_incremental -allow_congestion
+
+set route_start [clock seconds]
+set violations [detailed_route_eco $reports/5_4_eco_slew_drc.rpt eco_slew 1]
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+puts [format "eco_slew: detailed route took %.1f min and left %d violations (-1: it stopped)" $route_minutes $violations]
 
 fill_routed
 
-# A route that does not come out clean is kept for its report, and the
-# timing ECO's database goes on unchanged, so that sign-off judges its slew
 report_route_figures 5_4_eco_slew $violations
+set out [open $reports/5_4_eco_slew_figures.txt a]
+puts $out "eco_changed_cells [llength $changed_insts]"
+puts $out "eco_changed_nets [dict size $touched]"
+puts $out "eco_neighbour_nets [dict size $neighbours]"
+puts $out [format "eco_route_min %.1f" $route_minutes]
+
+# A route that is not clean fails the stage. Passing the timing ECO's
+# database on instead would drop the repair without a trace in the flow.
 if {$violations != 0} {
-  write_stage 5_4_eco_slew_failed
-  puts "eco_slew: detailed route left $violations violations (-1: it stopped), see\
-    $reports/5_4_eco_slew_drc.rpt; the timing ECO's database is passed on without the slew repair"
-  set out [open $reports/5_4_eco_slew_figures.txt a]
   puts $out "slew_repair_applied 0"
   close $out
-  file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_eco_slew.odb
-  # The copy keeps the timing ECO's date, older than this stage's stamp, and
-  # make would then redo the stage on every later call (clean-19's checks)
-  file mtime $build_dir/5_4_eco_slew.odb [clock seconds]
-  exit
+  write_stage 5_4_eco_slew_failed
+  file delete -force $build_dir/5_4_eco_slew.odb
+  error "eco_slew: detailed route left $violations violations (-1: it stopped), see $reports/5_4_eco_slew_drc.rpt"
 }
-set out [open $reports/5_4_eco_slew_figures.txt a]
 puts $out "slew_repair_applied 1"
 close $out
 write_stage 5_4_eco_slew
