@@ -248,3 +248,4 @@ macro-map-bad: $(TOP)/6_final.def
 		|| { echo "macro-map-bad: the withdrawn shape was not rejected"; exit 1; }
 
 include mk/handoff.mk
+include mk/trial.mk

@@ -1,0 +1,299 @@
+# Metal-only trial change from spare cells, with a route of the touched nets only
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set trial_source [expr {[info exists ::env(TRIAL_SOURCE)] ? $::env(TRIAL_SOURCE) : "$build_dir/6_final.odb"}]
+set trial_dir [expr {[info exists ::env(TRIAL_DIR)] ? $::env(TRIAL_DIR) : "$build_dir/trial"}]
+set step $::env(TRIAL_STEP)
+file mkdir $trial_dir
+
+# New wires stay on M1 to M4, so that the layers above keep their masks
+set trial_top_layer M4
+
+proc read_list {path} {
+  set in [open $path]
+  set names [split [string trim [read $in]] "\n"]
+  close $in
+  return $names
+}
+
+proc write_list {path names} {
+  set out [open $path w]
+  puts $out [join $names "\n"]
+  close $out
+}
+
+# A spare gate is free while every input is on a spare tie net and its output is open
+proc free_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_low_* [[$iterm getNet] getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {$step eq "change"} {
+  set ::clock_tree_built 1
+  load_stage $trial_source
+  set block [ord::get_db_block]
+
+  # Target net
+  # A control net with a few loads: not a clock, scan or tie net, and no port on it.
+  set net [$block findNet $::env(TRIAL_NET)]
+  if {$net eq "NULL"} {
+    error "trial: no net $::env(TRIAL_NET)"
+  }
+  set driver [driver_of $net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads $iterm
+    }
+  }
+  if {[$net isSpecial] || $driver eq "" || [llength [$net getBTerms]] || [llength $loads] < 1 || [llength $loads] > 8} {
+    error "trial: [$net getName] needs one driving cell, one to eight loads and no port"
+  }
+  if {[dict exists [clock_network_nets] [$net getName]]} {
+    error "trial: [$net getName] is in the clock network"
+  }
+  if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    error "trial: [$net getName] is a tie net"
+  }
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] in {SI SE CLK}} {
+      error "trial: [$net getName] reaches the scan or clock pin of [[$iterm getInst] getName]"
+    }
+  }
+
+  # Spare inverters
+  # Two free inverters of the island nearest the driver.
+  set driver_box [[$driver getInst] getBBox]
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_inv_\d+$} [$inst getName] -> island] && [string match INVx1_* [[$inst getMaster] getName]] && [free_spare $inst]} {
+      set box [$inst getBBox]
+      set distance [expr {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])}]
+      dict lappend islands $island [list $distance $inst]
+    }
+  }
+  set best ""
+  dict for {island found} $islands {
+    if {[llength $found] >= 2} {
+      set found [lsort -integer -index 0 $found]
+      if {$best eq "" || [lindex $found 0 0] < [lindex $best 0 0]} {
+        set best [lrange $found 0 1]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "trial: no island with two free spare inverters"
+  }
+  lassign [lindex $best 0] distance first
+  set second [lindex $best 1 1]
+  puts [format "trial: %s and %s, %.1f um from the driver of %s" [$first getName] [$second getName] [expr {$distance / 1000.0}] [$net getName]]
+
+  # Reconnect
+  # The first inverter takes the net, the second drives the old loads.
+  # Spare gates and their tie nets are dont_touch, which blocks every
+  # change of their pins, so they lose it here and take it back after.
+  set touched [list [$net getName]]
+  set held_nets {}
+  foreach inst [list $first $second] {
+    $inst setDoNotTouch 0
+    set tie [[$inst findITerm A] getNet]
+    if {[lsearch -exact $touched [$tie getName]] < 0} {
+      lappend touched [$tie getName]
+    }
+    if {[$tie isDoNotTouch]} {
+      $tie setDoNotTouch 0
+      lappend held_nets $tie
+    }
+    [$inst findITerm A] disconnect
+  }
+  set middle [odb::dbNet_create $block [$first getName]_y]
+  set output [odb::dbNet_create $block [$second getName]_y]
+  [$first findITerm A] connect $net
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $first setDoNotTouch 1
+  $second setDoNotTouch 1
+  foreach tie $held_nets {
+    $tie setDoNotTouch 1
+  }
+  lappend touched [$middle getName] [$output getName]
+
+  # Old wires of the touched nets
+  set layers {}
+  foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $shape]} {
+        set item [$shape cget -shape]
+        if {[$item isVia]} {
+          set via [$item getTechVia]
+          set via [expr {$via ne "NULL" ? $via : [$item getVia]}]
+          foreach box [$via getBoxes] {
+            lappend layers [[$box getTechLayer] getName]
+          }
+        } else {
+          lappend layers [[$item getTechLayer] getName]
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  puts "trial: old wires of the touched nets on [lsort -unique $layers]"
+
+  # The DEF holds no dont_touch flags, so the final step sets them again from these lists
+  set keep {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend keep [$inst getName]
+    }
+  }
+  set keep_nets {}
+  foreach item [$block getNets] {
+    if {[$item isDoNotTouch]} {
+      lappend keep_nets [$item getName]
+    }
+  }
+  write_list $trial_dir/touched.txt $touched
+  write_list $trial_dir/dont_touch.txt $keep
+  write_list $trial_dir/dont_touch_nets.txt $keep_nets
+  write_list $trial_dir/old_layers.txt [lsort -unique $layers]
+  puts "trial: [llength $touched] touched nets: $touched"
+  write_db $trial_dir/1_change.odb
+  write_def $trial_dir/1_change.def
+}
+
+if {$step eq "route"} {
+  # Scratch session
+  # Every net but the touched ones becomes special, its shapes copied as
+  # special wires, so that the router takes them as fixed. The session
+  # reads the DEF: loaded from the .odb, the held nets keep the guides of
+  # the release's route and the router stops on them (DRT-0155, DRT-0218).
+  read_physical_views
+  read_def $trial_dir/1_change.def
+  set block [ord::get_db_block]
+  set touched [read_list $trial_dir/touched.txt]
+  set held 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $touched [$net getName]] >= 0} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set special [odb::dbSWire_create $net ROUTED]
+      set iterator [odb::dbWirePathItr]
+      $iterator begin $wire
+      set path [odb::dbWirePath]
+      set shape [odb::dbWirePathShape]
+      while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $shape]} {
+          set item [$shape cget -shape]
+          if {[$item isVia]} {
+            lassign [$item getViaXY] x y
+            set via [$item getTechVia]
+            set via [expr {$via ne "NULL" ? $via : [$item getVia]}]
+            odb::dbSBox_create $special $via $x $y NONE
+          } else {
+            odb::dbSBox_create $special [$item getTechLayer] [$item xMin] [$item yMin] [$item xMax] [$item yMax] NONE
+          }
+        }
+      }
+      odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+  }
+  puts "trial: $held nets held as special wires, [llength $touched] to route"
+
+  set_routing_layers -signal $min_routing_layer-$trial_top_layer
+  global_route -allow_congestion -verbose
+  set start [clock seconds]
+  detailed_route -output_drc $trial_dir/2_route_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "trial: detailed route of the touched nets took [expr {[clock seconds] - $start}] s and left $violations violations"
+  write_def $trial_dir/2_route.def
+  if {$violations != 0} {
+    error "trial: detailed route left $violations violations, see $trial_dir/2_route_drc.rpt"
+  }
+}
+
+if {$step eq "final"} {
+  # Final database from the spliced DEF
+  # Only the touched nets' wiring comes from the scratch route. Every other
+  # wire is the patched DEF's, written from the start database.
+  read_physical_views
+  read_def $trial_dir/3_spliced.def
+  set block [ord::get_db_block]
+  foreach name [read_list $trial_dir/dont_touch.txt] {
+    if {$name ne ""} {
+      [$block findInst $name] setDoNotTouch 1
+    }
+  }
+  if {[file exists $trial_dir/dont_touch_nets.txt]} {
+    foreach name [read_list $trial_dir/dont_touch_nets.txt] {
+      if {$name ne ""} {
+        [$block findNet $name] setDoNotTouch 1
+      }
+    }
+  }
+  foreach name [read_list $trial_dir/touched.txt] {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "trial: $name has no wire after the splice"
+    }
+  }
+  write_db $trial_dir/6_trial.odb
+  write_def $trial_dir/6_trial.def
+  set physical_cells {}
+  foreach master {TAPCELL FILLER FILLERxp5} {
+    foreach vt $cell_vts {
+      lappend physical_cells ${master}_ASAP7_75t_$vt
+    }
+  }
+  write_verilog -remove_cells $physical_cells $trial_dir/6_trial.v
+
+  # GDS, as the final stage streams it
+  set lefs [list $tech_lef]
+  foreach vt $cell_vts {
+    lappend lefs [dict get $cell_lefs $vt]
+  }
+  foreach name $used_macros($level) {
+    lappend lefs [macro_view $name lef]
+  }
+  set gds_files {}
+  foreach vt $cell_vts {
+    lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+  }
+  if {$level eq "mir_top"} {
+    lappend lefs [part_view ss lef]
+    lappend gds_files $build_root/mir_part/6_final.gds
+  }
+  exec klayout -zz \
+    -rd design=$level \
+    -rd def_file=$trial_dir/6_trial.def \
+    -rd lef_files=[join $lefs " "] \
+    -rd gds_files=[join $gds_files " "] \
+    -rd template=$platform_dir/KLayout/asap7.lyt \
+    -rd tech_copy=$trial_dir/klayout_$level.lyt \
+    -rd {allow_empty=^fake(ram|regfile).*} \
+    -rd out_file=$trial_dir/6_trial.gds \
+    -r $flow_root/flow/stream_gds.py >@ stdout 2>@ stderr
+  puts "trial: wrote $trial_dir/6_trial.odb, .def, .v and .gds"
+}
