@@ -138,9 +138,13 @@ $(TOP)/5_4_eco_slew.spef: $(TOP)/5_4_eco_slew.odb ;
 $(TOP)/5_5_eco_slew.odb:
 	$(call stage,mir_top,eco_slew_again,5_5_eco_slew)
 $(eval $(call hashed,$(TOP)/5_5_eco_slew.odb,$(TOP)/5_4_eco_slew.odb $(TOP)/5_4_eco_slew.spef $(PART_VIEWS) flow/eco_slew.tcl flow/eco_slew_again.tcl $(FLOW_TOP)))
+$(TOP)/5_5_eco_slew.spef: $(TOP)/5_5_eco_slew.odb ;
+$(TOP)/5_6_eco_hold.odb:
+	$(call stage,mir_top,eco_hold,5_6_eco_hold)
+$(eval $(call hashed,$(TOP)/5_6_eco_hold.odb,$(TOP)/5_5_eco_slew.odb $(TOP)/5_5_eco_slew.spef $(PART_VIEWS) flow/eco_slew.tcl flow/eco_hold.tcl $(FLOW_TOP)))
 $(TOP)/6_final.odb:
-	mkdir -p $(TOP)/logs && FINAL_SOURCE=5_5_eco_slew LEVEL=mir_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log > /dev/null
-$(eval $(call hashed,$(TOP)/6_final.odb,$(TOP)/5_5_eco_slew.odb $(PART_VIEWS) $(PART)/6_final.lef $(PART)/6_final.gds flow/final.tcl flow/stream_gds.py $(FLOW_TOP)))
+	mkdir -p $(TOP)/logs && FINAL_SOURCE=5_6_eco_hold LEVEL=mir_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log > /dev/null
+$(eval $(call hashed,$(TOP)/6_final.odb,$(TOP)/5_6_eco_hold.odb $(PART_VIEWS) $(PART)/6_final.lef $(PART)/6_final.gds flow/final.tcl flow/stream_gds.py $(FLOW_TOP)))
 $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc: $(TOP)/6_final.odb ;
 
 SCAN_TOP_DB := $(TOP)/3_place.odb
