@@ -14,6 +14,12 @@ set block [ord::get_db_block]
 foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/5_route.spef
 }
+# The port budgets follow the mean clock arrival at the port registers when
+# the constraints are read (at_mean_arrival), and load_stage reads them with
+# ideal clocks and no parasitics. They are read again here, with the tree
+# propagated on the extracted wires, as sign-off reads them.
+read_constraints
+set_propagated_clock [all_clocks]
 report_corner_slacks 5_3_eco_before
 
 # Nets and cells before the repair

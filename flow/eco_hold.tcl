@@ -6,7 +6,7 @@
 # hold margin and its repeaters named apart.
 set source [open [file join [file dirname [info script]] eco_slew.tcl]]
 set script [string map {
-  "report_corner_slacks 5_4_eco_slew_before" "read_constraints\nset_propagated_clock \[all_clocks\]\nreport_corner_slacks 5_6_eco_hold_before"
+  "report_corner_slacks 5_4_eco_slew_before" "report_corner_slacks 5_6_eco_hold_before"
   "-hold_margin 3" "-hold_margin 8"
   5_4_eco_slew 5_6_eco_hold
   5_3_eco 5_5_eco_slew

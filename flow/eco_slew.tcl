@@ -247,6 +247,13 @@ proc add_repeater {iterm name} {
 foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/5_3_eco.spef
 }
+# The port budgets follow the mean clock arrival at the port registers when
+# the constraints are read, so they are read again on the extracted wires
+# with the tree propagated (on clean-22's top, mirror0_credit to
+# u_queue0.outstanding[7] read +286.9 ps at SS without this, -4.9 ps with
+# it, and sign-off -5.2 ps).
+read_constraints
+set_propagated_clock [all_clocks]
 report_corner_slacks 5_4_eco_slew_before
 
 # Wires as routed, to find the neighbours of the nets that the repair frees
