@@ -223,6 +223,30 @@ if {$step eq "route"} {
   }
   puts "trial: $held nets held as special wires, [llength $touched] to route"
 
+  # Keep-outs from the checks of earlier passes
+  # The router does not check a routed wire's corner against a special
+  # wire: on release 1.2's partition the first pass left two
+  # LEF58_CORNERSPACING markers (20 nm corner to corner on M2 and M3)
+  # between touched nets and held ones, which the router's checker finds
+  # once the held nets are ordinary nets again (final step). Each such
+  # marker becomes a routing obstruction on its layer here, 20 nm larger on
+  # every side, so that the touched net's wire keeps out of it.
+  set tech [ord::get_db_tech]
+  set keepouts 0
+  if {[file exists $trial_dir/keepouts.txt]} {
+    set grow [ord::microns_to_dbu 0.02]
+    foreach line [read_list $trial_dir/keepouts.txt] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line layer x1 y1 x2 y2
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]
+      incr keepouts
+    }
+  }
+  puts "trial: $keepouts keep-outs from earlier passes"
+
   set_routing_layers -signal $min_routing_layer-$trial_top_layer
   global_route -allow_congestion -verbose
   set start [clock seconds]
@@ -261,6 +285,63 @@ if {$step eq "final"} {
   }
   write_db $trial_dir/6_trial.odb
   write_def $trial_dir/6_trial.def
+
+  # The router's checker on the touched nets, with every net ordinary again
+  # Markers that name a touched net are added to keepouts.txt for the next
+  # route pass (route step), and new.txt tells the make rule to route again.
+  set touched [read_list $trial_dir/touched.txt]
+  set xs {}
+  set ys {}
+  foreach name $touched {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin [[$block findNet $name] getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+  }
+  set margin [ord::microns_to_dbu 1.0]
+  set x1 [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+  set y1 [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+  set x2 [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+  set y2 [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+  drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $trial_dir/4_check.rpt
+  set in [open $trial_dir/4_check.rpt]
+  set report [read $in]
+  close $in
+  set found {}
+  foreach {-> type sources x1 y1 x2 y2 layer} [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
+    set ours 0
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name] && [lsearch -exact $touched [string map {\\ {}} $name]] >= 0} {
+        set ours 1
+      }
+    }
+    if {$ours} {
+      lappend found [list $layer [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+      puts "trial: marker $type on $layer at ($x1, $y1) - ($x2, $y2): $sources"
+    }
+  }
+  set markers [regexp -all {violation type:} $report]
+  set parsed [regexp -all {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = \([-\d.]+, [-\d.]+\) - \([-\d.]+, [-\d.]+\) on Layer \S+} $report]
+  if {$markers != $parsed} {
+    error "trial: read $parsed of $markers markers in $trial_dir/4_check.rpt"
+  }
+  puts "trial: the router's checker found $markers markers around the touched nets"
+
+  set keepouts {}
+  if {[file exists $trial_dir/keepouts.txt]} {
+    set keepouts [read_list $trial_dir/keepouts.txt]
+  }
+  write_list $trial_dir/keepouts.txt [concat $keepouts $found]
+  write_list $trial_dir/new.txt $found
+  puts "trial: the router's checker found [llength $found] markers on the touched nets"
   set physical_cells {}
   foreach master {TAPCELL FILLER FILLERxp5} {
     foreach vt $cell_vts {

@@ -14,27 +14,33 @@ TRIAL_FLOW := eco/spare_trial.tcl flow/config.tcl flow/common.tcl $(PLATFORM)
 TRIAL_VIEWS_mir_part :=
 TRIAL_VIEWS_mir_top := $(PART)/mir_part.lef $(PART)/mir_part_ss.lib $(PART)/6_final.gds
 
-# One step: $(call trial_step,LEVEL,STEP)
+# One step: $(call trial_step,LEVEL,STEP,LOG)
 trial_step = mkdir -p $(BUILD)/$(1)/trial/logs && LEVEL=$(1) TRIAL_STEP=$(2) TRIAL_NET='$(TRIAL_NET_$(1))' THREADS=$(TRIAL_THREADS) \
-	$(TRIAL_OPENROAD) eco/spare_trial.tcl 2>&1 | tee $(BUILD)/$(1)/trial/logs/$(2).log > /dev/null
+	$(TRIAL_OPENROAD) eco/spare_trial.tcl 2>&1 | tee $(BUILD)/$(1)/trial/logs/$(3).log > /dev/null
+
+# Route, splice and final step, in up to TRIAL_PASSES passes: the final
+# step runs the router's checker on the touched nets, and each marker that
+# it finds becomes a keep-out of the next pass's route (eco/spare_trial.tcl).
+TRIAL_PASSES := 4
 
 define trial
 $(BUILD)/$(1)/trial/1_change.odb:
-	$(call trial_step,$(1),change)
+	$(call trial_step,$(1),change,change)
 $(call hashed,$(BUILD)/$(1)/trial/1_change.odb,$(BUILD)/$(1)/6_final.odb $(TRIAL_VIEWS_$(1)) $(TRIAL_FLOW))
 $(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/touched.txt: $(BUILD)/$(1)/trial/1_change.odb ;
 
-$(BUILD)/$(1)/trial/2_route.def:
-	$(call trial_step,$(1),route)
-$(call hashed,$(BUILD)/$(1)/trial/2_route.def,$(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/touched.txt $(TRIAL_VIEWS_$(1)) $(TRIAL_FLOW))
-
-$(BUILD)/$(1)/trial/3_spliced.def:
-	python3 eco/def_splice.py $(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/2_route.def $(BUILD)/$(1)/trial/touched.txt $$@
-$(call hashed,$(BUILD)/$(1)/trial/3_spliced.def,$(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/2_route.def $(BUILD)/$(1)/trial/touched.txt eco/def_splice.py)
-
 $(BUILD)/$(1)/trial/6_trial.odb:
-	$(call trial_step,$(1),final)
-$(call hashed,$(BUILD)/$(1)/trial/6_trial.odb,$(BUILD)/$(1)/trial/3_spliced.def $(TRIAL_VIEWS_$(1)) flow/stream_gds.py $(TRIAL_FLOW))
+	rm -f $(BUILD)/$(1)/trial/keepouts.txt $(BUILD)/$(1)/trial/new.txt
+	for pass in $$$$(seq $(TRIAL_PASSES)); do \
+	  $(call trial_step,$(1),route,route_$$$$pass) || exit 1; \
+	  python3 eco/def_splice.py $(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/2_route.def $(BUILD)/$(1)/trial/touched.txt \
+	    $(BUILD)/$(1)/trial/3_spliced.def || exit 1; \
+	  $(call trial_step,$(1),final,final_$$$$pass) || exit 1; \
+	  if ! grep -q . $(BUILD)/$(1)/trial/new.txt; then echo "trial: clean after pass $$$$pass"; exit 0; fi; \
+	done; \
+	echo "trial: the router's checker still finds markers on the touched nets after $(TRIAL_PASSES) passes"; \
+	rm -f $$@; exit 1
+$(call hashed,$(BUILD)/$(1)/trial/6_trial.odb,$(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/touched.txt $(TRIAL_VIEWS_$(1)) eco/def_splice.py flow/stream_gds.py $(TRIAL_FLOW))
 $(BUILD)/$(1)/trial/6_trial.def $(BUILD)/$(1)/trial/6_trial.v $(BUILD)/$(1)/trial/6_trial.gds: $(BUILD)/$(1)/trial/6_trial.odb ;
 endef
 $(foreach level,mir_part mir_top,$(eval $(call trial,$(level))))
