@@ -327,7 +327,10 @@ stage. Clock gates are explicit in the RTL behind ``mir_clock_gate``, which
 wraps the kit's ICG cell with its test enable on ``scan_en``. In test mode
 the reset synchronizers take the pin directly. The scan ports stand in the
 RTL with their outputs tied low until the flow stitches the chains after
-global placement, by location.
+global placement, by location. From release 1.2 the spare flops are in
+their domain's chains too (section Spare cells below): in clean-23 the
+partition's chains hold 729 to 731 flops and the top's 751 to 754 on
+``clk`` and 100 on ``reg_clk``.
 
 Spare cells
 -----------
@@ -381,6 +384,23 @@ islands cover it. They stand along each edge with ports, most of a reach
 past the first port left uncovered, and then at the farthest cell or free row
 along the west, east and south edges until every point is within 27 um.
 That leaves 3 um of the 30 um goal to legalization and later repair.
+
+A metal-only fix reaches a spare from the routed final database. The fix
+lifts dont_touch from the spare and its tie net, moves the spare's inputs
+off the tie net into the logic and wires its output to the loads, and
+destroys the wires of every net whose pins changed, the tie net included.
+Only those nets are routed again, in a session read from the DEF in which
+every other net is held as special wires, so that no other wire can move,
+and their new routing is spliced back into the DEF (``eco/spare_trial.tcl``,
+``make trial-part`` and ``make trial-top``). The router does not check a
+routed wire's corner against a special wire, so the router's checker then
+runs around the touched nets with every net ordinary again, and each marker
+on a touched net becomes a routing obstruction of another route pass. The
+sign-off command's frozen
+check then compares the layout with the release's, with the base layers and
+every untouched metal and via layer kept. The trial in runs/spare_trial.rst
+did this on release 1.2's layout with two spare inverters in one control
+net.
 
 Two figures are checked on the final databases of both levels (and on the
 placed partition in CI) by scripts/spare_coverage.tcl: every logic cell lies
@@ -553,6 +573,10 @@ Release      Commit   Run date   Sign-off
                                  rebuilt release 1.0 and put the register port ECO
                                  on its top, then ``signoff run --release``;
                                  SIGNOFF PASS ``mir_part`` and ``mir_top``
+1.2          (none)   2026-12-23 not released. clean-23 (``make signoff`` of a1cc155):
+                                 SIGNOFF PASS ``mir_part`` in its sign-off and
+                                 release runs; the top has not reached its final
+                                 stage
 ============ ======== ========== ===================================================
 
 Release 1.0 is the RTL of the freeze above with the flow of commit 34b3405.
@@ -563,4 +587,10 @@ Release 1.1 changes the register port after the freeze (the Graffias-MIR
 interface, section Resets; design review row C5). Its partition is release
 1.0's, and its top is release 1.0's final top with the ECO of ``eco/``
 (doc/eco_1_1.rst). ``make release-1.0`` still builds release 1.0 from its
-commit, and ``make signoff`` builds release 1.1 on it.
+commit, and ``make signoff`` built release 1.1 on it at a6dd997.
+
+Release 1.2 is release 1.1's RTL laid out again at both levels with spare
+cell islands (section Spare cells). From its first commits ``make
+signoff`` runs the full flow at both levels, and ``make release-1.1``
+rebuilds release 1.1 from commit a6dd997 and checks its final databases
+against ``eco/release_1.1.sha256``.

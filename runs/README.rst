@@ -150,3 +150,14 @@ The records of the runs that decided something are in this folder:
   eco-6 and the first sign-off preview of release 1.1, and clean-21.
 - ``handoff_reading.rst``: one reading of the hand-off views as chip
   integration would read them.
+- ``shift_endpoints.rst``: the endpoints that shift mode left unconstrained,
+  by class, before and after the shift constraints hold the scan enable
+  pins of the scan flops.
+- ``slew_eco_route.rst``: the slew ECO's route with the neighbouring nets
+  freed (slew-21) and the probes pa-1 and pa-2 for pins without an access
+  point.
+- ``spare_trial.rst``: the trial metal-only changes trial-1 to trial-6
+  from spare cells, with the route of the touched nets only.
+- ``release_1_2.rst``: the spare islands on release 1.0's placements,
+  release 1.1 rebuilt from its commit (rebuild-2), clean-22 and its
+  continuations, and clean-23, the release 1.2 build.

@@ -29,6 +29,12 @@ splice     ``eco/def_splice.py`` puts the routed entries of the touched
 final      The spliced DEF is read with the kit's LEFs and the dont_touch
            flags of cells and nets come back. The database, DEF, netlist
            and GDS (through ``flow/stream_gds.py``) are written.
+check      Still in the final step, the router's checker runs on a box
+           1 um around the touched nets' wires, with every net ordinary
+           again. Each marker that names a touched net becomes a routing
+           obstruction, 20 nm larger on each side, in the next pass of
+           route, splice and final. make runs up to four passes and fails
+           if markers on touched nets remain.
 ========== ================================================================
 
 The sign-off command then runs its ``frozen`` check against the untouched
@@ -41,8 +47,12 @@ reach M4 on dev-12b's partition and on the top.
 Databases
 ---------
 
-Run trial-3 is on dev-12b's partition, a release 1.2 layout with 29
-islands (580 spare cells). dev-12b had no top yet. Runs trial-1 and trial-2
+Run trial-3 is on dev-12b's partition, a copy of clean-22's final
+partition (release 1.2, 29 islands, 580 spare cells), made while clean-22
+was still building its top. Run trial-4 is ``make trial-part`` on
+clean-22's final partition, and runs trial-5 and trial-6 are ``make
+trial-part`` and ``make trial-top`` on clean-23's final databases, the
+release 1.2 build (section Release 1.2 below). Runs trial-1 and trial-2
 are on fixtures made by ``eco/spare_fixture.tcl``, which were used to
 develop the scripts before dev-12b existed. Each fixture adds one island to
 a routed release 1.1 level of clean-21: three INVx1, two NAND2x1, one
@@ -89,6 +99,72 @@ The ``rtl`` check compared with ``scan_en`` low and left the scan outputs
 out. On the partition 74 of 18,183 compare points (75 of 18,222 on
 dev-12b), bits of ``u_eg.product`` and ``u_eg.s4_product_high``, rest on
 20,000 random cycles and not on a proof.
+
+Release 1.2
+-----------
+
+Trial-4 ran ``make trial-part`` (commit 9cf2fb9) on clean-22's final
+partition: the same net and spares as trial-3, 4 nets rerouted, 0 cells
+moved, M1 to M4 and V1 to V3 changed, 0 violations from the router and 17 s
+of detailed route, 48 s in all. Sign-off's ``frozen`` (16 of 16), ``lvs``
+and ``rtl`` checks passed, but its ``routing`` check failed on two corner
+spacing markers between a rerouted net and a held one::
+
+    Corner Spacing M2: _27117_ and spare_13_low_0
+    Corner Spacing M3: _04097_ and spare_13_inv_0_y
+
+The router's checker, run on the scratch route's DEF in which the held nets
+are special, reported no marker at all, and on the trial's final database,
+with every net ordinary again, the same two (and the false markers at its
+tiles' edges that the bare checker also gives on the untouched database).
+The route against held special wires does not check a routed corner
+against a special wire. Commit 3f3b2d9 therefore runs the router's checker
+around the touched nets in the final step and turns each marker on a
+touched net into a routing obstruction of another route pass. A first try
+instead gave the touched nets a non-default rule with twice the spacing on
+M2 to M4; its route was still at 10 to 12 violations after 20 iterations
+and was stopped.
+
+Trial-5 is ``make trial-part`` of commit 3f3b2d9 on clean-23's final
+partition, at 2 threads. The partition's layout around the net is
+clean-22's, so the change and its first pass were the same:
+
+=============================== ==========================================
+Figure                          trial-5
+=============================== ==========================================
+Net                             ``u_ig.gen_ig_bucket.u_ig_bucket.write_enable``
+Spares used                     ``spare_13_inv_1``, ``spare_13_inv_0``, 12.6 um
+                                from the driver
+nets_rerouted                   4 (the net, the tie net ``spare_13_low_0``,
+                                ``spare_13_inv_1_y``, ``spare_13_inv_0_y``)
+cells_moved                     0 (no cell added, removed or resized)
+Nets held as special wires      33,925
+Passes                          2: the checker found the two markers above
+                                after the first, none after the second
+Route violations                0 from the router in both passes; 0 markers
+                                on the touched nets after the second;
+                                sign-off ``routing`` 6 of 6 passed
+Layers changed                  M1, V1, M2, V2, M3, V3, M4
+Detailed route (s)              24 and 22
+Whole trial, make               1 min 58 s
+frozen                          pass, 16 of 16 (ports, pins, pin order,
+                                outline, base layers, clock tree, V4 to M9)
+lvs, rtl                        pass, 7 of 7 each
+=============================== ==========================================
+
+The layers changed come from a second ``frozen`` run with every layer
+listed, which names only the four touched nets on M1 to M4 and V1 to V3,
+for example::
+
+    fail layer/M1: 4 changes: spare_13_inv_0_y (VIA12 new at 21.519 114.399), spare_13_inv_1_y (VIA12 new at 29.385 118.575), spare_13_low_0 (VIA12 new at 29.673 119.025), u_ig.gen_ig_bucket.u_ig_bucket.write_enable (VIA12 gone from 21.519 114.25...
+
+The ``rtl`` check again compared with ``scan_en`` low, the scan outputs
+left out, and 75 of 18,222 compare points on 20,000 random cycles.
+
+Trial-6, the same change on release 1.2's final top (``make trial-top``),
+was not run: no build of release 1.2 has reached a final top (runs/
+release_1_2.rst, section Clean-23). The top's trial so far is trial-2, on
+a fixture from release 1.1's top, before the checker pass existed.
 
 Timing of trial-3
 -----------------
@@ -174,21 +250,21 @@ The change step stopped as intended on a clock net
 (``clknet_6_14__leaf_clk_regs``, "is in the clock network"), on a tie net
 (``_27598_``, "is a tie net"), on ``scan_en`` and on the island's own tie
 net (too many loads). The splicer stopped on a net that the routed DEF
-does not hold. The stop on route violations and the check that every
+does not hold. The checker pass found the two markers of trial-4 on
+trial-5's first pass, and the route was repeated. The stop on route
+violations, the stop when markers remain after four passes, the stop on
+a checker report with a line it cannot read, and the check that every
 touched net has a wire after the splice have not been seen to fail, since
 no bad input for them was made.
 
 Not checked
 -----------
 
-trial-1 and trial-2 were not timed, and the timing of trial-3 is not part
-of the make targets. The sign-off ``routing`` check was started on
-trial-3 and stopped, since it runs its checker with four threads and the
-trial is held to two. It and the
-``drc``, ``lvs`` and ``equiv`` checks were not run on the trials, so the
-route violation count above is the detailed router's own, on the touched
-nets against the held wires. The shapes of the held nets are copied from
-the router's wire paths. Whether those include the small patches that the
-router adds was not checked, so a spacing error to a patch next to a new
-wire would not show in that count. Spare flops were not exercised, and the
+trial-1, trial-2, trial-4 and trial-5 were not timed, and the timing of
+trial-3 is not part of the make targets. The sign-off ``routing`` and
+``lvs`` checks ran on trial-4 and trial-5 only, and ``drc`` on no trial.
+The held nets' shapes are copied from the router's wire paths; the
+router's checker on trial-5's final database found no marker on a touched
+net, so no spacing error to a held net's patch showed there, but
+patches were not checked as such. Spare flops were not exercised, and the
 trial has not run on a release 1.2 top.

@@ -1,0 +1,201 @@
+Release 1.2: spare islands in a new layout
+==========================================
+
+Release 1.2 is release 1.1's RTL laid out again at both levels by the full
+flow, with spare islands placed after global placement (doc/plan.rst,
+section Spare cells). The outlines, pin edges, channels, clocks, modes and
+targets are those of release 1.0.
+
+Islands on release 1.0's placements
+-----------------------------------
+
+The stage was first tried on release 1.0's global placements (the
+partition's RTL is the same in 1.1 and 1.2), then through scan and
+placement. Three things changed on the way:
+
+* ``global_connect`` leaves dont_touch cells out (ODB-0383), so the first
+  placement stopped with 1,044 unconnected supply pins. The stage now
+  connects the supplies before it marks the gates dont_touch.
+* At the top, with one full island for each 1.5% of a fence's cells and
+  small islands only for the ports, the spares took 4.2% of the cells at
+  global placement, and five repeaters that repair strings up the west and
+  east edges and along the south margin were 42 to 68 um from every island.
+  The top now has full islands only in its fences and small ones outside,
+  which also cover the free rows within 10 um of those three edges.
+* An island anchored next to a fence had some of its cells joined to the
+  fence by legalization. Islands outside the fences are moved clear of them.
+
+==================== ============ ============= ===================== ================
+Trial                Level        Islands       Farthest cell, placed Share, placed
+==================== ============ ============= ===================== ================
+first                partition    29 full       14.1 um               1.47%
+first                top          33 (4 full)   68.1 um (5 beyond 30) 2.28%
+last                 top          36 (4 full)   26.8 um               2.20%
+==================== ============ ============= ===================== ================
+
+The top's cells grew by 22% from placement to global route in release 1.0,
+so the share at placement is above the final one.
+
+Release 1.1 rebuilt (rebuild-2)
+-------------------------------
+
+``make release-1.1 THREADS=6`` (commit 5c62aef) checked commit a6dd997
+out into ``build/releases/1.1`` at 21:19 and built it there with its own
+make, beside the other work of the day. That make rebuilt release 1.0 from
+its commit first, whose final databases matched release 1.0's checksums at
+23:09, and then put the register port ECO on its top. Both final databases
+matched ``eco/release_1.1.sha256``, the two database lines of clean-21's
+hand-off manifest:
+
+::
+
+    cd build/releases/1.1/build && sha256sum -c /work/main/eco/release_1.1.sha256
+    mir_part/6_final.odb: OK
+    mir_top/6_final.odb: OK
+
+It took 2 h 09 min at 6 threads. Clean-21 built the same databases at 8
+threads, so the thread count did not change them here.
+
+Clean-22
+--------
+
+Clean-22 is ``make signoff`` from a clean clone of commit d2281b1, started
+at 22:27 at 8 threads. While the partition was being routed the clone was
+moved forward to b052f6e (22:49) and a9f6332 (22:52). Those commits change
+the shift constraints, the top's testbench, the slew ECO stage, scripts,
+documents and records. None of them is read by a stage that had run, and
+the stages' content stamps hash only the functional constraints.
+
+The partition came through every stage as planned: 29 islands, no
+route violation, setup +24.1 ps at SS and hold +6.9 ps at FF on the final
+stage's extraction. ``signoff run`` of the partition passed every check
+(28, with the lock not compared because the clone's folder had no lock
+beside it; a copy of the same run in another clone gave the same).
+
+At the top, global route ended with no overflow, setup +11.0 ps and hold
++12.0 ps. The timing ECO's full reroute then left hold at -7.1 ps at FF
+and 40 scan enable pins above 288 ps on its extraction, so the slew ECO
+changed 310 cells (sizing, one repeater, hold buffers). Its route freed
+614 nets of the changed cells and 5,850 neighbouring nets, 282 of them
+clock nets, and came out clean in 20.5 minutes:
+
+::
+
+    eco_slew: 310 cells added or resized
+    eco_slew: 614 nets of the changed cells to reroute
+    eco_slew: 5850 neighbouring nets to reroute (282 of them clock nets)
+    eco_slew: detailed route took 20.5 min and left 0 violations (-1: it stopped)
+
+No stage fell back. The new wires, though, moved slews and clock arrivals,
+and a sign-off run of the final top (electrical, slack and clocks only,
+from another clone) failed:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 10 pins over; worst u_queue0.buffer[105]$_DFF_P_/SE 0.3255 ns (at most 0.32)
+    FAIL  slack        39 of 42 items passed
+            fail setup/func/SS: -0.005225 ns (at least 0), mirror0_credit to u_queue0.outstanding[7]$_SDFF_PN0_/D
+            fail hold/func/FF: -0.002821 ns (at least 0), u_part3/desc_eg_data[37] to u_skid_eg3.entry0[37]$_DFF_P_/D
+
+The flow had seen the setup path at +286.9 ps. Its port budgets follow the
+mean clock arrival at the port registers when the constraints are read,
+and every stage reads them before it propagates the clocks and reads the
+parasitics. With the constraints read again afterwards the same session
+gave -4.9 ps. The earlier ECO stages timed port paths the same way.
+
+``make signoff`` was stopped during the top's sign-off run (00:31). Commit
+284aefb adds stage ``5_5_eco_slew``: the slew ECO's script run once more
+on its own routed and extracted output, with the constraints read again
+before the repair. The slew ECO's own script did not change, so its
+stage stood. The build was continued in the same folder (clean-22b) with
+``make final-top handoff``, which ran only the new stage, the final stage
+and the hand-off views, and then with the sign-off runs and the project's
+checks as ``make signoff`` runs them. Clean-22 is therefore not one
+uninterrupted ``make signoff``.
+
+Clean-22b ran the new stage: it changed 36 cells, freed 2,978
+neighbouring nets (146 of them clock nets), routed clean in 18.2 minutes
+and left no pin above 288 ps and no setup miss, but hold at FF was -1.4 ps
+(TNS -3.6 ps). Commit 54cf222 added stage ``5_6_eco_hold``, the same
+script with an 8 ps hold margin, and clean-22c ran it with ``make
+final-top handoff``: 465 hold endpoints under 8 ps, 269 hold buffers, 272
+cells changed and 5,570 neighbouring nets freed (240 clock nets). Its
+detailed route was at 529 violations when the machine was replaced, and
+every build folder was lost with it. Clean-22 gave no final top and no
+verdict at the top.
+
+Clean-23
+--------
+
+Commit a1cc155 makes the timing ECO and the slew ECO read the constraints
+again once the parasitics are read and the clocks propagated, as the two
+later passes already did. Clean-23 is ``make signoff`` from a clean clone
+of that commit on the new machine, started at 01:36 at 8 threads, with
+the lock beside the clone. Nothing was moved forward during the build.
+
+The partition took 34 minutes to its final stage and views. Its timing
+ECO, now timing the ports as sign-off does, found no setup miss and 3 hold
+endpoints (3 hold buffers, 7 cells changed), and its route ended with no
+violation. Every chain holds 729 to 731 flops, the spare flops included.
+``scripts/spare_coverage.tcl`` on the final partition::
+
+    spare_coverage: fence none islands 29 logic_cells 33246 farthest_um 14.4 (hold3517) beyond_goal 0
+    spare_coverage: islands 29 spare_cells 580 spare_flops 58 spare_area_um2 65.5 cell_area_um2 4794.0 share_percent 1.37 farthest_um 14.4
+    spare_coverage: pass, mir_part
+
+While the top was being built, the partition's sign-off run (``signoff run
+signoff/mir_part.toml -j 5 --record``) and then its release run
+(``--release``) were started by hand in the clone, each with its own
+``--out``, on the final partition that ``make signoff`` had just written::
+
+    SIGNOFF PASS mir_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mir_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +24.1 ps at SS, hold +8.1 ps at FF (func and shift), clock slew
+51.5 ps at TT, port register skew 8.7 ps, static drop 0.450%, 33,826
+placed cells, 56.1 mW. The recorded row is in ``runs/signoff.csv``. The
+pin access probe (``scripts/probe_pin_access.tcl``, 2 threads) on the
+final partition found no pin without an access point::
+
+    probe_pin_access: 0 pins without an access point
+
+The top's islands: 37 (4 full, one in each fence, and 33 small outside
+them), 313 spare cells with 76 spare flops, 43.9 um2, 2.44% of the cells at
+placement and 1.74% at global route. Global route ended with no overflow,
+setup +6.9 ps at SS and hold +12.0 ps at FF. The coverage script on the
+global-route database failed the goal::
+
+    spare_coverage: fail: fence none: 3 logic cells beyond 30 um of an island, farthest 45.1 um (clkbuf_macro_u_encap1)
+
+The three are a macro clock buffer at the east encapsulation macro and
+two repeaters of global route's repair (``wire6518``, ``wire8828``), all in
+free rows of the strip that no island was placed to cover: the spares
+stage covered the placed cells, the ports and the free rows within 10 um
+of the west, east and south edges. Commit c1e84fb covers every free row
+outside the fences at the top. Its spares stage, run alone on clean-23's
+global placement, made 42 islands (38 small, 49.1 um2) and put the three
+cells' places 3.0 to 12.8 um from an island; no build has used it yet.
+
+The top's first detailed route, which only feeds the timing ECO's
+extraction and stops after 24 iterations, started at 02:22. Its
+iterations slowed from about 4 minutes to 8 to 16 minutes each, with one
+thread busy (cpu time 9:11 against 8:40 elapsed in the 19th), and it
+was at 162 violations after that iteration, by 04:09:
+
+::
+
+    Viol/Layer          M2     M3     V3     M4     V4     M5     M6
+    CutSpcTbl            0      0      7      0      5      0      0
+    EOL                  5      2      0      9      0      2      0
+    Metal Spacing        3     11      0      3      0      2      0
+    Short               14     11      0      4      0      1      1
+    eolKeepOut          24      9      0     34      0     12      3
+
+At that pace the first route, the timing ECO's reroute of every signal
+net, the slew ECO and its two passes, the final stage, the hand-off views
+and the top's sign-off runs could not end within the session, so
+``make signoff`` of clean-23 gave no verdict at the top, and the project's
+checks that read the final top (flat timing, targets, scan shift at the
+top, the hand-off SDC reading, spare coverage at the top, shift endpoints)
+did not run on release 1.2.

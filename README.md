@@ -13,18 +13,19 @@ pipeline, under the top `mir_top`, with 30 SRAM macros.
 
 The picture is the routed block of clean-19, release 1.0, with the
 partition's layout in its four places and the SRAMs drawn as outlines
-(`make picture`, a generated file). It was not drawn again for release 1.1,
-whose ECO added 35 cells in the register port's fence and moved none.
+(`make picture`, a generated file). Release 1.1's ECO added 35 cells in the
+register port's fence and moved none. Release 1.2 has no final top yet, so
+the picture with its spare islands marked has not been drawn.
 
 ## Targets and results
 
-Every figure of release 1.1 comes from clean-21, the `make signoff` build of
-commit a6dd997 from a clean clone, which rebuilt release 1.0 from its commit
-and put the register port ECO on its top: its sign-off runs, its release
-sign-off runs (`signoff run --release`), flat timing and the project's
-checks on its final databases. The partition is release 1.0's, byte for
-byte. Release 1.0's figures (clean-19) are in doc/eco_1_1.rst where they
-differ.
+The table gives release 1.1, the last signed-off release. Every figure
+comes from clean-21, the `make signoff` build of commit a6dd997 from a
+clean clone, which rebuilt release 1.0 from its commit and put the register
+port ECO on its top: its sign-off runs, its release sign-off runs (`signoff
+run --release`), flat timing and the project's checks on its final
+databases. Release 1.2's partition figures so far (clean-23) are under
+Status.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -54,86 +55,99 @@ differ.
 
 ## Status
 
-**Release 1.1** is release 1.0 with the register port fix of the
-Graffias-MIR interface, section Resets: after a register reset the first
-access is answered with its own data at any ratio of `clk` to `reg_clk`.
-It was put on release 1.0's signed-off top as an ECO (doc/eco_1_1.rst), and
-the partition is release 1.0's, byte for byte. Release 1.1 is commit
-a6dd997. Its `make signoff` from a clean clone (run clean-21, 2026-12-22,
-2 h 44 min at 8 threads) rebuilt release 1.0 with its manifest's checksums,
-put the ECO on its top, and gave **SIGNOFF PASS mir_part** (27 passed) and
-**SIGNOFF PASS mir_top** (29 passed, the frozen check against release 1.0's
-top and the equivalence checks against release 1.1's synthesis and RTL
-among them), recorded in `runs/signoff.csv`. Every project check passed:
-scan shift through all 37 chains at their new lengths, the four-state
-reset check, flat timing in every mode and corner, the targets script (34
-ok), the floorplan and withdrawn-shape checks, the macro map's refusal of
-the withdrawn shape and the reading of the hand-off SDC, each also on its
-bad input. `signoff run --release` then passed at both levels (mir_part 28
-passed, mir_top 30). The clone of clean-21 started at 810dccd and was moved
-forward to a6dd997 while release 1.0 was being rebuilt, before any stage of
-release 1.1 ran (runs/release_1_1.rst, section Clean-21). The pending list
-is empty. The top's hold at FF, release 1.0's thinnest figure at +1.4 ps,
-is +5.6 ps. The commits after a6dd997 change documents and run records
-only.
+**Release 1.2** (spare cell islands at both levels, a new layout of
+release 1.1's RTL) is **not released**: no build of it has reached a final
+top, so neither `make signoff` nor `signoff run --release` has passed at
+the top. The figures below come from clean-23, `make signoff` from a clean
+clone of commit a1cc155 started on 2026-12-23 at 01:36 at 8 threads
+(runs/release_1_2.rst), and from the trials on its databases.
 
-**Release 1.0** is commit 34b3405 (run clean-19, 2026-12-22, SIGNOFF PASS
-at both levels and in `signoff run --release`). Its commit builds it with
-its own make, and `make release-1.0` does that from this tree: it unpacks
-commit 34b3405 into `build/release-1.0`, builds its final databases there
-and checks them against the checksums of the release 1.0 hand-off
-manifest (`eco/release_1.0.sha256`). Rebuilt so on this machine, both
-matched (rebuild-1 in 88 min, and clean-21).
+- Partition: 29 islands of 16 gates, two scan flops and a tie cell (580
+  spare cells, 58 spare flops), 65.5 um2 or 1.37% of the cell area, every
+  logic cell within 14.4 um of an island (`scripts/spare_coverage.tcl` on
+  the final database: pass). It routed with no violation, and its
+  sign-off run gave **SIGNOFF PASS mir_part** (28 passed, lock compared,
+  recorded in `runs/signoff.csv`) and `signoff run --release` **SIGNOFF
+  PASS mir_part** (29 passed): setup +24.1 ps at SS, hold +8.1 ps at FF,
+  clock slew 51.5 ps, port register skew 8.7 ps, static drop 0.450%, 33,826
+  placed cells, 12,111 um2. The pin access probe found no pin without an
+  access point (rc 0). These runs were started by hand on the clone's
+  final partition while `make signoff` was still building the top, with
+  their own output folders; `make signoff` runs the same checks again
+  after the top.
+- Trial metal-only change on that partition (trial-5, `make trial-part`):
+  4 nets rerouted, 0 cells moved, M1 to M4 and V1 to V3 changed, two passes
+  (the router's checker found two corner spacing markers after the first),
+  1 min 58 s; sign-off's frozen (16 of 16, base layers and V4 up kept),
+  lvs, routing and rtl checks passed (runs/spare_trial.rst).
+- Top: 37 islands (4 full, 33 small), 43.9 um2 of spares, 2.44% of the
+  cell area at placement and 1.74% of the 2,521.1 um2 at global route,
+  which ended with no overflow, setup +6.9 ps at SS and hold +12.0 ps at
+  FF. Its first detailed route ran for over two hours, and the
+  session ended before the timing ECO, the slew passes, the final stage and
+  sign-off. The trial change on the top, the pin access probe of the final
+  top, the picture, flat timing and the project's checks on release 1.2's
+  final databases were therefore not run.
 
-Closed in release 1.1 (records in `runs/`):
-- the first register access after a register reset at any clock ratio:
-  the bench run `reg_reset_ratio` fails on release 1.0's RTL (seed 3, `clk`
-  14.3 ns: the identification read returned `0x0299F517`) and passes on
-  release 1.1's, on the RTL and on both netlists (runs/reg_reset_ratio.rst)
-- the two surviving top mutants: the settle counter's went with the code,
-  and the output queue's read enable stuck at 1 is caught by the queue
-  macro model's read check, which holds the property now written in the
-  interface specification; mutants 30 of 30 and 20 of 20
-  (runs/top_mutants.rst)
-- the hand-off SDC stands alone: written per mode from the final timing
-  session with the port budgets resolved, and read in sta with the sign-off
-  script hidden (`make handoff-sdc`, runs/handoff_reading.rst, section
-  Stand-alone SDC)
-- the cause of the failing ECO routes: the detailed router keeps every wire
-  of a net it was not given, so cells that grow or are added under released
-  wires cannot be reached; and it stops on one scan enable pin of the
-  routed top (DRT-1231) even with nothing changed (runs/release_1_1.rst)
+Closed for release 1.2 (records in `runs/`):
+- the spare cell plan (doc/plan.rst, section Spare cells; review rows S1
+  to S6) and the spares stage with its coverage script, which fails on
+  the partition with the west islands removed (`make check-spares-bad`,
+  in CI)
+- the slew ECO no longer falls back: it frees the nets near its changes
+  and fails when the route is not clean, or passes its input on when
+  nothing needs repair (runs/slew_eco_route.rst)
+- every ECO stage reads the constraints again on the extracted,
+  propagated tree, so that port paths are timed as sign-off times them
+  (clean-22's top read +286.9 ps where sign-off read -5.2 ps)
+- the trial metal-only change routes only the touched nets and now checks
+  them with the router's checker, since the route against held special
+  wires does not see corner spacing (runs/spare_trial.rst)
+- shift mode's unconstrained endpoints traced by class: 1,140 to 0 in the
+  partition and 2,597 to 5 at the top, the 5 explained in the shift
+  constraints (runs/shift_endpoints.rst, `make shift-endpoints`)
+- the flush echo's two guard terms reached with late synchronizer
+  resolution, and the top's mutants rerun, 30 of 30 and 20 of 20
+  (runs/flush_echo.rst, runs/top_mutants.rst)
+- release 1.1 rebuilt from its commit and matched its checksums
+  (rebuild-2; `make release-1.1`)
 
 Open:
-- the ECO's route frees every signal net and keeps the untouched clock
-  nets' wires. Routing only the touched nets, as planned, was tried four
-  ways and stuck at 200 to 580 violations in the register port's full
-  fence, so `nets_rerouted` is about 13,000 rather than a few dozen
-  (runs/release_1_1.rst)
-- the frozen table names the six new flops as well as the removed cells,
-  because the clock tree item counts new sinks
-- the slew ECO of the full flow (release 1.0's, FLOW=full) still routes only
-  its changed nets and falls back to its input when the route is not clean,
-  as in clean-19 and rebuild-1; release 1.1 does not run it, and it was
-  not changed
-- the DRT-1231 stop on `u_skid_ig1.entry1[17]/SE` is not understood beyond
-  what the probe showed; a route that frees that pin's net goes past it
-- two terms of the core's flush echo (`state == IDLE`, `~request_seen`)
-  are not reached by any simulation: the first is covered by the busy and
-  acknowledge guard, the second only matters when the two synchronizers
-  resolve one edge differently (runs/reg_reset_ratio.rst)
-- the hand-off SDC resolves the port budgets against the reference
-  registers that sign-off picks at SS; at TT and FF sign-off picks its own,
-  up to 5.9 ps apart on port paths at the top (runs/handoff_reading.rst)
-- shift mode leaves many endpoints unconstrained with both the
-  constraints and the hand-off SDC (1,140 in the partition, 2,597 at the
-  top), not traced
-- the block is 4 x 33,239 + 16,472 standard cells against the planned
-  96,000; most of the difference is logic (doc/plan.rst, section Size)
+- release 1.2's top: no final database, sign-off or release run. At this
+  machine's speed the top's two full detailed routes (the first route,
+  which only feeds the timing ECO's extraction, and the ECO's reroute of
+  every signal net) do not fit with the rest of `make signoff` in one
+  session; clean-22 was stopped at its top for the same reason and its
+  continuation was lost with the machine
+- the top's slew ECO and its two later passes have run only in clean-22's
+  continuations; the hold pass's route was not seen to end
+- the trial change on the top, the pin access probe of the routed 1.2
+  top, the picture with the islands, and the excerpts of the worst paths
+  at the top
+- the block is 4 x 33,826 placed cells in the partitions and 18,333 at
+  the top's global route against the planned 96,000; most of the
+  difference is logic (doc/plan.rst, section Size)
 - earlier items stand: the targets script's VSS figure (three digits of the
   log against sign-off's own), 36 against 32 unloaded drivers, Liberty
   VDD/VSS as plain pins, the top Liberty needs propagated clocks, capture
-  mode is not timed, and the crossing exceptions name whole clocks
+  mode is not timed, the crossing exceptions name whole clocks, and the
+  hand-off SDC resolves port budgets at SS only (runs/handoff_reading.rst)
+
+**Release 1.1** is commit a6dd997 (run clean-21, 2026-12-22, SIGNOFF PASS
+at both levels and in `signoff run --release`): release 1.0 with the
+register port fix of the Graffias-MIR interface, section Resets, put on
+release 1.0's signed-off top as an ECO (doc/eco_1_1.rst). `make
+release-1.1` checks that commit out into `build/releases/1.1`, builds it
+there with its own make (which rebuilds release 1.0 first) and checks its
+final databases against the checksums of its hand-off manifest
+(`eco/release_1.1.sha256`). Rebuilt so on 2026-12-22 (rebuild-2, 2 h 09
+min at 6 threads), both matched.
+
+**Release 1.0** is commit 34b3405 (run clean-19, 2026-12-22, SIGNOFF PASS
+at both levels and in `signoff run --release`). `make release-1.0` builds
+it the same way into `build/releases/1.0` and checks it against
+`eco/release_1.0.sha256`; both databases matched in rebuild-1, clean-21
+and rebuild-2.
 
 ## Tools
 
@@ -153,30 +167,35 @@ It runs the function checks of `signoff` at both levels (lock, design,
 bench, coverage, mutants), the flow of the partition through placement,
 the top's synthesis, `signoff run --early` at both levels, the Icarus
 four-state reset check, the scan shift simulation of the placed partition,
-the floorplan check and the withdrawn-shape check. Each project check is
-also run once on a bad input, where it must fail. It takes about 7 minutes
-on 15 cores.
+the flush echo probe with late synchronizer resolution, the spare coverage
+of the placed partition, the floorplan check and the withdrawn-shape check.
+Each project check is also run once on a bad input, where it must fail. It
+takes about 9 minutes on 15 cores.
 
-`make signoff` builds release 1.1 from an empty build folder: release 1.0
-from its commit (`make release-1.0`, checked against its checksums), the
-partition copied from it, the top's synthesis of this tree's RTL, and the
-register port ECO on release 1.0's final top (`make final-top`: netlist
-difference, netlist and placement, route, extraction, timing, final files
-and merged GDS, each a stage in `eco/` or `flow/`). It then builds the
-hand-off views, runs `signoff` on the partition and the top (recording
+`make signoff` builds release 1.2 from an empty build folder, at both
+levels from RTL (mk/full.mk): synthesis, floorplan and grid, global
+placement, the spare islands, the scan stitch, placement, clock tree,
+global and detailed route, extraction, the timing ECO and, at the top, the
+slew ECO and its two later passes (a second slew pass and a hold pass, each
+routing only its changed nets and their neighbours), then the final files
+and merged GDS. It then builds the hand-off
+views, runs `signoff` on the partition and the top (recording
 `runs/signoff.csv`), and the project's own checks: the floorplan and
 withdrawn-shape checks, the scan shift simulation through all 37 chains,
 the four-state reset check, flat timing in every mode and corner
 (`make flat-timing`), the targets script (`make check-targets`), the macro
-map's refusal of the withdrawn shape and the reading of the hand-off SDC
-(`make handoff-sdc`), each also on its bad input. It fails at the end with
-a list of what failed. It took 2 h 44 min at 8 threads in clean-21, 93 minutes
-of it for release 1.0.
+map's refusal of the withdrawn shape, the reading of the hand-off SDC
+(`make handoff-sdc`), the spare islands' coverage, area and hookup
+(`make check-spares`) and the shift mode's unconstrained endpoints
+(`make shift-endpoints`), each also on its bad input. It fails at the end
+with a list of what failed. No complete run of it on release 1.2 is on
+record yet: clean-23 built the partition in 34 minutes at 8 threads, and
+the top's first detailed route alone took over two hours.
 
-`FLOW=full` selects the flow that built release 1.0 from RTL at both levels
-(mk/full.mk); CI runs it up to the partition's placement and the top's
-synthesis. The release flow (the default, mk/release.mk) never runs the
-full flow's stages.
+`make release-1.0` and `make release-1.1` rebuild the earlier releases from
+their commits and check them against their checksums. `make trial-part`
+and `make trial-top` make the trial metal-only change on the final
+databases (runs/spare_trial.rst); they are not part of `make signoff`.
 
 `make handoff` writes, for both levels, GDS (the top's with the partitions
 merged in), LEF abstract, Liberty at SS, TT and FF (one corner a session,
@@ -193,16 +212,16 @@ Each stage is redone only when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes, release-change note, release 1.1 ECO note, macro map |
+| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes, release-change note, release 1.1 ECO note, macro map, layout picture |
 | `rtl/` | Verilog: `common/`, `part/` (the partition), `top/` |
 | `sim/` | behavioural models of the macros and the clock gate, for simulation |
 | `model/` | reference model used by the benches |
 | `tb/` | the partition and top benches |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
-| `mk/` | make rules of the release flow (release 1.0 rebuilt, the ECO), the full flow and the hand-off views |
-| `eco/` | the register port ECO of release 1.1: netlist difference, netlist and placement, route and timing stages, and release 1.0's checksums |
-| `scripts/` | CI, floorplan, withdrawn-shape, four-state, scan shift, flat timing, targets, macro map, size and picture scripts |
+| `mk/` | make rules of the full flow, the hand-off views, the earlier releases and the trial change |
+| `eco/` | checksums of releases 1.0 and 1.1, and the trial metal-only change |
+| `scripts/` | CI, floorplan, withdrawn-shape, four-state, scan shift, flush echo, flat timing, targets, spare coverage, shift endpoints, pin access probe, macro map, size and picture scripts |
 | `tests/` | inputs of the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `designs/` | design descriptions for `signoff` |
