@@ -131,12 +131,6 @@ set spare_coverage_goal 30.0
 # Room in each of the top's fences for its island
 set spare_fence_share 0.015
 set spare_edge_band 10.0
-# At the top every free row outside the fences and macros is covered too:
-# on clean-23's top, global route's repair put two repeaters (wire6518,
-# wire8828) and the tree a macro clock buffer (clkbuf_macro_u_encap1) in
-# free rows of the strip 35 to 45 um from any island.
-set spare_free_rows(mir_part) 0
-set spare_free_rows(mir_top) 1
 # Clocks of the spare flops, by fence ("none" for cells outside every fence)
 set spare_clocks(mir_part) {none clk}
 set spare_clocks(mir_top) {none clk output0 clk centre clk output1 clk corner {clk reg_clk}}

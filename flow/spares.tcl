@@ -61,10 +61,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Free rows: repair strings repeaters up the west and east edges of the
+# Edge rows: repair strings repeaters up the west and east edges of the
 # core and along the south margin, where global placement left no cell, so
-# the free rows within spare_edge_band of those edges (at the top, every
-# free row outside the fences and macros, spare_free_rows) are covered too,
+# the free rows within spare_edge_band of those edges are covered too,
 # every 8 um along every fifteenth row
 set blocked {}
 foreach inst [$block getInsts] {
@@ -100,15 +99,14 @@ foreach row [$block getRows] {
     if {[inside $x $y $blocked]} {
       continue
     }
+    if {min($x - [um [$core xMin]], [um [$core xMax]] - $x, $y - [um [$core yMin]]) > $spare_edge_band} {
+      continue
+    }
     set fence none
     dict for {name boxes} $fence_boxes {
       if {[inside $x $y $boxes]} {
         set fence $name
       }
-    }
-    if {!($fence eq "none" && $spare_free_rows($level))
-        && min($x - [um [$core xMin]], [um [$core xMax]] - $x, $y - [um [$core yMin]]) > $spare_edge_band} {
-      continue
     }
     dict lappend row_points $fence [list $x $y]
   }
