@@ -92,6 +92,13 @@ eco-4     other nets marked altered      det. route n/a      n/a      n/a       
 eco-5     every signal net routed again  final      +17.0    0.0      +3.4      0        0     16,474    n/a
 eco-6     eco-5 with csr_ack's new logic final      +19.3    0.0      +5.6      0        0     16,472    n/a
 eco-6     as above                       sign-off   +13.4    0.0      +5.6      0        0     16,472    2,331
+clean-22  make signoff of d2281b1, part  final      +24.1    0.0      +6.9      0        0     n/a       n/a
+clean-22  as above, top                  global rt. +11.0    0.0      +12.0     0        n/a   n/a       n/a
+clean-22  top, slew ECO rerouted         sign-off   -5.2     n/a      -2.8      0        0     n/a       n/a
+clean-23  make signoff of a1cc155, part  sign-off   +24.1    0.0      +8.1      0        0     33,826    4,794
+clean-23  as above, top                  global rt. +6.9     0.0      +12.0     0        n/a   18,333    2,521
+clean-23  top, first route (2 h 26 min)  det. route n/a      n/a      n/a       0        40    n/a       n/a
+dev23     free rows covered, on clean-23 global rt. n/a      n/a      n/a       n/a      n/a   n/a       n/a
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -100,7 +107,10 @@ top-2 give 4 x 29,454 + 11,488 = 129,304 placed cells before the clock tree
 and hold buffers. Figures marked n/a were not kept from that run.
 
 From part-4 on the cell counts include the clock tree and the hold
-buffers, and leave out taps and fillers. Part-8 is the partition built again
+buffers, and leave out taps and fillers. Clean-22's top sign-off row is a
+run of the electrical, slack and clocks checks only, on its slew ECO's
+output. dev23 was stopped in its global route stage's hold repair
+(runs/release_1_2.rst). Part-8 is the partition built again
 with the scripts of top-5, whose changes leave the partition's own path as
 it was. It gave the same netlist, DEF and timing view as part-7, and its
 sign-off run the same figures.

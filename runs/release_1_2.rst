@@ -172,10 +172,23 @@ The three are a macro clock buffer at the east encapsulation macro and
 two repeaters of global route's repair (``wire6518``, ``wire8828``), all in
 free rows of the strip that no island was placed to cover: the spares
 stage covered the placed cells, the ports and the free rows within 10 um
-of the west, east and south edges. Commit c1e84fb covers every free row
-outside the fences at the top. Its spares stage, run alone on clean-23's
-global placement, made 42 islands (38 small, 49.1 um2) and put the three
-cells' places 3.0 to 12.8 um from an island; no build has used it yet.
+of the west, east and south edges. Commit c1e84fb made the top's spares
+stage cover every free row outside the fences. Its spares stage, run alone
+on clean-23's global placement, made 42 islands (38 small, 49.1 um2) and
+put the three cells' places 3.0 to 12.8 um from an island. Run dev23 (not
+a clean build) then built that top on clean-23's partition at 8 threads:
+placement and clock tree were as clean-23's (setup -3.5 ps, hold at FF
+-1.2 ps after the tree), but in the global route stage the hold repair
+stood at its first iteration for over 40 minutes::
+
+    [INFO RSZ-0046] Found 1643 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -53.178 | -8997.825 | spare_17_flop_0/SI
+
+``spare_17`` is one of the new islands, in the strip's free rows near the
+north edge at x 76.5 um. Clean-23's hold repair at the same point (1,808
+endpoints, worst -40.3 ps) took seconds. dev23 was stopped and commit
+5516ad5 takes c1e84fb back, so the top's coverage miss stays open. Why
+the repair stalled on that flop was not found.
 
 The top's first detailed route, which only feeds the timing ECO's
 extraction and stops after 24 iterations, started at 02:22. Its

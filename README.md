@@ -124,6 +124,12 @@ Open:
 - the trial change on the top, the pin access probe of the routed 1.2
   top, the picture with the islands, and the excerpts of the worst paths
   at the top
+- the top's spare coverage: on clean-23's global route three cells in
+  free rows of the strip (a macro clock buffer and two repair repeaters)
+  lie 35 to 45 um from an island, beyond the 30 um goal. Covering every
+  free row outside the fences fixed the distances but stalled the global
+  route stage's hold repair on a new island's spare flop (dev23), and was
+  taken back (runs/release_1_2.rst)
 - the block is 4 x 33,826 placed cells in the partitions and 18,333 at
   the top's global route against the planned 96,000; most of the
   difference is logic (doc/plan.rst, section Size)
