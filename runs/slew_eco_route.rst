@@ -129,7 +129,7 @@ with 2 when a pin has no access point, with 1 when a step stops for any
 other reason or a count is missing from the log, and with 0 otherwise.
 Its figures go to reports/probe_pin_access.txt.
 
-Two probes were run. Probe pa-1 read release 1.1's final top (clean-21's
+Four probes were run. Probe pa-1 read release 1.1's final top (clean-21's
 mir_top/6_final.odb) at 1 thread and took about half an hour. Probe pa-2
 read release 1.0's timing ECO database, the input of slew-21, at 3 threads
 with ``PROBE_STOPS=1``.
@@ -139,7 +139,16 @@ Probe    Database                     Pins (PA)   No access (PA)    Route stop  
 ======== ============================ =========== ================= ============================================ ====
 pa-1     release 1.1, 6_final.odb     50,700      0                 none, iteration 0 ended with 0 violations    0
 pa-2     release 1.0, 5_3_eco.odb     50,647      0                 ``u_skid_ig1.entry1[17]$_DFF_P_/SE`` at 80%  2
+pa-3     1.2 partition, 6_final.odb   119,814     0                 none, iteration 0 ended with 0 violations    0
+pa-4     1.2 top, 5_route.odb         54,515      0                 none, iteration 0 ended with 40 violations   0
 ======== ============================ =========== ================= ============================================ ====
+
+Probes pa-3 and pa-4 read release 1.2's databases of clean-23 at 2 and 4
+threads: the final partition, and the top's first detailed route (the
+input of its timing ECO, which ends with 40 violations for the ECO's
+reroute). No final top of release 1.2 existed to probe, so whether the
+routed 1.2 top has a pin that a route with nothing changed cannot reach is
+known only for its first route.
 
 ::
 

@@ -121,8 +121,9 @@ Open:
   continuation was lost with the machine
 - the top's slew ECO and its two later passes have run only in clean-22's
   continuations; the hold pass's route was not seen to end
-- the trial change on the top, the pin access probe of the routed 1.2
-  top, the picture with the islands, and the excerpts of the worst paths
+- the trial change on the top, the pin access probe of the final 1.2
+  top (the probe of its first route found no pin without an access point,
+  runs/slew_eco_route.rst), the picture with the islands, and the excerpts of the worst paths
   at the top
 - the top's spare coverage: on clean-23's global route three cells in
   free rows of the strip (a macro clock buffer and two repair repeaters)
