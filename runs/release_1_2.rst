@@ -205,6 +205,32 @@ was at 162 violations after that iteration, by 04:09:
     Short               14     11      0      4      0      1      1
     eolKeepOut          24      9      0     34      0     12      3
 
+The first route ended at 04:48 after 2 h 26 min with 40 violations, 39
+of them in one spot at the bottom of the output1 fence (x 219 to 226 um,
+y 153 to 168 um), just above partition u_part2's north edge, and one at
+the same place in the output0 fence. The two output fences are 9.7 um
+wide and 44 um tall, sized for 52% utilization. Their cells, measured in
+each stage's database by location (the bottom 12 um band is 116 um2):
+
+============== ============== ============== ============== ==============
+Stage          output0 fence  output0 bottom output1 fence  output1 bottom
+                              12 um                         12 um
+============== ============== ============== ============== ==============
+placement      54%            78%            54%            83%
+clock tree     64%            93%            65%            97%
+global route   67%            96%            69%            100%
+first route    67%            96%            69%            100%
+============== ============== ============== ============== ==============
+
+The logic next to the partitions' descriptor pins crowds the fences'
+bottom rows, and the tree's buffers and the repairs that join the fences
+(1,220 cells at the clock tree) fill them. That band is where the router's
+last iterations ran on one thread. No change was tried for it.
+
+The timing ECO (62 cells added or resized, 34 hold buffers) then started
+its reroute of every signal net but 866 of the 887 clock nets, and was at
+994 violations after 9 iterations at 05:26.
+
 At that pace the first route, the timing ECO's reroute of every signal
 net, the slew ECO and its two passes, the final stage, the hand-off views
 and the top's sign-off runs could not end within the session, so

@@ -118,7 +118,10 @@ Open:
   which only feeds the timing ECO's extraction, and the ECO's reroute of
   every signal net) do not fit with the rest of `make signoff` in one
   session; clean-22 was stopped at its top for the same reason and its
-  continuation was lost with the machine
+  continuation was lost with the machine; the first route's last violations sat in the output
+  fences' bottom 12 um, which are 96 to 100% full from global route on
+  (78 to 83% at placement), under the partitions' descriptor logic
+  (runs/release_1_2.rst, section Clean-23)
 - the top's slew ECO and its two later passes have run only in clean-22's
   continuations; the hold pass's route was not seen to end
 - the trial change on the top, the pin access probe of the final 1.2
