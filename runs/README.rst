@@ -99,6 +99,7 @@ clean-23  make signoff of a1cc155, part  sign-off   +24.1    0.0      +8.1      
 clean-23  as above, top                  global rt. +6.9     0.0      +12.0     0        n/a   18,333    2,521
 clean-23  top, first route (2 h 26 min)  det. route n/a      n/a      n/a       0        40    n/a       n/a
 dev23     free rows covered, on clean-23 global rt. n/a      n/a      n/a       n/a      n/a   n/a       n/a
+dev23b    fences at 42%, on clean-23     global rt. -13.1    -40.1    +10.4     0        n/a   17,397    2,447
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition

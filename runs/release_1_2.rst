@@ -225,7 +225,18 @@ first route    67%            96%            69%            100%
 The logic next to the partitions' descriptor pins crowds the fences'
 bottom rows, and the tree's buffers and the repairs that join the fences
 (1,220 cells at the clock tree) fill them. That band is where the router's
-last iterations ran on one thread. No change was tried for it.
+last iterations ran on one thread.
+
+Run dev23b (not a clean build, 6 threads) laid out clean-23's top again
+on its partition with the fences sized for 42% instead of 52%
+(``top_region_util``, a local edit that was not committed) and was judged
+at global route. The output fences grew to 525 and 528 um2. Their bottom
+12 um bands were 67 to 73% full at placement, 81 to 90% at the clock tree
+and 86 to 93% at global route, against clean-23's 78 to 83, 93 to 97 and
+96 to 100%; the centre fence's stayed at 99%. Global route had no overflow,
+but setup at SS was -13.1 ps (TNS -40.1 ps) against clean-23's +6.9 ps,
+and hold +10.4 ps at FF. The band stays nearly full and setup got worse,
+so the change was not taken; dev23b was not routed.
 
 The timing ECO (62 cells added or resized, 34 hold buffers) then started
 its reroute of every signal net but 866 of the 887 clock nets, and was at

@@ -120,7 +120,9 @@ Open:
   session; clean-22 was stopped at its top for the same reason and its
   continuation was lost with the machine; the first route's last violations sat in the output
   fences' bottom 12 um, which are 96 to 100% full from global route on
-  (78 to 83% at placement), under the partitions' descriptor logic
+  (78 to 83% at placement), under the partitions' descriptor logic;
+  fences sized for 42% instead of 52% (dev23b) left those rows 86 to 93%
+  full at global route and setup at -13.1 ps, and were not taken
   (runs/release_1_2.rst, section Clean-23)
 - the top's slew ECO and its two later passes have run only in clean-22's
   continuations; the hold pass's route was not seen to end
