@@ -160,6 +160,19 @@ final partition found no pin without an access point::
 
     probe_pin_access: 0 pins without an access point
 
+The worst paths of the partition's final stage (``reports/6_final_setup.txt``
+and ``6_final_hold.txt``, the flow's own extraction; sign-off gave +24.1 ps
+and +8.1 ps), in short::
+
+    Startpoint: u_ig.s3_sampled$_SDFF_PN0_   Endpoint: sampled_ig[31]$_SDFFE_PN0P_   max, SS
+      clock 223.4 at the launch flop, a carry chain of 15 OR gates, an XOR and an AND, arrival 1048.3
+      required 1072.5 (uncertainty -27.0, reconvergence pessimism +16.0, setup -24.4)
+      slack 24.1 (MET)
+
+    Startpoint: desc_ig_data[29]$_DFF_P_   Endpoint: u_ig.u_queue.entries[309]$_DFF_P_   min, FF
+      arrival 146.5, required 138.1 (uncertainty 8.0, hold 5.2)
+      slack 8.4 (MET)
+
 The top's islands: 37 (4 full, one in each fence, and 33 small outside
 them), 313 spare cells with 76 spare flops, 43.9 um2, 2.44% of the cells at
 placement and 1.74% at global route. Global route ended with no overflow,
@@ -240,7 +253,7 @@ so the change was not taken; dev23b was not routed.
 
 The timing ECO (62 cells added or resized, 34 hold buffers) then started
 its reroute of every signal net but 866 of the 887 clock nets, and was at
-994 violations after 9 iterations at 05:26.
+994 violations after 9 iterations at 05:26 and 423 at 05:52.
 
 At that pace the first route, the timing ECO's reroute of every signal
 net, the slew ECO and its two passes, the final stage, the hand-off views

@@ -83,9 +83,9 @@ clone of commit a1cc155 started on 2026-12-23 at 01:36 at 8 threads
 - Top: 37 islands (4 full, 33 small), 43.9 um2 of spares, 2.44% of the
   cell area at placement and 1.74% of the 2,521.1 um2 at global route,
   which ended with no overflow, setup +6.9 ps at SS and hold +12.0 ps at
-  FF. Its first detailed route ran for over two hours, and the
-  session ended before the timing ECO, the slew passes, the final stage and
-  sign-off. The trial change on the top, the pin access probe of the final
+  FF. Its first detailed route took 2 h 26 min, and the timing ECO's
+  reroute of every signal net was still running when this work was
+  landed, before the slew passes, the final stage and sign-off. The trial change on the top, the pin access probe of the final
   top, the picture, flat timing and the project's checks on release 1.2's
   final databases were therefore not run.
 
@@ -118,8 +118,8 @@ Open:
   which only feeds the timing ECO's extraction, and the ECO's reroute of
   every signal net) do not fit with the rest of `make signoff` in one
   session; clean-22 was stopped at its top for the same reason and its
-  continuation was lost with the machine; the first route's last violations sat in the output
-  fences' bottom 12 um, which are 96 to 100% full from global route on
+  continuation was lost with the machine. The first route's last
+  violations sat in the output fences' bottom 12 um, which are 96 to 100% full from global route on
   (78 to 83% at placement), under the partitions' descriptor logic;
   fences sized for 42% instead of 52% (dev23b) left those rows 86 to 93%
   full at global route and setup at -13.1 ps, and were not taken
@@ -128,8 +128,9 @@ Open:
   continuations; the hold pass's route was not seen to end
 - the trial change on the top, the pin access probe of the final 1.2
   top (the probe of its first route found no pin without an access point,
-  runs/slew_eco_route.rst), the picture with the islands, and the excerpts of the worst paths
-  at the top
+  runs/slew_eco_route.rst), the picture with the islands, and the
+  excerpts of the worst paths at the top (the partition's are in
+  runs/release_1_2.rst)
 - the top's spare coverage: on clean-23's global route three cells in
   free rows of the strip (a macro clock buffer and two repair repeaters)
   lie 35 to 45 um from an island, beyond the 30 um goal. Covering every
