@@ -357,6 +357,111 @@ proc driver_of {net} {
   return ""
 }
 
+# Legalization of the whole placement
+# With fences, the detailed placer places each fence's members one by one
+# from their global places, and where one of them finds no site in that
+# pass it places the whole fence again, packed from its corners. On
+# clean-23's top the output fences, about 50% full in every 4 um band after
+# global placement, were then 78 to 83% full in their bottom 12 um and 10
+# to 45% in their middle, and 39 of the first route's last 40 violations
+# lay in that bottom band. The placement is therefore legalized first with
+# the fences taken off, and then with them again, from places that are
+# already legal: members that the first pass left reaching out of their
+# fence move back in, and other cells that it left reaching into a fence
+# move out of it. (Letting those join the fence instead, as join_regions
+# does for new cells, made the placer repack output 1's fence again in
+# dev24.) On dev24c's top every 4 um band of both output fences was 49 to
+# 58% full after placement and 55 to 79% at global route. Without fences,
+# as in the partition, it is one legalization. A fence fuller than
+# fence_repack_fill stays on in the first pass, since the cells that it
+# would shed could not all come back.
+set fence_repack_fill 0.70
+proc legalize_placement {} {
+  set block [ord::get_db_block]
+  set regions [$block getRegions]
+  if {![llength $regions]} {
+    detailed_placement -max_displacement {1000 200}
+    return
+  }
+  join_regions
+  set fences {}
+  foreach region $regions {
+    set groups [$region getGroups]
+    if {[llength $groups] != 1 || [$region getRegionType] ne "EXCLUSIVE"} {
+      error "flow: region [$region getName] is not one exclusive fence"
+    }
+    set group [lindex $groups 0]
+    # A fence with little room stays on
+    set fence_area 0.0
+    foreach box [$region getBoundaries] {
+      set fence_area [expr {$fence_area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    }
+    set member_area 0.0
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    if {$member_area > $::fence_repack_fill * $fence_area} {
+      continue
+    }
+    lappend fences [list [$region getName] [$group getName] \
+      [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}] [$group getInsts]]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  detailed_placement -max_displacement {1000 200}
+  foreach fence $fences {
+    lassign $fence region_name group_name boxes members
+    set region [odb::dbRegion_create $block $region_name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $group_name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+  }
+  # Members that the first pass left reaching out of their fence move back
+  # in, and other cells that it left reaching into a fence move out of it;
+  # then the fences' rules are applied from places that are nearly legal.
+  pull_into_fences
+  push_out_of_fences $fences
+  detailed_placement -max_displacement {1000 200}
+}
+
+# Cells that belong to no fence and reach into one move just outside it,
+# to the nearest side
+proc push_out_of_fences {fences} {
+  set block [ord::get_db_block]
+  set pushed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach fence $fences {
+      foreach box [lindex $fence 2] {
+        lassign $box lx ly ux uy
+        if {[$cell xMin] < $ux && [$cell xMax] > $lx && [$cell yMin] < $uy && [$cell yMax] > $ly} {
+          set moves [list \
+            [list [expr {[$cell xMax] - $lx}] [expr {$lx - ([$cell xMax] - [$cell xMin])}] [$cell yMin]] \
+            [list [expr {$ux - [$cell xMin]}] $ux [$cell yMin]] \
+            [list [expr {[$cell yMax] - $ly}] [$cell xMin] [expr {$ly - ([$cell yMax] - [$cell yMin])}]] \
+            [list [expr {$uy - [$cell yMin]}] [$cell xMin] $uy]]
+          lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+          $inst setLocation $x $y
+          set cell [$inst getBBox]
+          incr pushed
+        }
+      }
+    }
+  }
+  if {$pushed} {
+    puts "flow: $pushed cells moved out of fences they do not belong to"
+  }
+}
+
 # Legalization after an ECO: cells that kept their master are locked, so
 # only new and resized cells move. Returns the new and resized cells.
 proc legalize_changed {masters_before} {

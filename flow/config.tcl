@@ -113,7 +113,7 @@ set top_corner_pattern {u_reg_port.* u_cfg.* u_core_reset.* u_register_reset.*}
 # sparse edges of the top, the second. Each has two scan flops of each
 # clock of its fence and tie cells that hold every input low. Every cell
 # and port lies within spare_reach of an island of its fence, which leaves
-# 6 um of the 30 um goal to legalization and repair.
+# the rest of the 30 um goal to legalization and repair.
 set spare_gates {
   INVx1 3 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1
   AO21x1 1 OA21x2 1 AOI21x1 1 OAI21x1 1 XNOR2x2 1 AO22x1 1
@@ -126,11 +126,22 @@ set spare_tie_fanout 20
 # registers, and its sparse edges need many small islands to be reached.
 set spare_area_share(mir_part) 0.015
 set spare_area_share(mir_top) 0.0
-set spare_reach 27.0
+set spare_reach(mir_part) 27.0
+# At the top, where every free row is covered, 27 um took 42 islands, 2.04%
+# of the top's cell area at dev24c's global route (goal 1 to 2%); 28.5 um
+# takes 38 (45.0 um2), and the farthest cell of that global route lay 29.1 um
+# from the nearest of those islands.
+set spare_reach(mir_top) 28.5
 set spare_coverage_goal 30.0
 # Room in each of the top's fences for its island
 set spare_fence_share 0.015
 set spare_edge_band 10.0
+# At the top every free row outside the fences and macros is covered too:
+# on clean-23's top, global route's repair put two repeaters (wire6518,
+# wire8828) and the tree a macro clock buffer (clkbuf_macro_u_encap1) in
+# free rows of the strip 35 to 45 um from any island.
+set spare_free_rows(mir_part) 0
+set spare_free_rows(mir_top) 1
 # Clocks of the spare flops, by fence ("none" for cells outside every fence)
 set spare_clocks(mir_part) {none clk}
 set spare_clocks(mir_top) {none clk output0 clk centre clk output1 clk corner {clk reg_clk}}

@@ -171,8 +171,7 @@ free_hold_cells hold
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set_dont_use $hold_cells
 
-join_regions
-detailed_placement -max_displacement {1000 200}
+legalize_placement
 check_placement -verbose
 global_connect
 require_supplies

@@ -35,8 +35,7 @@ set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_$primary_vt]
 free_hold_cells repair
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-join_regions
-detailed_placement -max_displacement {1000 200}
+legalize_placement
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
@@ -49,8 +48,7 @@ proc repair_timing_and_reroute {congestion_report} {
   repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 30
   set_dont_use $::hold_cells
   global_route -start_incremental
-  join_regions
-  detailed_placement -max_displacement {1000 200}
+  legalize_placement
   utl::teeStringBegin
   global_route -end_incremental -allow_congestion -verbose -congestion_report_file $congestion_report
   return [route_overflow [utl::teeStringEnd]]

@@ -38,15 +38,13 @@ set_case_analysis 0 [get_ports $repaired_case_inputs($level)]
 
 # Legalize
 # The wider search lets the densest fence channels spill along the rows.
-join_regions
-detailed_placement -max_displacement {1000 200}
+legalize_placement
 
 # Setup repair on legal places, then legalize what it added or resized
 estimate_parasitics -placement
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 200
-  join_regions
-  detailed_placement -max_displacement {1000 200}
+  legalize_placement
 }
 check_placement -verbose
 

@@ -61,9 +61,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Edge rows: repair strings repeaters up the west and east edges of the
+# Free rows: repair strings repeaters up the west and east edges of the
 # core and along the south margin, where global placement left no cell, so
-# the free rows within spare_edge_band of those edges are covered too,
+# the free rows within spare_edge_band of those edges (at the top, every
+# free row outside the fences and macros, spare_free_rows) are covered too,
 # every 8 um along every fifteenth row
 set blocked {}
 foreach inst [$block getInsts] {
@@ -99,14 +100,15 @@ foreach row [$block getRows] {
     if {[inside $x $y $blocked]} {
       continue
     }
-    if {min($x - [um [$core xMin]], [um [$core xMax]] - $x, $y - [um [$core yMin]]) > $spare_edge_band} {
-      continue
-    }
     set fence none
     dict for {name boxes} $fence_boxes {
       if {[inside $x $y $boxes]} {
         set fence $name
       }
+    }
+    if {!($fence eq "none" && $spare_free_rows($level))
+        && min($x - [um [$core xMin]], [um [$core xMax]] - $x, $y - [um [$core yMin]]) > $spare_edge_band} {
+      continue
     }
     dict lappend row_points $fence [list $x $y]
   }
@@ -150,7 +152,7 @@ proc island_area {kind clocks} {
 proc uncovered {points centres} {
   set left {}
   foreach point $points {
-    if {[lindex [nearest {*}$point $centres] 1] > $::spare_reach} {
+    if {[lindex [nearest {*}$point $centres] 1] > $::spare_reach($::level)} {
       lappend left $point
     }
   }
@@ -230,8 +232,8 @@ foreach {fence clocks} $spare_clocks($level) {
         }
         lassign $point x y
         switch $edge {
-          south - north { set x [expr {$x + 0.8 * $spare_reach}] }
-          west - east { set y [expr {$y + 0.8 * $spare_reach}] }
+          south - north { set x [expr {$x + 0.8 * $spare_reach($level)}] }
+          west - east { set y [expr {$y + 0.8 * $spare_reach($level)}] }
         }
         set x [expr {min(max($x, $core_lx + 5), $core_ux - 5)}]
         set y [expr {min(max($y, $core_ly + 1), $core_uy - 1)}]
@@ -260,7 +262,7 @@ foreach {fence clocks} $spare_clocks($level) {
     lappend anchors [list $fence small $clocks $x $y]
     incr small
     if {$small > 200} {
-      error "spares: fence $fence still has points beyond $spare_reach um after 200 small islands"
+      error "spares: fence $fence still has points beyond $spare_reach($level) um after 200 small islands"
     }
   }
   puts [format "spares: fence %s, %.1f um2 of cells, %d full and %d small islands" $fence $fence_area $count $small]
