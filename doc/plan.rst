@@ -232,6 +232,16 @@ packed to 52% everywhere would be about 16.5 um tall, under the 42 um macros
 (design review R3). The channels between the partitions hold no rows, so no
 repair buffer lands there. The floorplan check reports both figures.
 
+The detailed placer, given a fence whose members do not all find a site
+near their global places in its first pass, packs the whole fence again
+from its corners: in clean-23 the output fences were 96 to 100% full in
+their bottom 12 um at global route and 10 to 45% in their middle, and the
+top's first route ended its 24 iterations there with 40 violations. From
+release 1.2 the flow legalizes with the fences taken off first, brings the
+members back in and the other cells out, and legalizes again with the
+fences (``legalize_placement``), so a fence stays as even as global
+placement left it.
+
 ============= ===================== ===========================================
 Edge          Level                 Pins
 ============= ===================== ===========================================
@@ -382,8 +392,15 @@ holds port buffers, repeaters, skid registers and the hold buffers of the
 macro pins, spread along the strip and the edges of the core, so small
 islands cover it. They stand along each edge with ports, most of a reach
 past the first port left uncovered, and then at the farthest cell or free row
-along the west, east and south edges until every point is within 27 um.
-That leaves 3 um of the 30 um goal to legalization and later repair.
+sample until every point is within reach. The partition samples the free
+rows within 10 um of its west, east and south edges and has a reach of
+27 um, which leaves 3 um of the 30 um goal to legalization and later repair.
+The top samples every free row outside its fences and macros, since its
+repair and clock tree put repeaters and macro clock buffers anywhere along
+the strip (clean-23 had three cells 35 to 45 um from an island where only
+the edges were sampled). A 27 um reach then took 42 islands, 2.04% of the
+top's cell area, so the top's reach is 28.5 um (38 islands), which leaves
+1.5 um to legalization and repair.
 
 A metal-only fix reaches a spare from the routed final database. The fix
 lifts dont_touch from the spare and its tie net, moves the spare's inputs

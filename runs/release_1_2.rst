@@ -262,3 +262,79 @@ and the top's sign-off runs could not end within the session, so
 checks that read the final top (flat timing, targets, scan shift at the
 top, the hand-off SDC reading, spare coverage at the top, shift endpoints)
 did not run on release 1.2.
+
+The fences' bottom rows
+-----------------------
+
+Probes on clean-23's databases (2026-12-23, not builds) measured the
+output 1 fence by 4 um band. After global placement, the spares stage and
+the scan stitch every band was 45 to 59% full. The placement stage then
+left the bottom 12 um 70 to 93% full, the top 12 um 76 to 89% and the
+middle 13 to 31%. The detailed placer alone, run on the global placement
+with nothing else changed, gave the same picture (bottom band 95%, middle
+14 to 33%), with cells moved up to 16.9 um, for example::
+
+    u_queue1._1027_ INVx1_ASAP7_75t_L 222911 169056 -> 220752 160650
+    u_queue1._1034_ INVx1_ASAP7_75t_L 220152 167078 -> 221184 158220
+
+while the rows they left had free sites. Where a fence member finds no
+site in the placer's first pass over the fence, the placer packs the
+fence's cells again from its corners; the tall, narrow output fences then
+fill at both ends. The same legalization with the fences taken off and
+put back after it left every band of both output fences 48 to 58% full,
+and a second legalization with the fences on moved no cell more than
+1.4 um.
+
+Two tries on the way did not serve:
+
+- an I-shaped output fence (dev24, first try: a waist of 35% of the
+  column's width and two ends 15.3 um wide in the same area) left the
+  waist 92 to 101% full after placement, since global placement spreads a
+  fence's cells over its bounding box and the cells beside the waist were
+  pulled into it;
+- letting the cells that the first legalization left reaching into a
+  fence join it, and then locking every other cell, made the second
+  legalization fail (DPL-0017 on a locked member of output 1); with
+  nothing locked it packed output 1 from its corners again.
+
+Commit 2cd9882 legalizes the placement with the fences taken off, moves
+members that reach out of their fence back in and other cells that reach
+into a fence out of it, and legalizes again with the fences
+(``legalize_placement``, used by the placement, clock tree and global
+route stages). The partition has no fence and legalizes as before.
+
+Run dev24c (not a clean build, 7 threads) laid out the top with it on
+clean-23's partition, with the top's spares covering every free row
+(c1e84fb's change) at a 27 um reach:
+
+============== ==================== ==================== ===============
+Stage          output fences, each  clean-23, bottom     setup / hold
+               4 um band            12 um                (SS / FF)
+============== ==================== ==================== ===============
+placement      49 to 58%            78 to 83%            n/a
+clock tree     54 to 78%            93 to 97%            +3.7 / -0.5 ps
+global route   55 to 79%            96 to 100%           +11.0 / +12.0 ps
+============== ==================== ==================== ===============
+
+dev24c's first detailed route (7 threads) came out clean after 9
+iterations (7,725, 1,558, 1,170, 61, 4, 3, 2, 2 and 0 violations) in 14 min
+41 s, against clean-23's 14,173 violations after the first iteration and
+40 after the 24th, 2 h 26 min later.
+
+Global route had no overflow and 16,949 cells against clean-23's 18,333
+(2,610 hold buffers at the clock tree against 2,678). In the same stage of
+dev24 (the same, without the free-row islands) the hold repair stood at
+its first iteration for more than 5 minutes, 1,599 endpoints, worst
+-40.9 ps on ``part_reset_n[0]$_DFF_P_/SI``, when it was stopped; dev24c's
+repair (1,453 endpoints) added 399 hold buffers within a minute. So the
+stall that took c1e84fb back (dev23) is not tied to the free-row islands;
+its cause is still not known.
+
+dev24c's spares met the distance goal at its global route (farthest cell
+27.5 um from an island, ``output3338``) but took 2.04% of the cell area
+(49.1 of 2,410.5 um2), over the 2% goal. With a 28.5 um reach the spares
+stage, run alone on dev24c's global placement, made 38 islands (45.0
+um2), and the farthest cell of dev24c's global route lay 29.1 um from the
+nearest of them (an estimate: those islands were not laid out). Commit
+2cd9882 sets the top's reach to 28.5 um and keeps the partition's at
+27 um.
