@@ -361,19 +361,42 @@ set cell_margin 0.5
 set path_margin 0.1
 set dbu [$block getDbUnitsPerMicron]
 set neighbours [dict create]
-foreach {boxes margin} [list $cell_boxes $cell_margin $path_boxes $path_margin] {
-  foreach net [nets_near $boxes [expr {round($margin * $dbu)}]] {
+# At the top (eco_full_route) every other signal net is routed again, and
+# the clock nets that the repair left alone keep their wires, as in the
+# timing ECO. In dev24c's top the route of the changed nets and their
+# 3,019 neighbours stood at 291 violations from its 5th iteration to its
+# 64th, in the strip's bottom rows, most of them against the supply, and
+# each of two rounds that freed the 204 signal nets named in them ended at
+# the same 291, its last iterations taking no time.
+if {$eco_full_route($level)} {
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $clock_nets [$net getName]]} {
+      incr kept
+      continue
+    }
     dict set neighbours [$net getName] $net
+    odb::dbWire_destroy [$net getWire]
   }
-}
-set clock_neighbours 0
-dict for {name net} $neighbours {
-  if {[dict exists $clock_nets $name]} {
-    incr clock_neighbours
+  puts "eco_slew: every signal net rerouted: [dict size $neighbours] besides the changed cells' nets; $kept untouched clock nets keep their wires"
+} else {
+  foreach {boxes margin} [list $cell_boxes $cell_margin $path_boxes $path_margin] {
+    foreach net [nets_near $boxes [expr {round($margin * $dbu)}]] {
+      dict set neighbours [$net getName] $net
+    }
   }
-  odb::dbWire_destroy [$net getWire]
+  set clock_neighbours 0
+  dict for {name net} $neighbours {
+    if {[dict exists $clock_nets $name]} {
+      incr clock_neighbours
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco_slew: [dict size $neighbours] neighbouring nets to reroute ($clock_neighbours of them clock nets)"
 }
-puts "eco_slew: [dict size $neighbours] neighbouring nets to reroute ($clock_neighbours of them clock nets)"
 global_route -end_incremental -allow_congestion
 
 set route_start [clock seconds]
