@@ -100,6 +100,8 @@ clean-23  as above, top                  global rt. +6.9     0.0      +12.0     
 clean-23  top, first route (2 h 26 min)  det. route n/a      n/a      n/a       0        40    n/a       n/a
 dev23     free rows covered, on clean-23 global rt. n/a      n/a      n/a       n/a      n/a   n/a       n/a
 dev23b    fences at 42%, on clean-23     global rt. -13.1    -40.1    +10.4     0        n/a   17,397    2,447
+dev24c    fences off to legalize, on c-23 global rt. +11.0    0.0      +12.0     0        n/a   16,949    2,410
+dev24c    as above, first route (15 min) det. route n/a      n/a      n/a       0        0     n/a       n/a
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -111,7 +113,9 @@ From part-4 on the cell counts include the clock tree and the hold
 buffers, and leave out taps and fillers. Clean-22's top sign-off row is a
 run of the electrical, slack and clocks checks only, on its slew ECO's
 output. dev23 was stopped in its global route stage's hold repair
-(runs/release_1_2.rst). Part-8 is the partition built again
+(runs/release_1_2.rst). dev24c is the top laid out again on clean-23's
+partition with commit 2cd9882's legalization and free-row islands at a
+27 um reach (the commit's top uses 28.5 um). Part-8 is the partition built again
 with the scripts of top-5, whose changes leave the partition's own path as
 it was. It gave the same netlist, DEF and timing view as part-7, and its
 sign-off run the same figures.

@@ -327,8 +327,15 @@ dev24 (the same, without the free-row islands) the hold repair stood at
 its first iteration for more than 5 minutes, 1,599 endpoints, worst
 -40.9 ps on ``part_reset_n[0]$_DFF_P_/SI``, when it was stopped; dev24c's
 repair (1,453 endpoints) added 399 hold buffers within a minute. So the
-stall that took c1e84fb back (dev23) is not tied to the free-row islands;
-its cause is still not known.
+stall that took c1e84fb back (dev23) is not tied to the free-row islands.
+The same stage run again on dev24's clock tree database at one thread,
+with the resizer's hold repair debug output on, was not stuck: its pass
+went through the 1,599 endpoints, inserted a hold buffer 2,061 times and
+kept 179 of them (the repair takes back a buffer that does not help), and
+the stage ended after about 13 minutes with setup +12.0 ps at SS and hold
++12.0 ps at FF. At debug level 0 the pass prints nothing until it ends. A
+slow hold pass of that kind, not a hang, is the likely reading of dev23;
+it was not timed to its end there.
 
 dev24c's spares met the distance goal at its global route (farthest cell
 27.5 um from an island, ``output3338``) but took 2.04% of the cell area
