@@ -116,8 +116,8 @@ the S0 register of its partition.
    register port           83        136.2 to 142.1 (138.8) 95.2 to 101.1 (97.8)   73.3 to 79.6 (76.2)
    ======================= ========= ====================== ====================== ======================
 
-The port registers are the first registers that each port reaches. We found
-them with ``get_fanin`` and ``get_fanout`` in an SS session of clean-19 that
+The port registers are the first registers that each port reaches. They
+were found with ``get_fanin`` and ``get_fanout`` in an SS session of clean-19 that
 ran the flat timing script first, and read their latencies from the arrival
 files of the three runs above. The credit registers include the outstanding
 counts and the ``mirror<k>_valid`` register.
@@ -125,7 +125,7 @@ counts and the ``mirror<k>_valid`` register.
 Note that the top's own sign-off reads a different mean. It times the top
 with the partitions as timing views, so its mean covers only the top's 2,934
 ``clk`` registers: 400.1 ps at SS, 302.4 ps at TT and 250.2 ps at FF, with
-its 250 ``clk`` port registers within 31.9 ps of it. We read these from the
+its 250 ``clk`` port registers within 31.9 ps of it. These come from the
 clocks check of the top's release sign-off run of clean-19 (the
 ``port_skew/func`` items in ``build/so_release/mir_top/report.json``). That
 is later than the flat figure by 10.7 ps at SS, and earlier by 2.1 ps at TT
@@ -133,7 +133,7 @@ and 8.9 ps at FF. The gap is only a matter of which registers are counted.
 Over the same 2,934 top registers, flat timing gives the sign-off's mean to
 within 0.1 ps at every corner, while the partitions' registers average
 388.1, 304.7 and 260.3 ps at SS, TT and FF. The register port agrees with
-flat timing to within 0.1 ps. We give the flat figure as the requirement
+flat timing to within 0.1 ps. The flat figure stands as the requirement
 because it is the only session that holds the registers of both levels.
 
 Every latency in this section comes from clean-19.
@@ -141,9 +141,9 @@ Every latency in this section comes from clean-19.
 Pins
 ----
 
-The pin list below was read from the DEF of clean-19's routed top. We also
-read clean-19's hand-off LEF in OpenROAD, with the ASAP7 technology LEF, and
-sorted its pins by the die edge that each pin's box touches. It gave the
+The pin list below was read from the DEF of clean-19's routed top. Clean-19's
+hand-off LEF was also read in OpenROAD, with the ASAP7 technology LEF, and its
+pins sorted by the die edge that each pin's box touches. It gave the
 same counts per edge (the run record Reading the hand-off views (clean-19),
 section LEF in OpenROAD). Signal pins are on M5 on the south and north edges
 and on M4 on the west edge. Every bus runs with its bit 0 first, that is

@@ -79,8 +79,8 @@ S7    Bucket write with a 32-bit mask on the session's half-word. Descriptor
 ===== ========================================================================
 
 A trigger sampled at edge 0 has its descriptor at the partition's output
-after edge 7, so the latency is 7 cycles against the bound of 8. We keep the
-eighth cycle as closure margin. The bound covers the pipeline, so it holds
+after edge 7, so the latency is 7 cycles against the bound of 8. The
+eighth cycle is kept as closure margin. The bound covers the pipeline, so it holds
 for every descriptor that finds its queue empty and its output ready. Time
 spent behind earlier descriptors or behind the merge is measured apart
 (design review R14).
@@ -263,7 +263,7 @@ The ``clk`` tree runs from the northwest pin along the strip on upper-metal
 wires to the four partition clock pins (each at the centre of its
 partition's north edge) and to the top's own registers. The insertion
 limit is 595 ps from the corner pin and the skew limit 100 ps across both
-levels. We budget, with derates:
+levels. The budget, with derates:
 
 ================================ ========
 Segment                          Budget

@@ -42,8 +42,8 @@ in the example above. Two syntheses of the same commit in the same checkout
 gave two more numberings, so the cause is not the checkout's path. Running
 Yosys with ``YOSYS_MAX_THREADS=1``, or with address randomization off
 (``setarch -R``), did not make it repeat either, and neither did sorting
-the region modules before they are renumbered. We have not found the
-source. The netlists are the same circuit, but the placer and the repairs
+the region modules before they are renumbered. The source has not been
+found. The netlists are the same circuit, but the placer and the repairs
 see other names, and the layout follows a different path from there:
 
 =================== ============= ============= ============ ============
@@ -96,7 +96,7 @@ change:
   ECO. Its detailed route then held 2 or 3 violations on M3 (one spacing,
   two shorts) through its stubborn-tile iterations, still at the 46th of 64
   after more than an hour, and the stage's gate would have stopped
-  ``make signoff``. We stopped it there.
+  ``make signoff``. It was stopped there.
 
 At the top the ECO destroys every signal wire and routes again, so the
 first route only feeds the ECO's extraction. Commit fda1de6 lets the top's
@@ -298,7 +298,7 @@ stopped in legalization, about two hours into the build:
 The named flop, in output 1's fence, had kept its master (SDFHx1) and was
 locked with every other unchanged cell, so the first remedy (b67ebf2, a
 resized cell takes its old master back) did not apply and the error
-repeated. We have not found why the placer names a locked cell. On
+repeated. Why the placer names a locked cell has not been found. On
 clean-14's routed database, with every placed cell locked and nothing
 changed, legalization passed, and it passed again with one new buffer
 joined to output 1's fence, so the cause lies in what the ECO changes

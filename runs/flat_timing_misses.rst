@@ -12,7 +12,7 @@ sign-off run passed:
 Scan input in functional mode
 -----------------------------
 
-We first checked whether the case analysis reaches the scan mux. It does.
+The first question was whether the case analysis reaches the scan mux. It does.
 In the flat session, with the top's functional constraints:
 
 ::

@@ -149,8 +149,8 @@ were resolved late in the core, so the new request was seen in ``IDLE``
 while ``flush_seen`` was still high, and ``~request_seen`` held the echo
 low for that cycle. The access was answered with its own data.
 
-We list this as a weakness of the handshake: the echo is not tied to the
-flush that it answers. By our reasoning it is harmless. The port raises no
+This is listed as a weakness of the handshake: the echo is not tied to the
+flush that it answers. By the reasoning below it is harmless. The port raises no
 request between the two resets, because it waits for the first echo to
 fall, so the core has no access open when the older echo is taken. This
 was not proved.

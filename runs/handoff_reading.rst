@@ -453,7 +453,7 @@ Weaknesses
 
 The reference register is chosen at SS. At TT and FF sign-off picks its
 own, one corner a session, and the hand-off SDC then times the port paths
-differently from sign-off. We measured this with ``CORNER=TT`` and
+differently from sign-off. This was measured with ``CORNER=TT`` and
 ``CORNER=FF``, which the script also takes:
 
 ======== ======= ============== ================= ================================

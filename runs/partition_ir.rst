@@ -11,7 +11,7 @@ The partition is fed over its M6 straps. Cells far from the macros already
 read 0.54%, so most of the drop was in the M1 and M2 rails between the M5
 straps, 5.4 um apart, and not at the macros. The drop along a rail that is
 fed from both ends grows with the square of the distance between feeds, so
-we halved the M5 strap pitch of the partition to 2.7 um and left the M6
+the M5 strap pitch of the partition was halved of the partition to 2.7 um and left the M6
 straps and the top's grid as they were. The new straps take about 14% of
 the M5 tracks. The partition was then placed, routed and streamed again with
 no other change, and a full ``signoff run`` was taken with ``--record``:

@@ -22,7 +22,7 @@ the bucket macros 343 ps:
 
 The path to one register showed six buffer stages of 32 to 46 ps each,
 behind 60 ps for the port itself (the constraints drive ``clk`` with a
-BUFx2, as every input). We moved the tree to SLVT buffers. They are about
+BUFx2, as every input). The tree moved to SLVT buffers. They are about
 700 cells, 2% of the partition. The SRAM clock pins, taken off before the
 tree and joined to the leaf net of their nearest ungated register after
 it, arrive within 6 ps of that register.

@@ -96,8 +96,8 @@ against ``reg_clk``.
 Checks of the fix
 -----------------
 
-We also changed the fix by hand in scratch copies and ran seeds 1 to 8 of
-the run on each change:
+The fix was also changed by hand in scratch copies, and seeds 1 to 8 of
+the run were run on each change:
 
 ======================================================== ====================
 Change to the register port fix                          Seeds that miss

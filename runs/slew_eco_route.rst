@@ -12,9 +12,9 @@ release 1.1's final top.
 Cause
 -----
 
-We reran the unchanged stage's repair on release 1.0's timing ECO database
-(clean-21's rebuild of release 1.0) up to legalization and listed what it
-changed. The repair changes three cells, and it is their resized masters,
+The unchanged stage's repair was run again on release 1.0's timing ECO
+database (clean-21's rebuild of release 1.0) up to legalization, and what
+it changed was listed. The repair changes three cells, and it is their resized masters,
 not the new buffer, that make the route hard:
 
 ========================== ===================== ===================== ============================================

@@ -228,7 +228,7 @@ trial-1's GDS holds about as many shapes as clean-21's partition GDS,
 which lacks only the island (974,961 against 974,949 on V1, 225,668
 against 225,655 on V2, the same on V3 and above).
 
-We also made trial-3's change with the flow's ECO route on the whole
+Trial-3's change was also made with the flow's ECO route on the whole
 level instead (incremental global route around the reconnection, the
 touched wires destroyed, then ``detailed_route`` on M2 to M6 with every
 other wire in place). It reached 0 violations and rerouted the same four

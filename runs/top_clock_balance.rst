@@ -13,8 +13,8 @@ pins over their budget with almost no skew margin left:
 Causes
 ------
 
-We traced the clock from the corner pin to each partition pin on the routed
-top-5 (arrivals at SS):
+The clock was traced from the corner pin to each partition pin on the
+routed top-5 (arrivals at SS):
 
 ::
 
@@ -70,7 +70,7 @@ and make runs ``flow/clock_report.tcl`` on the result at TT, which lists
 every clock pin over the 60 ps slew limit, so a miss shows at the tree
 stage and not only at sign-off.
 
-We tried ``-balance_levels`` on the tree builder first: on top-5's
+``-balance_levels`` on the tree builder came first: on top-5's
 placement it gave exactly the same arrivals as without it. A copy of the
 nearest leaf buffer for each SRAM, placed beside that leaf, left the east
 encapsulation macro at the end of a 125 um wire (no top register stands

@@ -38,11 +38,11 @@ How the endpoints were found
     sta::find_timing_paths -path_delay max|min -group_path_count 10000000
         -endpoint_path_count 100000 -unique_paths_to_endpoint FROM TO THROUGH
 
-We read the SDC with its path exceptions held back and then put the bounds
-back, as the sign-off audit does, so that each search sees every path that
+The SDC was read with its path exceptions held back and the bounds then
+put back, as the sign-off audit does, so that each search sees every path that
 its exception could reach. Each bound was searched on the max side and each
-hold cut on the min side. We kept every distinct pair of startpoint and
-endpoint. As a check on the path search, a structural fan-out
+hold cut on the min side. Every distinct pair of startpoint and
+endpoint was kept. As a check on the path search, a structural fan-out
 (``get_fanout -endpoints_only -flat``) from every ``reg_clk`` register output
 and every input timed on ``reg_clk`` reaches exactly the same 50 data pins of
 ``clk`` registers, and from the ``clk`` side the same 35 of ``reg_clk``
@@ -118,7 +118,7 @@ The reset exception now names the four reset pins of the two synchronizers'
 first flops (``-to [get_pins {u_core_reset.sync*/RESETN
 u_register_reset.sync*/RESETN}]``) in both modes. In shift the bypass gets
 an exception of its own, ``-through`` the drivers of ``core_reset_n`` and
-``register_reset_n``, with its reason. We kept a bound on it because the pins
+``register_reset_n``, with its reason. It keeps a bound because the pins
 have no input delay, so without one the 263 paths would not be timed at all.
 The nets' drivers are named in place of the nets because ``set_max_delay
 -through [get_nets ...]`` followed by ``report_checks`` crashed sta 3.1.0.

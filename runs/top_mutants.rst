@@ -45,7 +45,7 @@ output follows. A read during a write of the same entry happens only while
 the queue is empty, and the real read one edge later returns the new word
 before anything takes the data.
 
-To back the argument we hashed every output (both mirror ports on every
+To back the argument every output was hashed (both mirror ports on every
 ``clk`` edge, ``csr_ack`` and ``csr_rdata`` on every ``reg_clk`` edge) in a
 copy of the testbench, on the clean RTL and on a copy with ``u_oq1_hi``'s
 read enable tied to 1. The workload, credits, encap, fairness, core_reset

@@ -10,7 +10,7 @@ a macro, and over a macro only M6 runs horizontally.
 Cause
 -----
 
-We counted, at each x, the nets whose pins lie on both sides. Away from the
+At each x, the nets whose pins lie on both sides were counted. Away from the
 cluster about 750 nets cross the strip (the two AND-OR buses per half, the
 configuration requests and answers of the partitions, the scan and test
 wires to the partitions, the status counters to the register corner). The

@@ -1,4 +1,4 @@
-// Functional model of the kit's integrated clock gate, for our own simulations
+// Functional model of the kit's integrated clock gate, for the project's own simulations
 module ICGx1_ASAP7_75t_L (
   input  wire CLK,
   input  wire ENA,
