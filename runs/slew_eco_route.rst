@@ -104,8 +104,9 @@ What failed or was not checked
 * The 41 freed clock nets were routed again from their guides. Their
   effect on clock skew and latency was not measured, and sign-off was not
   run on slew-21's database.
-* The failing path (a route that is not clean) and the nothing-to-repair
-  path were not run. Both are written but have not been seen to work.
+* The failing path (a route that is not clean) was seen on dev24c's top
+  (section Release 1.2's top, below): the stage stopped with an error and
+  wrote no database. The nothing-to-repair path has not run.
 * slew-21 ran with rounds that would also have freed every net within
   0.5 um of a violation; the committed stage keeps the shared procedure's
   rounds, which free the named nets only. No round ran in slew-21, so the
@@ -163,3 +164,34 @@ from the step that the standalone ``pin_access`` command runs, and only the
 route finds it. Pa-2 is also the probe's failing case. Pa-2 stopped after
 its first stop, so later pins of that database were not probed. Slew-21
 freed the wires around its changes and did not stop on this pin.
+
+Release 1.2's top: every signal net routed again
+------------------------------------------------
+
+On the layout of release 1.2 (dev24c, the top laid out on clean-23's
+partition with the fence legalization of commit 2cd9882, 7 threads) the
+slew ECO read setup +35.2 ps at SS and hold -8.4 ps at FF (TNS -726.5 ps)
+on the timing ECO's rerouted layout, sized one driver and added hold
+buffers: 225 cells changed, 450 nets of theirs and 3,019 neighbouring
+nets (164 clock nets among them) were freed. The route stopped once on a
+pin without an access point (``u_skid_ig0.entry0[28]/D``, its net routed
+again by the procedure), then went 5,089, 736, 586, 306 and 291, and stood
+at 291 violations from its 5th iteration to its 64th, the last ones taking
+no time. Two rounds freed the 204 signal nets named in the report and each
+ended at the same 291. The stage failed after 35.5 min, as it should, and
+wrote no database. The markers lay in the strip's bottom rows (y 150 to
+160 um, x 200 to 260 um for most), 61 of them against VDD or VSS and 4 on
+cell pins::
+
+    violation type: Metal Spacing
+            srcs: net:VDD net:net6394
+            bbox = (201.4170, 153.6130) - (201.4200, 153.6470) on Layer M3
+
+Why the router left them was not found. Commit dd780d5 makes the slew ECO
+and its two later passes route every signal net again at the top
+(``eco_full_route``), keeping the wires of the clock nets that the repair
+left alone, as the timing ECO does. The partition has no slew ECO stage.
+On dev24c the slew ECO then routed clean in 17.9 min (8,604, 918, 648, 54,
+5, 5, 0) and its extraction read setup +33.5 ps and hold +0.4 ps at FF;
+the second pass changed 13 cells and routed clean in 14.9 min (setup
++36.0 ps, hold +2.3 ps at FF after it).
