@@ -130,9 +130,16 @@ foreach instance $partitions {
 # Without the top's parasitics, a net that reaches a partition's port is
 # left without them too, so only the nets within a partition must all be
 # annotated.
+# The net on a pin, or "" where the pin has none. An output left open, as a
+# spare cell's output is from release 1.2 on, gives "NULL" here, not an
+# empty list.
+proc pin_net {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
 proc port_net {pin} {
   set level [level_of [get_full_name $pin]]
-  set net [get_nets -quiet -of_objects $pin]
+  set net [pin_net $pin]
   if {$level eq "top" || $net eq ""} {
     return 0
   }
@@ -161,7 +168,7 @@ foreach line [split $log "\n"] {
     stop "the annotation report names $name, which is not in the design"
   }
   if {$pin ne "" && ![port_net $pin]} {
-    set net [get_nets -quiet -of_objects $pin]
+    set net [pin_net $pin]
     if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
       lappend unloaded $name
       continue
