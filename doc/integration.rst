@@ -25,12 +25,12 @@ final timing session with every port budget resolved to its reference
 register pin, and it was read in sta with the sign-off script out of reach.
 
 Release 1.2 is a new layout of release 1.1's RTL at both levels, with spare
-cell islands (doc/plan.rst, section Spare cells). It is not released: its
-partition has passed sign-off (clean-23), and no build has reached its
-final top yet. The outlines, pin edges, pin order and port budgets do not
+cell islands (doc/plan.rst, section Spare cells). It is not released:
+clean-24 passed sign-off and the release runs at both levels, but some of
+the project's checks on its final databases failed (README, Status). The outlines, pin edges, pin order and port budgets do not
 change in it, so the pins, power and port budgets below are meant to
-stand for release 1.2 too; the top's floorplan check and sign-off on a
-release 1.2 top have not run. The hand-off views of each release are those
+stand for release 1.2 too; the top's floorplan check on clean-24 failed
+only on the centre fence's fill. The hand-off views of each release are those
 that its own commit builds: ``make release-1.0`` and ``make release-1.1``
 rebuild the earlier two and check them against their checksums, and
 ``make signoff`` builds release 1.2.

@@ -590,10 +590,12 @@ Release      Commit   Run date   Sign-off
                                  rebuilt release 1.0 and put the register port ECO
                                  on its top, then ``signoff run --release``;
                                  SIGNOFF PASS ``mir_part`` and ``mir_top``
-1.2          (none)   2026-12-23 not released. clean-23 (``make signoff`` of a1cc155):
-                                 SIGNOFF PASS ``mir_part`` in its sign-off and
-                                 release runs; the top has not reached its final
-                                 stage
+1.2          (none)   2026-12-23 not released. clean-24 (``make signoff`` of 2cd9882,
+                                 734c006 from the top's slew ECO on): SIGNOFF
+                                 PASS ``mir_part`` and ``mir_top`` in the sign-off
+                                 and release runs; project checks failed (flat
+                                 timing script, fixed in ac08553; top floorplan
+                                 fence fill; top scan shift)
 ============ ======== ========== ===================================================
 
 Release 1.0 is the RTL of the freeze above with the flow of commit 34b3405.

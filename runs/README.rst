@@ -102,6 +102,10 @@ dev23     free rows covered, on clean-23 global rt. n/a      n/a      n/a       
 dev23b    fences at 42%, on clean-23     global rt. -13.1    -40.1    +10.4     0        n/a   17,397    2,447
 dev24c    fences off to legalize, on c-23 global rt. +11.0    0.0      +12.0     0        n/a   16,949    2,410
 dev24c    as above, first route (15 min) det. route n/a      n/a      n/a       0        0     n/a       n/a
+clean-24  make signoff of 2cd9882, part  sign-off   +24.1    0.0      +8.1      0        0     33,826    4,794
+clean-24  as above (734c006), top        global rt. +11.1    0.0      +12.0     0        n/a   18,377    2,513
+clean-24  top, first route (16 min)      det. route n/a      n/a      n/a       0        0     n/a       n/a
+clean-24  top                            sign-off   +23.5    0.0      +6.6      0        0     18,746    2,540
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition

@@ -345,3 +345,54 @@ um2), and the farthest cell of dev24c's global route lay 29.1 um from the
 nearest of them (an estimate: those islands were not laid out). Commit
 2cd9882 sets the top's reach to 28.5 um and keeps the partition's at
 27 um.
+
+Clean-24
+--------
+
+``make signoff THREADS=7`` from a clean clone of commit 2cd9882, started
+2026-12-23 at 07:08 with the lock beside the clone. Commit 734c006 (the
+slew ECO's full reroute at the top, dd780d5, and records) was
+fast-forwarded into the clone at 08:26, while the top's timing ECO ran;
+no stage before the top's slew ECO reads the changed script, and the
+stamps of later stages were taken from 734c006's files.
+
+- Partition: done at 07:46 (38 min), its final DEF byte for byte
+  clean-23's. SIGNOFF PASS mir_part, 28 passed (recorded); ``--release``
+  (started by hand on the final partition, own output folder) 29 passed.
+- Top: global route no overflow, setup +11.1 ps at SS, hold +12.0 ps at
+  FF, 18,377 cells (its hold repair took about 12 minutes); first detailed
+  route clean after 7 iterations (8,320, 1,718, 1,301, 50, 2, 2, 0) in 16
+  min; timing ECO 69 cells, every signal net rerouted, clean after 7
+  iterations; slew ECO 33 cells, route 18.4 min; second pass 16 cells,
+  17.3 min; hold pass 265 cells, 14.0 min; all clean. After the hold pass:
+  setup +22.6 ps at SS, hold +6.6 ps at FF. Final at 09:47.
+- Sign-off: SIGNOFF PASS mir_top, 29 passed (recorded), and ``--release``
+  (started by hand after the partition's run, own output folder) 30
+  passed: setup +23.5 ps, hold +6.6 ps, clock slew 35.5 ps, port register
+  skew 42.0 ps, static drop 1.486%, 18,746 placed cells.
+- Spares at the top: 38 islands, 320 cells, 78 flops, 45.0 um2, 1.77%,
+  farthest logic cell 28.5 um (pass).
+- Project checks: passed the four-state reset check, the withdrawn-shape
+  check, the hand-off SDC reading, spare coverage and hookup, shift
+  endpoints, the macro map's refusal and the floorplan check's bad
+  cases. Failed:
+
+  - flat timing, every mode and corner: the script stopped on the NULL net
+    of an open spare output (``Error 2204: ... get_property NULL is not an
+    object`` in ``port_net``). Fixed in ac08553; rerun on clean-24's
+    databases at func SS only: PASS. Its bad SPEF case failed with it.
+  - the targets script: 27 ok, 4 not checked (insertion, skew and the
+    partition clock pins read the flat timing report), and its SLVT bad
+    case, which was not rejected for the same reason (not traced
+    further).
+  - the floorplan check on the top::
+
+        check_floorplan: fail: region centre (1 boxes within 2.1 x 34.3 um, 72 um2 of rows): its members fill 56.6%, against 52%
+
+  - the scan shift simulation: ``SCAN FAIL in 8 chains``, and a Verilator
+    build that stopped on the spare gates' open outputs
+    (``%Warning-PINMISSING ... spare_9_or2_0 ... missing pin: 'Y'``).
+    Not traced.
+
+So clean-24 is not a passing ``make signoff``, and release 1.2 is not
+marked.

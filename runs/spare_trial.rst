@@ -161,10 +161,50 @@ for example::
 The ``rtl`` check again compared with ``scan_en`` low, the scan outputs
 left out, and 75 of 18,222 compare points on 20,000 random cycles.
 
-Trial-6, the same change on release 1.2's final top (``make trial-top``),
-was not run: no build of release 1.2 has reached a final top (runs/
-release_1_2.rst, section Clean-23). The top's trial so far is trial-2, on
-a fixture from release 1.1's top, before the checker pass existed.
+Trial-6 is the same kind of change on release 1.2's final top, clean-24's
+(commit 734c006), made by ``make trial-top`` in a copy of clean-24's build
+folder (2 threads), beside clean-24's sign-off runs:
+
+=============================== ==========================================
+Figure                          trial-6
+=============================== ==========================================
+Net                             ``u_skid_eg1.request``
+Spares used                     ``spare_35_inv_2``, ``spare_35_inv_0``, 4.6 um
+                                from the driver
+nets_rerouted                   4 (the net, the tie net ``spare_35_low_0``,
+                                ``spare_35_inv_2_y``, ``spare_35_inv_0_y``)
+cells_moved                     0 (no cell added, removed or resized)
+Nets held as special wires      20,371
+Passes                          2: the checker found three corner spacing
+                                markers on M2 and M3 after the first (on
+                                ``spare_35_inv_0_y`` and ``spare_35_low_0``
+                                against ``net2533``, ``u_alloc._78_`` and
+                                ``u_skid_ig2.request``), none after the
+                                second
+Route violations                0 from the router in both passes; 0 markers
+                                on the touched nets after the second;
+                                sign-off ``routing`` 6 of 6 passed
+Layers changed                  M1, V1, M2, V2, M3, V3, M4 (V3 and M4 only
+                                where a via of ``spare_35_low_0`` came out)
+Detailed route (s)              13 and 18
+Whole trial, make               2 min 20 s
+frozen                          pass, 16 of 16 (ports, pins, pin order,
+                                outline, base layers, clock tree, V4 to M9)
+lvs, rtl                        pass, 7 of 7 and 6 of 6
+=============================== ==========================================
+
+The touched nets' old wires were on M1 to M4 and V1 to V3; the new route
+of the four nets, read from the route's DEF, uses M1 to M3. The layers
+that the trial changed come from a second ``frozen`` run with every layer
+listed (a run-time copy of the trial's configuration), which named only
+the four touched nets::
+
+    fail layer/V3: 1 changes: spare_35_low_0 (VIA34 gone from 189.873 173.196)
+
+The ``rtl`` check compared with
+``scan_en`` low and the scan outputs left out. The top's earlier trial,
+trial-2, was on a fixture from release 1.1's top, before the checker pass
+existed.
 
 Timing of trial-3
 -----------------

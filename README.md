@@ -11,11 +11,10 @@ pipeline, under the top `mir_top`, with 30 SRAM macros.
 
 ![Routed block: the four partitions with their own layouts along the south edge, each with its six SRAMs, and the strip above them with the four output queue macros at its centre and an encapsulation macro at each end](doc/layout.png)
 
-The picture is the routed block of clean-19, release 1.0, with the
-partition's layout in its four places and the SRAMs drawn as outlines
-(`make picture`, a generated file). Release 1.1's ECO added 35 cells in the
-register port's fence and moved none. Release 1.2 has no final top yet, so
-the picture with its spare islands marked has not been drawn.
+The picture is the routed block of clean-24 (release 1.2's layout, not
+released), with the partition's layout in its four places, the SRAMs
+drawn as outlines and the 154 spare islands marked as squares (`make
+picture`, a generated file, from commit 734c006's databases).
 
 ## Targets and results
 
@@ -24,7 +23,7 @@ comes from clean-21, the `make signoff` build of commit a6dd997 from a
 clean clone, which rebuilt release 1.0 from its commit and put the register
 port ECO on its top: its sign-off runs, its release sign-off runs (`signoff
 run --release`), flat timing and the project's checks on its final
-databases. Release 1.2's partition figures so far (clean-23) are under
+databases. Release 1.2's figures (clean-24, not released) are under
 Status.
 
 | Target | Specification | Result | Run |
@@ -56,47 +55,62 @@ Status.
 ## Status
 
 **Release 1.2** (spare cell islands at both levels, a new layout of
-release 1.1's RTL) is **not released**: no build of it has reached a final
-top, so neither `make signoff` nor `signoff run --release` has passed at
-the top. The figures below come from clean-23, `make signoff` from a clean
-clone of commit a1cc155 started on 2026-12-23 at 01:36 at 8 threads
-(runs/release_1_2.rst), and from the trials on its databases.
+release 1.1's RTL) is **not released**. Clean-24, `make signoff` from a
+clean clone of commit 2cd9882 started on 2026-12-23 at 07:08 at 7 threads
+(commit 734c006, which changes only the slew ECO script, was
+fast-forwarded into the clone at 08:26, before the top's first stage that
+reads that script), built both levels to their final databases and gave
+**SIGNOFF PASS mir_part** (28 passed) and **SIGNOFF PASS mir_top** (29
+passed) in its recorded sign-off runs, and `signoff run --release` gave
+SIGNOFF PASS at both levels (29 and 30 passed). `make signoff` still
+failed: the project's checks on release 1.2's final databases, which ran
+there for the first time, failed in flat timing (a script fault with open
+spare outputs, fixed after the run in commit ac08553 and seen to pass at
+func SS on clean-24's databases; the other four runs were not repeated),
+in the targets script and its bad case (both read the flat timing
+report), in the floorplan check (the top's centre fence holds 56.6% of its
+rows, against 52% +/- 3%) and in the scan shift simulation of the top
+(8 chains failed, and Verilator stopped on the spare cells' open outputs).
+So no single clean `make signoff` has passed every check (runs/
+release_1_2.rst, section Clean-24).
 
-- Partition: 29 islands of 16 gates, two scan flops and a tie cell (580
-  spare cells, 58 spare flops), 65.5 um2 or 1.37% of the cell area, every
-  logic cell within 14.4 um of an island (`scripts/spare_coverage.tcl` on
-  the final database: pass). It routed with no violation, and its
-  sign-off run gave **SIGNOFF PASS mir_part** (28 passed, lock compared,
-  recorded in `runs/signoff.csv`) and `signoff run --release` **SIGNOFF
-  PASS mir_part** (29 passed): setup +24.1 ps at SS, hold +8.1 ps at FF,
-  clock slew 51.5 ps, port register skew 8.7 ps, static drop 0.450%, 33,826
-  placed cells, 12,111 um2. The pin access probe found no pin without an
-  access point (rc 0). These runs were started by hand on the clone's
-  final partition while `make signoff` was still building the top, with
-  their own output folders; `make signoff` runs the same checks again
-  after the top.
-- Trial metal-only change on that partition (trial-5, `make trial-part`):
-  4 nets rerouted, 0 cells moved, M1 to M4 and V1 to V3 changed, two passes
-  (the router's checker found two corner spacing markers after the first),
-  1 min 58 s; sign-off's frozen (16 of 16, base layers and V4 up kept),
-  lvs, routing and rtl checks passed (runs/spare_trial.rst).
-- Top: 37 islands (4 full, 33 small), 43.9 um2 of spares, 2.44% of the
-  cell area at placement and 1.74% of the 2,521.1 um2 at global route,
-  which ended with no overflow, setup +6.9 ps at SS and hold +12.0 ps at
-  FF. Its first detailed route took 2 h 26 min, and the timing ECO's
-  reroute of every signal net was still running when this work was
-  landed, before the slew passes, the final stage and sign-off. The trial change on the top, the pin access probe of the final
-  top, the picture, flat timing and the project's checks on release 1.2's
-  final databases were therefore not run.
+- Partition (clean-24, byte for byte clean-23's): 29 islands, 580 spare
+  cells, 58 spare flops, 65.5 um2 or 1.37% of the cell area, farthest
+  logic cell 14.4 um from an island; setup +24.1 ps at SS, hold +8.1 ps
+  at FF, clock slew 51.5 ps, port register skew 8.7 ps, static drop
+  0.450%, 33,826 placed cells.
+- Top (clean-24): 38 islands (4 full, 34 small), 320 spare cells, 78
+  spare flops, 45.0 um2 or 1.77% of the 2,540.5 um2 of cells, farthest
+  logic cell 28.5 um from an island (`scripts/spare_coverage.tcl`: pass at
+  both levels); setup +23.5 ps at SS, hold +6.6 ps at FF, clock slew
+  35.5 ps, port register skew 42.0 ps (limit 45.5), static drop 1.486%,
+  18,746 placed cells, 270.1 mW for the block. The top took 2 h 01 min
+  from synthesis to its final stage: first detailed route clean after 7
+  iterations in 16 min (clean-23: 2 h 26 min, 40 violations), every ECO
+  route clean.
+- Trial metal-only change on the top (trial-6, `make trial-top` on
+  clean-24's final top): 4 nets rerouted, 0 cells moved, M1 to M4 and V1
+  to V3 changed, 2 passes, 2 min 20 s; sign-off's frozen (16 of 16), lvs,
+  routing and rtl passed. The partition's (trial-5) is unchanged, since
+  the partition is clean-23's (runs/spare_trial.rst).
+- The pin access probe of clean-24's final top found no pin without an
+  access point among 55,343 standard cell pins, and iteration 0 of a
+  detailed route with nothing changed ended with no violation.
 
 Closed for release 1.2 (records in `runs/`):
 - the spare cell plan (doc/plan.rst, section Spare cells; review rows S1
   to S6) and the spares stage with its coverage script, which fails on
   the partition with the west islands removed (`make check-spares-bad`,
   in CI)
-- the slew ECO no longer falls back: it frees the nets near its changes
-  and fails when the route is not clean, or passes its input on when
-  nothing needs repair (runs/slew_eco_route.rst)
+- the slew ECO no longer falls back: it routes again (at the top every
+  signal net, in the partition there is no such stage) and fails when the
+  route is not clean, or passes its input on when nothing needs repair;
+  in clean-24 its three passes routed clean (runs/slew_eco_route.rst)
+- the top's fences stay as even as global placement left them
+  (legalization with the fences off first; the output fences' bottom rows
+  were 96 to 100% full in clean-23 and the first route took 2 h 26 min),
+  and the top's spares cover every free row at a 28.5 um reach
+  (runs/release_1_2.rst, section The fences' bottom rows)
 - every ECO stage reads the constraints again on the extracted,
   propagated tree, so that port paths are timed as sign-off times them
   (clean-22's top read +286.9 ps where sign-off read -5.2 ps)
@@ -113,32 +127,21 @@ Closed for release 1.2 (records in `runs/`):
   (rebuild-2; `make release-1.1`)
 
 Open:
-- release 1.2's top: no final database, sign-off or release run. At this
-  machine's speed the top's two full detailed routes (the first route,
-  which only feeds the timing ECO's extraction, and the ECO's reroute of
-  every signal net) do not fit with the rest of `make signoff` in one
-  session; clean-22 was stopped at its top for the same reason and its
-  continuation was lost with the machine. The first route's last
-  violations sat in the output fences' bottom 12 um, which are 96 to 100% full from global route on
-  (78 to 83% at placement), under the partitions' descriptor logic;
-  fences sized for 42% instead of 52% (dev23b) left those rows 86 to 93%
-  full at global route and setup at -13.1 ps, and were not taken
-  (runs/release_1_2.rst, section Clean-23)
-- the top's slew ECO and its two later passes have run only in clean-22's
-  continuations; the hold pass's route was not seen to end
-- the trial change on the top, the pin access probe of the final 1.2
-  top (the probe of its first route found no pin without an access point,
-  runs/slew_eco_route.rst), the picture with the islands, and the
-  excerpts of the worst paths at the top (the partition's are in
-  runs/release_1_2.rst)
-- the top's spare coverage: on clean-23's global route three cells in
-  free rows of the strip (a macro clock buffer and two repair repeaters)
-  lie 35 to 45 um from an island, beyond the 30 um goal. Covering every
-  free row outside the fences fixed the distances but stalled the global
-  route stage's hold repair on a new island's spare flop (dev23), and was
-  taken back (runs/release_1_2.rst)
-- the block is 4 x 33,826 placed cells in the partitions and 18,333 at
-  the top's global route against the planned 96,000; most of the
+- a clean `make signoff` with every project check passing: in clean-24
+  flat timing, the targets script and its bad case, the top's floorplan
+  check (centre fence 56.6% against 52% +/- 3%) and the top's scan shift
+  simulation (8 failing chains; Verilator stops on open spare outputs)
+  failed. The flat timing fault is fixed (ac08553); the other three are
+  not yet traced. The four-state reset check, the withdrawn-shape check,
+  the hand-off SDC reading, spare coverage and shift endpoints passed.
+- the excerpts of the worst setup and hold paths at the top are not
+  committed (the partition's are in runs/release_1_2.rst); the top's
+  worst slacks are in runs/signoff.csv
+- the slew ECO and its two later passes route every signal net again at
+  the top (the route of the changed nets and their neighbours stood at 291
+  violations in dev24c); the partial route's cause is not found
+  (runs/slew_eco_route.rst)
+- the block is 4 x 33,826 + 18,746 placed cells (clean-24) against the planned 96,000; most of the
   difference is logic (doc/plan.rst, section Size)
 - earlier items stand: the targets script's VSS figure (three digits of the
   log against sign-off's own), 36 against 32 unloaded drivers, Liberty
@@ -189,8 +192,8 @@ takes about 9 minutes on 15 cores.
 levels from RTL (mk/full.mk): synthesis, floorplan and grid, global
 placement, the spare islands, the scan stitch, placement, clock tree,
 global and detailed route, extraction, the timing ECO and, at the top, the
-slew ECO and its two later passes (a second slew pass and a hold pass, each
-routing only its changed nets and their neighbours), then the final files
+slew ECO and its two later passes (a second slew pass and a hold pass,
+each routing every signal net again at the top), then the final files
 and merged GDS. It then builds the hand-off
 views, runs `signoff` on the partition and the top (recording
 `runs/signoff.csv`), and the project's own checks: the floorplan and
@@ -201,9 +204,8 @@ map's refusal of the withdrawn shape, the reading of the hand-off SDC
 (`make handoff-sdc`), the spare islands' coverage, area and hookup
 (`make check-spares`) and the shift mode's unconstrained endpoints
 (`make shift-endpoints`), each also on its bad input. It fails at the end
-with a list of what failed. No complete run of it on release 1.2 is on
-record yet: clean-23 built the partition in 34 minutes at 8 threads, and
-the top's first detailed route alone took over two hours.
+with a list of what failed. Clean-24 built the partition in 38 minutes and the top in
+2 h 01 min at 7 threads; sign-off and the checks took about 2 h 30 min more.
 
 `make release-1.0` and `make release-1.1` rebuild the earlier releases from
 their commits and check them against their checksums. `make trial-part`
