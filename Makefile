@@ -94,6 +94,11 @@ scan-shift: $(PART)/3_place.odb $(SCAN_TOP_DB) $(PART_REPORTS)
 	! bash scripts/scan_shift.sh 1
 	SCAN_TOP_DB=$(SCAN_TOP_DB) bash scripts/scan_shift.sh mir_top
 	! SCAN_TOP_DB=$(SCAN_TOP_DB) bash scripts/scan_shift.sh mir_top 1
+	mkdir -p $(BUILD)/scan && awk -f scripts/verilator_warnings.awk tests/cases/verilator_pinmissing_logic.log > $(BUILD)/scan/verilator_warnings_bad.log; \
+	status=$$?; \
+	[ $$status -ne 0 ] && grep -q 'not allowed: .*missing pin: .B.' $(BUILD)/scan/verilator_warnings_bad.log \
+		&& echo "scan-shift: a logic cell's missing pin was rejected" \
+		|| { echo "scan-shift: a logic cell's missing pin was not rejected"; exit 1; }
 
 xcheck:
 	bash scripts/xcheck.sh

@@ -387,7 +387,13 @@ before the scan stitch, and legalization then gives them sites. In the
 partition the full islands stand at a weighted k-means of the logic cells,
 which spreads them over the logic between the two macro columns, and take
 about 1.5% of the cell area. At the top each fence gets one full island,
-because the fences hold the top's control logic. Outside the fences the top
+because the fences hold the top's control logic. The floorplan sizes each
+fence for its members and that island at the regions' 52%, and rounds its
+edges to whole sites and rows. A share of 1.5% of the members' area, as
+first sized, left the centre fence (the allocator, 38 um2 of cells) 2 um2
+short of its island, and cutting its edges inward to the site grid took
+another 2.5% of its rows: its members filled 56.6% after placement in
+clean-24, against the floorplan check's 52% +/- 3%. Outside the fences the top
 holds port buffers, repeaters, skid registers and the hold buffers of the
 macro pins, spread along the strip and the edges of the core, so small
 islands cover it. They stand along each edge with ports, most of a reach

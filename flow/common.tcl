@@ -61,6 +61,48 @@ proc part_view {corner kind} {
   return $path
 }
 
+# Spare islands (flow/config.tcl, Spare cells): the gates of a mix, and an
+# island's cell area. The floorplan sizes the top's fences with it and the
+# spare stage places the islands.
+proc island_gates {mix} {
+  set gates {}
+  foreach {cell count} $mix {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend gates [list [string tolower [regsub {x\d+$} $cell ""]]_$index ${cell}_ASAP7_75t_$::primary_vt]
+    }
+  }
+  return $gates
+}
+proc spare_flop_master {} {
+  return SDFHx1_ASAP7_75t_$::primary_vt
+}
+proc spare_tie_master {} {
+  return TIELOx1_ASAP7_75t_$::primary_vt
+}
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "flow: no master $name"
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+proc island_area {kind clocks} {
+  set mix [dict get [list full $::spare_gates small $::spare_small_gates] $kind]
+  set area [expr {[llength $clocks] * $::spare_flops_per_clock * [master_area [spare_flop_master]]}]
+  set inputs [expr {[llength $clocks] * $::spare_flops_per_clock}]
+  foreach gate [island_gates $mix] {
+    set area [expr {$area + [master_area [lindex $gate 1]]}]
+    foreach mterm [[[ord::get_db] findMaster [lindex $gate 1]] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        incr inputs
+      }
+    }
+  }
+  set ties [expr {int(ceil(double($inputs) / $::spare_tie_fanout))}]
+  return [expr {$area + $ties * [master_area [spare_tie_master]]}]
+}
+
 proc load_stage {odb {corner SS}} {
   read_db $odb
   if {$corner eq "all"} {

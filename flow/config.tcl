@@ -133,8 +133,8 @@ set spare_reach(mir_part) 27.0
 # from the nearest of those islands.
 set spare_reach(mir_top) 28.5
 set spare_coverage_goal 30.0
-# Room in each of the top's fences for its island
-set spare_fence_share 0.015
+# Each of the top's fences is sized for its members and its one full
+# island (flow/top_regions.tcl).
 set spare_edge_band 10.0
 # At the top every free row outside the fences and macros is covered too:
 # on clean-23's top, global route's repair put two repeaters (wire6518,

@@ -117,37 +117,10 @@ foreach row [$block getRows] {
 # Island contents
 # A full island goes where the logic is; a small one covers a sparse edge,
 # where the cells are mostly port buffers.
-proc island_gates {mix} {
-  set gates {}
-  foreach {cell count} $mix {
-    for {set index 0} {$index < $count} {incr index} {
-      lappend gates [list [string tolower [regsub {x\d+$} $cell ""]]_$index ${cell}_ASAP7_75t_$::primary_vt]
-    }
-  }
-  return $gates
-}
-proc master_area {name} {
-  set master [$::db findMaster $name]
-  return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
-}
 set island_gates(full) [island_gates $spare_gates]
 set island_gates(small) [island_gates $spare_small_gates]
-set flop_master [$db findMaster SDFHx1_ASAP7_75t_$primary_vt]
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_$primary_vt]
-proc island_area {kind clocks} {
-  set area [expr {[llength $clocks] * $::spare_flops_per_clock * [master_area [$::flop_master getName]]}]
-  set inputs [expr {[llength $clocks] * $::spare_flops_per_clock}]
-  foreach gate $::island_gates($kind) {
-    set area [expr {$area + [master_area [lindex $gate 1]]}]
-    foreach mterm [[$::db findMaster [lindex $gate 1]] getMTerms] {
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
-        incr inputs
-      }
-    }
-  }
-  set ties [expr {int(ceil(double($inputs) / $::spare_tie_fanout))}]
-  return [expr {$area + $ties * [master_area [$::tie_master getName]]}]
-}
+set flop_master [$db findMaster [spare_flop_master]]
+set tie_master [$db findMaster [spare_tie_master]]
 
 proc uncovered {points centres} {
   set left {}

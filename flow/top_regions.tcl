@@ -132,7 +132,7 @@ set fences {}
 foreach {name pattern} {output0 u_queue0.* centre u_alloc.* output1 u_queue1.*} channel $channels {
   lassign $channel channel_lx channel_ux
   set members [member_instances [list $pattern]]
-  set area [expr {[cell_area $members] * (1 + $spare_fence_share) / $top_region_util}]
+  set area [expr {([cell_area $members] + [island_area full [dict get $spare_clocks(mir_top) $name]]) / $top_region_util}]
   set width [expr {$area / $rows_height}]
   set ly $strip_bottom
   set uy $core_uy
@@ -153,7 +153,7 @@ foreach {name pattern} {output0 u_queue0.* centre u_alloc.* output1 u_queue1.*} 
 
 # Register corner at the west end of the strip
 set corner_members [member_instances $top_corner_pattern]
-set corner_width [expr {[cell_area $corner_members] * (1 + $spare_fence_share) / $top_region_util / $rows_height}]
+set corner_width [expr {([cell_area $corner_members] + [island_area full [dict get $spare_clocks(mir_top) corner]]) / $top_region_util / $rows_height}]
 set corner_lx [expr {[lindex [dict get $end_boxes west] 1] + $macro_halo}]
 set corner_boxes [list [list $corner_lx $strip_bottom [snap [expr {$corner_lx + $corner_width}] $site_width] $core_uy]]
 
@@ -165,11 +165,16 @@ foreach {name boxes members} [concat $fences [list corner $corner_boxes $corner_
   set area 0.0
   foreach box $boxes {
     lassign $box lx ly ux uy
-    # Fence edges on the site and row grid
+    # Fence edges on the site and row grid. The width and height are
+    # rounded to whole sites and rows, within the core: cutting both ends
+    # inward took up to a site and two rows off the narrow centre fence,
+    # 2.5% of its area (clean-24).
+    set width [expr {round(($ux - $lx) / $site_width) * $site_width}]
+    set height [expr {round(($uy - $ly) / $row_height) * $row_height}]
     set lx [snap_up $lx $site_width $core_lx]
-    set ux [expr {$core_lx + floor(($ux - $core_lx) / $site_width + 1e-9) * $site_width}]
     set ly [snap_up $ly $row_height $core_ly]
-    set uy [expr {$core_ly + floor(($uy - $core_ly) / $row_height + 1e-9) * $row_height}]
+    set ux [expr {min($lx + $width, $core_lx + floor(($core_ux - $core_lx) / $site_width + 1e-9) * $site_width)}]
+    set uy [expr {min($ly + $height, $core_ly + floor(($core_uy - $core_ly) / $row_height + 1e-9) * $row_height)}]
     odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
     set area [expr {$area + ($ux - $lx) * ($uy - $ly)}]
   }

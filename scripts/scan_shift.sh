@@ -79,9 +79,13 @@ else
 
   # Icarus needs about 6 minutes on the whole block, so the top runs in Verilator.
   # Note that Verilator is two-state, so X isolation of the shift path is only checked at the partition.
-  verilator --binary --timing --hierarchical -j 4 -I"$PWD/tests/scan" --top-module mir_top_scan_tb -Mdir "$out/obj" \
+  # The netlists leave out unconnected pins, and the spare gates' outputs are
+  # open by design: Verilator's warnings do not stop the build, and
+  # verilator_warnings.awk then fails on any warning but a missing pin of a spare cell.
+  verilator --binary --timing --hierarchical -j 4 -Wno-fatal -I"$PWD/tests/scan" --top-module mir_top_scan_tb -Mdir "$out/obj" \
     tests/scan/mir_top_scan.vlt tests/scan/mir_top_scan_tb.v "$out/mir_top.v" sim/fakeram7_256x32.v sim/fakeregfile_64x64.v \
     "${sources[@]}" > "$out/verilator.log" 2>&1 || { tail -20 "$out/verilator.log"; echo "SCAN FAIL Verilator build"; exit 1; }
+  awk -f scripts/verilator_warnings.awk "$out/verilator.log" || { echo "SCAN FAIL Verilator warnings"; exit 1; }
   # Shifting reads the queue macros at random, which their model's read check would stop
   "$out/obj/Vmir_top_scan_tb" "${lengths[@]}" +no_read_check | tee "$out/run.log"
 fi
