@@ -233,6 +233,247 @@ while {$gap > $leaf_delay_step / 2.0 && $added < 4} {
   eco_clock_note [format "[$delay getName] ahead of the top's tree: %.1f ps" $gap]
 }
 
+# 3b. The partitions later, within their pins' budget
+# With no delay buffer left ahead of the top's register tree, the top's
+# registers stay later than the partitions': the tree stage of clean-24
+# put none there, and on its first route the top's registers came 33 ps
+# after the partitions'. The branch's root takes the size that brings the
+# latest pin nearest the mean gap without passing the pins' budget or a
+# slew of eco_pin_slew at the pins (a size swap adds no wire, so the
+# parasitics read still hold).
+set eco_pin_slew 45.0
+proc eco_pin_slew {} {
+  set worst 0.0
+  foreach pin [eco_partition_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+if {$gap < -$leaf_delay_step / 2.0} {
+  set root [eco_find clkbuf_part_root]
+  set original [[$root getMaster] getName]
+  set target [expr {min($partition_clock_budget, [eco_latest [eco_pin_arrivals]] - $gap)}]
+  set best ""
+  foreach master $branch_sizes {
+    eco_swap $root $master
+    set latest [eco_latest [eco_pin_arrivals]]
+    set slew [eco_pin_slew]
+    if {$latest <= $partition_clock_budget && $slew <= $eco_pin_slew
+        && ($best eq "" || abs($latest - $target) < abs([lindex $best 0] - $target))} {
+      set best [list $latest $master $slew]
+    }
+  }
+  if {$best eq ""} {
+    eco_swap $root $original
+  } else {
+    eco_swap $root [lindex $best 1]
+    set gap [eco_gap]
+    eco_clock_note [format "branch root %s: latest pin %.1f ps (aimed at %.1f), pin slew %.1f ps, gap %.1f ps" \
+      [lindex $best 1] [lindex $best 0] $target [lindex $best 2] $gap]
+  }
+}
+
+# 3c. The top's tree balanced again on the route
+# The tree stage balanced the top's leaves on placement parasitics, with
+# delay buffers ahead of the early ones (clkbuf_leaf_delay_*), and the tree
+# builder put its own (delaybuf_*) ahead of the clock gates' branches. On
+# clean-24's first route the gated skid branches behind some of them came
+# 40 to 85 ps after the partitions' registers (flat timing of clean-24's
+# final top read 117.2 ps of skew across both levels, against 100, and a
+# hold miss of 0.4 ps at an input port whose budget counts from the mean
+# over both levels). Against the partitions' register mean, a delay buffer
+# comes out when the registers behind it come later than that by more than
+# half its delay and none of them comes earlier than a delay step before it
+# once the buffer is out. A leaf (a buffer that drives registers or an
+# SRAM's clock pins, and no clock cell) whose registers all come more than
+# a delay step before the mean gains one.
+proc eco_cone_pins {inst} {
+  set pins {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master] || [string match *ICG* $master]} {
+        set output [[$load findITerm [expr {[string match BUF* $master] ? "Y" : "GCLK"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {$master ne $::part_master} {
+        lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+proc eco_span {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [clock_pin_arrival $pin clk]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+proc eco_drives_clock_cells {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && ([string match BUF* [$master getName]] || [string match *ICG* [$master getName]])} {
+      return 1
+    }
+  }
+  return 0
+}
+# A delay buffer of the tree whose output net is short, so that its loads
+# join its input net with next to no new wire and the parasitics read
+# still hold. In a trial on clean-24's route, a buffer taken out of a long
+# net read 94 ps early, since the wire that its loads then joined had no
+# parasitics yet.
+proc eco_net_extent {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+proc eco_removable {inst} {
+  if {![regexp {^(delaybuf_\d+_|clkbuf_leaf_delay_)} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  return [expr {$output ne "NULL" && $input ne "NULL" && [$output getSigType] eq "CLOCK" && [eco_net_extent $output] <= $::eco_short_net}]
+}
+set eco_short_net 5.0
+proc eco_clock_reference {} {
+  return [expr {[eco_gap] + [register_mean]}]
+}
+set delays_out 0
+set delays_in 0
+foreach pass {1 2 3 4} {
+  eco_updated
+  set reference [eco_clock_reference]
+  # Delay buffers, those with the largest cones first
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[eco_removable $inst]} {
+      set pins [eco_cone_pins $inst]
+      if {[llength $pins]} {
+        lappend candidates [list [llength $pins] $inst $pins]
+      }
+    }
+  }
+  set touched [dict create]
+  set changed 0
+  foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+    lassign $candidate count inst pins
+    set names [lmap pin $pins {get_full_name $pin}]
+    if {[llength [lmap name $names {if {[dict exists $touched $name]} {set name} else continue}]]} {
+      continue
+    }
+    set span [eco_span $pins]
+    if {![llength $span]} {
+      continue
+    }
+    lassign $span early late
+    set step_ps [expr {[clock_pin_arrival [get_pins [$inst getName]/Y] clk] - [clock_pin_arrival [get_pins [$inst getName]/A] clk]}]
+    if {$late - $reference > $step_ps / 2.0 && $early - $step_ps >= $reference - $leaf_delay_step} {
+      eco_clock_note [format "%s out (%.1f ps; %d clock pins from %.1f to %.1f ps, the partitions' registers at %.1f)" \
+        [$inst getName] $step_ps $count $early $late $reference]
+      remove_clock_buffer $inst
+      foreach name $names {
+        dict set touched $name 1
+      }
+      incr delays_out
+      incr changed
+    }
+  }
+  # Early leaves
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [eco_drives_clock_cells $inst]} {
+      continue
+    }
+    set pins [eco_cone_pins $inst]
+    if {![llength $pins] || [llength [lmap pin $pins {if {[dict exists $touched [get_full_name $pin]]} {set pin} else continue}]]} {
+      continue
+    }
+    set span [eco_span $pins]
+    if {![llength $span]} {
+      continue
+    }
+    lassign $span early late
+    if {$reference - $late > $leaf_delay_step} {
+      lassign [$inst getLocation] x y
+      incr delays_in
+      set input [$inst findITerm A]
+      set delay [insert_delay $leaf_delay_buffer clkbuf_leaf_delay_eco_$delays_in \
+        [expr {$x - int(1.0 * [$block getDbUnitsPerMicron])}] $y [$input getNet] [list $input]]
+      eco_clock_note [format "%s ahead of %s (%d clock pins from %.1f to %.1f ps, the partitions' registers at %.1f)" \
+        [$delay getName] [$inst getName] [llength $pins] $early $late $reference]
+      incr changed
+    }
+  }
+  # Early registers on a net that also feeds clock cells (a spare flop on
+  # the repeater of an SRAM's clock, 20 ps before the partitions'
+  # registers on clean-24's route) get a delay buffer of their own
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $::part_master || [dict exists $touched [get_full_name $pin]]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![string match BUF* [[$driver_inst getMaster] getName]] || ![eco_drives_clock_cells $driver_inst]} {
+      continue
+    }
+    set time [clock_pin_arrival $pin clk]
+    if {$time eq "" || $reference - $time <= $leaf_delay_step} {
+      continue
+    }
+    set iterm [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    incr delays_in
+    set delay [insert_delay $leaf_delay_buffer clkbuf_leaf_delay_eco_$delays_in \
+      [expr {$x - int(1.0 * [$block getDbUnitsPerMicron])}] $y [$iterm getNet] [list $iterm]]
+    eco_clock_note [format "%s ahead of %s (%.1f ps, the partitions' registers at %.1f)" \
+      [$delay getName] [get_full_name $pin] $time $reference]
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+}
+eco_updated
+set top_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne $::part_master} {
+    lappend top_pins $pin
+  }
+}
+set span [eco_span $top_pins]
+eco_clock_note [format "tree on the route: %d delay buffers out, %d in; the top's clock pins from %.1f to %.1f ps, the partitions' registers at %.1f ps" \
+  $delays_out $delays_in {*}$span [eco_clock_reference]]
+
 # 4. Registers on port paths
 # Sign-off holds every register on a port path within 5% of the period
 # (45.5 ps) of their mean clock arrival. On clean-4's routed top one of
