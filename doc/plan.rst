@@ -307,7 +307,15 @@ extracted parasitics at SS: the buffers that feed and branch the H take the
 size that gives the earliest pins, the pin buffers are resized until the
 four pins are within 2 ps of each other, and delay buffers leave or join
 the chain ahead of the top's register tree until the two levels' register
-means are within half a delay step.
+means are within half a delay step. Where that chain is empty and the top's
+registers are still the later, the H's root takes the size that brings the
+pins nearest the gap within their budget. Then the top's tree is balanced
+again against the partitions' register mean: delay buffers of the tree
+(the leaf balance's and the tree builder's own) on short nets come out where
+the registers behind them came late, and early leaves get one. In clean-24,
+which had only the first part, the top's registers were 33 ps after the
+partitions' and the skid registers behind their clock gates up to 85 ps,
+so flat timing read a skew of 117.2 ps across both levels.
 
 Balancing the means of the two levels also makes the port reference the
 same in every timing session. The top's own run sees the partitions as

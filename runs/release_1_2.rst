@@ -396,3 +396,90 @@ stamps of later stages were taken from 734c006's files.
 
 So clean-24 is not a passing ``make signoff``, and release 1.2 is not
 marked.
+
+Clean-24's failed checks, traced
+--------------------------------
+
+Each failed check was run again by hand on a copy of clean-24's build
+folder (run fix-25) with the scripts of the fixes below.
+
+- Scan shift. The ``SCAN FAIL in 8 chains`` above was the check's own bad
+  case (every chain one flop longer), which must fail; the partition's
+  chains passed. The top's Verilator build stopped on 664 warnings, every
+  one a ``PINMISSING`` on the open output ``Y`` of a spare gate: the
+  netlist writer leaves unconnected pins out. Commit a36291b builds with
+  warnings not fatal and fails on any warning but a spare gate's open
+  output (``scripts/verilator_warnings.awk``, which rejects a hand-written
+  log with a logic gate's missing input). On clean-24's placed top: 37
+  chains, ``SCAN PASS``.
+- The targets script's SLVT bad case stopped on ``ODB-0368 Attempt to
+  change master of dont_touch instance spare_18_aoi21_0``, not on the
+  missing flat report. The case now leaves the dont_touch spares as they
+  are; on clean-24 it fails the partition's and the block's SLVT share
+  (98.5% and 87.0%), as it must.
+- The floorplan check's centre fence. The fence was sized for its members
+  plus 1.5% at 52% of its rows, but it holds a whole island (2.26 um2,
+  3.1% of its 72 um2 of rows), and placement's repair added 2.97 um2 of
+  buffers; cutting its edges inward to the site grid had taken 2.5% of
+  its area. Commit a36291b sizes each of the top's fences for its members
+  plus its island and rounds the edges to whole sites and rows. The top
+  of that commit, floorplanned and placed on clean-24's partition (run
+  dev-25, 7 threads to placement): centre 78 um2, its members 52.0%,
+  output fences 53.8%, corner 52.4%; ``check_floorplan: PASS, 93 checks
+  on mir_top``.
+- Flat timing with the fixed script, every mode and corner:
+
+  ====== ====== =========== ========== ======================= =====================
+  Mode   Corner Setup (ps)  Hold (ps)  Clock spread, clk (ps)  Port reference (ps)
+  ====== ====== =========== ========== ======================= =====================
+  func   SS     +24.1       +23.6      117.2                   387.5
+  func   TT     +151.9      +14.5      98.2                    304.8
+  func   FF     +215.6      -0.4       94.2                    260.4
+  shift  SS     +256.8      +23.6      117.2                   387.5
+  shift  FF     +493.4      -0.4       94.2                    260.4
+  ====== ====== =========== ========== ======================= =====================
+
+  The hold miss is ``mirror0_credit`` into ``u_queue0.outstanding[5]``.
+  Its budget counts from the port reference: over both levels' registers
+  that is a partition register at 244.1 ps (early arrival at FF), while
+  the top's own sign-off run, which sees the partitions as timing views,
+  takes the top register ``u_skid_eg2.entry1[24]`` at 261.3 ps and met the
+  path with 17 ps more.
+- The targets script on those reports: 33 ok, 1 failed::
+
+      check_targets: fail: clock skew across both levels 117.2 ps (386.7 ps at u_oq1_lo.u_macro/rclk to 503.9 ps at u_skid_ig1.entry0[90]$_DFF_P_/CLK), at most 100 ps
+
+Both misses come from the top's tree. Release 1.1 (clean-21) had 80.3 ps.
+Mean late arrival at SS over the final netlists, by group: the partitions'
+registers 404.6 to 410.8 ps, the output queue SRAMs 386.7 to 394.9, the
+top's free registers about 400 to 456, the skid registers behind their
+clock gates 448.0 to 498.8 (``u_skid_ig1``), the spare flops of the small
+islands in the south margin and along the west edge up to 493.5. The
+timing ECO's own report shows why it did not close the gap between the
+levels: after it balanced the partition pins, the top's registers stood
+33.0 ps after the partitions' and the tree stage had left no delay buffer
+ahead of the top's tree for it to take out. The skid branches carried the
+tree stage's leaf delay buffers (placed on placement parasitics) and the
+tree builder's own delay buffers ahead of their clock gates.
+
+Commit 198e6a5 adds two steps to the timing ECO's clock balance
+(``flow/eco_clock.tcl``, doc/plan.rst section Clock tree): the H's root
+takes a smaller size where the top is still the later, within the pins'
+budget and 45 ps of pin slew; then delay buffers of the top's tree on short
+nets come out where the registers behind them are late against the
+partitions' register mean, and early leaves and early registers on a clock
+cell's net get one. Its first trials showed two traps: a leaf that lost
+its delay buffer in one pass gained one in the next, and a buffer taken
+out of a long net read 94 ps early because the wire its loads joined had
+no parasitics yet, so only delay buffers on nets under 5 um come out and a
+buffer leaves only if none of the registers behind it becomes early.
+Run alone on clean-24's first route (fix-25, before the ECO's repair and
+reroute)::
+
+    eco: branch root BUFx12_ASAP7_75t_SL: latest pin 236.8 ps (aimed at 240.0), pin slew 36.3 ps, gap -21.8 ps
+    eco: tree on the route: 52 delay buffers out, 37 in; the top's clock pins from 407.8 to 491.3 ps, the partitions' registers at 427.5 ps
+    eco: partition clock pins: u_part0 235.9, u_part1 236.8, u_part2 236.8, u_part3 236.3 (latest 236.8, 0.9 ps apart); top registers at 428.7 ps on average; gap -1.2 ps
+
+The latest sinks left are the east encapsulation SRAM (491.3 ps, its clock
+buffer at the end of a long wire) and the spare flops of the west edge
+(about 489 ps); no step moves them.
