@@ -318,10 +318,15 @@ if {[llength $changed_insts] == 0} {
   puts $out "slew_repair_applied 0"
   puts $out "slew_repair_reason nothing to repair"
   close $out
+  # The extraction goes on with it, since the next pass reads it (dev-25's
+  # hold pass stopped on the missing file after a second pass that had
+  # nothing to repair)
   file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_eco_slew.odb
+  file copy -force $build_dir/5_3_eco.spef $build_dir/5_4_eco_slew.spef
   # The copy keeps the timing ECO's date, older than this stage's stamp, and
   # make would then redo the stage on every later call (clean-19's checks)
   file mtime $build_dir/5_4_eco_slew.odb [clock seconds]
+  file mtime $build_dir/5_4_eco_slew.spef [clock seconds]
   exit
 }
 
