@@ -100,12 +100,14 @@ clean-23  as above, top                  global rt. +6.9     0.0      +12.0     
 clean-23  top, first route (2 h 26 min)  det. route n/a      n/a      n/a       0        40    n/a       n/a
 dev23     free rows covered, on clean-23 global rt. n/a      n/a      n/a       n/a      n/a   n/a       n/a
 dev23b    fences at 42%, on clean-23     global rt. -13.1    -40.1    +10.4     0        n/a   17,397    2,447
-dev24c    fences off to legalize, on c-23 global rt. +11.0    0.0      +12.0     0        n/a   16,949    2,410
+dev24c    fences off to legalize, c-23   global rt. +11.0    0.0      +12.0     0        n/a   16,949    2,410
 dev24c    as above, first route (15 min) det. route n/a      n/a      n/a       0        0     n/a       n/a
 clean-24  make signoff of 2cd9882, part  sign-off   +24.1    0.0      +8.1      0        0     33,826    4,794
 clean-24  as above (734c006), top        global rt. +11.1    0.0      +12.0     0        n/a   18,377    2,513
 clean-24  top, first route (16 min)      det. route n/a      n/a      n/a       0        0     n/a       n/a
 clean-24  top                            sign-off   +23.5    0.0      +6.6      0        0     18,746    2,540
+dev-25    a36291b, 198e6a5 top, on c-24  global rt. +17.0    0.0      +12.0     0        n/a   16,714    2,385
+dev-25    as above, 4b82d3c slew ECO     final      +20.9    0.0      +7.6      0        0     n/a       n/a
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -119,7 +121,10 @@ run of the electrical, slack and clocks checks only, on its slew ECO's
 output. dev23 was stopped in its global route stage's hold repair
 (runs/release_1_2.rst). dev24c is the top laid out again on clean-23's
 partition with commit 2cd9882's legalization and free-row islands at a
-27 um reach (the commit's top uses 28.5 um). Part-8 is the partition built again
+27 um reach (the commit's top uses 28.5 um). dev-25 is the top of commits a36291b and
+198e6a5 (fences sized for their islands, the top's tree balanced again on
+the route) on clean-24's partition, stages run by hand, its final stage
+with 4b82d3c's slew ECO (runs/release_1_2.rst). Part-8 is the partition built again
 with the scripts of top-5, whose changes leave the partition's own path as
 it was. It gave the same netlist, DEF and timing view as part-7, and its
 sign-off run the same figures.

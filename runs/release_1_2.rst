@@ -483,3 +483,52 @@ reroute)::
 The latest sinks left are the east encapsulation SRAM (491.3 ps, its clock
 buffer at the end of a long wire) and the spare flops of the west edge
 (about 489 ps); no step moves them.
+
+Dev-25, clean-25 and the slew ECO's pass-on
+-------------------------------------------
+
+Dev-25 is the top of commits a36291b and 198e6a5 laid out on clean-24's
+partition (floorplan to placement at 7 threads, the clock tree on at 6;
+not a clean build, the stages run by hand in a copy). Global route: no
+overflow, setup +17.0 ps at SS, hold +12.0 ps at FF. Its timing ECO's
+clock balance::
+
+    eco: partition registers minus top registers, on average: -24.7 ps
+    eco: branch root BUFx8_ASAP7_75t_SL: latest pin 233.2 ps (aimed at 240.0), pin slew 36.3 ps, gap -7.2 ps
+    eco: tree on the route: 81 delay buffers out, 32 in; the top's clock pins from 401.5 to 489.3 ps, the partitions' registers at 423.0 ps
+    eco: partition clock pins: u_part0 231.5, u_part1 231.8, u_part2 231.6, u_part3 233.2 (latest 233.2, 1.7 ps apart); top registers at 423.4 ps on average; gap -0.4 ps
+
+The ECO changed 313 cells and routed clean; the slew ECO changed 3 cells
+and routed clean in 10.7 minutes; its second pass had nothing to repair
+and passed its input on, and the hold pass then stopped::
+
+    Error: eco_hold.tcl, 16 cannot read file .../build/mir_top/5_5_eco_slew.spef.
+
+A pass with nothing to repair copied only the database, not the
+extraction that the next pass reads. Commit 4b82d3c copies both. With it,
+the second pass and the hold pass (41 cells, route clean in 10.1 min) ran
+again, and the final stage read setup +20.9 ps at SS and hold +7.6 ps at
+FF. Flat timing of dev-25's final top with clean-24's partition, every
+mode and corner:
+
+====== ====== =========== ========== ======================= =====================
+Mode   Corner Setup (ps)  Hold (ps)  Clock spread, clk (ps)  Partition pins (ps)
+====== ====== =========== ========== ======================= =====================
+func   SS     +19.8       +20.2      87.6                    230.9 to 232.4
+func   TT     +146.2      +11.0      82.4                    179.9 to 185.5
+func   FF     +204.9      +4.7       83.5                    152.5 to 160.7
+shift  SS     +282.4      +20.2      87.6                    230.9 to 232.4
+shift  FF     +513.4      +4.7       83.5                    152.5 to 160.7
+====== ====== =========== ========== ======================= =====================
+
+The targets script on those reports::
+
+    check_targets: ok: clock skew across both levels 87.6 ps (401.9 ps at spare_26_flop_0/CLK to 489.5 ps at spare_32_flop_1/CLK), at most 100 ps
+
+Clean-25, ``make signoff THREADS=7`` from a clean clone of a36291b started
+at 13:03, was moved forward to 198e6a5 at 13:47, before the top's global
+route had ended and so before its timing ECO. When 4b82d3c came, the
+top's slew ECO had already started on the old script, so the build could
+no longer be one ``make signoff`` of one commit; it was stopped at 14:47.
+Clean-26 is ``make signoff THREADS=7`` from a clean clone of 4b82d3c,
+started at 14:46, and is not moved forward.
