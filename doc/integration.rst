@@ -25,15 +25,20 @@ final timing session with every port budget resolved to its reference
 register pin, and it was read in sta with the sign-off script out of reach.
 
 Release 1.2 is a new layout of release 1.1's RTL at both levels, with spare
-cell islands (doc/plan.rst, section Spare cells). It is not released:
-clean-24 passed sign-off and the release runs at both levels, but some of
-the project's checks on its final databases failed (README, Status). The outlines, pin edges, pin order and port budgets do not
-change in it, so the pins, power and port budgets below are meant to
-stand for release 1.2 too; the top's floorplan check on clean-24 failed
-only on the centre fence's fill. The hand-off views of each release are those
-that its own commit builds: ``make release-1.0`` and ``make release-1.1``
-rebuild the earlier two and check them against their checksums, and
-``make signoff`` builds release 1.2.
+cell islands (doc/plan.rst, section Spare cells), built by ``make
+signoff`` at commit 4b82d3c (run clean-26, SIGNOFF PASS at both levels in
+the sign-off and release runs, every project check passed). Its outlines,
+pin edges, pin order and port budgets are release 1.1's, so the pins,
+power and port budgets below stand for it too. Its latencies differ: the
+port reference (the mean clock arrival over both levels' registers, flat
+timing of clean-26) is 395.0 ps at SS, 309.1 ps at TT and 262.6 ps at FF,
+the partition clock pins 230.9 to 232.4 ps at SS, and the clock spread over both levels
+87.6 ps at SS. The hand-off views of each release are those that its own
+commit builds: ``make release-1.0``, ``make release-1.1`` and ``make
+release-1.2`` rebuild them and check their final databases against their
+checksums (``eco/release_VERSION.sha256``; release 1.2's has not been
+run), and ``make signoff`` or ``make final-part views final-top handoff``
+at 4b82d3c builds release 1.2.
 
 Clocks and port timing
 ----------------------

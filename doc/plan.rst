@@ -604,12 +604,9 @@ Release      Commit   Run date   Sign-off
                                  rebuilt release 1.0 and put the register port ECO
                                  on its top, then ``signoff run --release``;
                                  SIGNOFF PASS ``mir_part`` and ``mir_top``
-1.2          (none)   2026-12-23 not released. clean-24 (``make signoff`` of 2cd9882,
-                                 734c006 from the top's slew ECO on): SIGNOFF
-                                 PASS ``mir_part`` and ``mir_top`` in the sign-off
-                                 and release runs; project checks failed (flat
-                                 timing script, fixed in ac08553; top floorplan
-                                 fence fill; top scan shift)
+1.2          4b82d3c  2026-12-23 clean-26: ``make signoff`` from a clean clone, then
+                                 ``signoff run --release``; SIGNOFF PASS ``mir_part``
+                                 and ``mir_top``, every project check passed
 ============ ======== ========== ===================================================
 
 Release 1.0 is the RTL of the freeze above with the flow of commit 34b3405.
@@ -623,7 +620,8 @@ interface, section Resets; design review row C5). Its partition is release
 commit, and ``make signoff`` built release 1.1 on it at a6dd997.
 
 Release 1.2 is release 1.1's RTL laid out again at both levels with spare
-cell islands (section Spare cells). From its first commits ``make
-signoff`` runs the full flow at both levels, and ``make release-1.1``
-rebuilds release 1.1 from commit a6dd997 and checks its final databases
-against ``eco/release_1.1.sha256``.
+cell islands (section Spare cells). ``make signoff`` at commit 4b82d3c
+runs the full flow at both levels and builds it. ``make release-1.0``,
+``make release-1.1`` and ``make release-1.2`` rebuild each release from its
+commit (34b3405, a6dd997, 4b82d3c) and check its final databases against
+``eco/release_VERSION.sha256``; the last has not been run yet.

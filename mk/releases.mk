@@ -4,9 +4,13 @@
 # tree's environment. Its final databases must then match the checksums
 # of its hand-off manifest (eco/release_VERSION.sha256). Release 1.1's
 # make rebuilds release 1.0 inside its own folder first, as its flow
-# starts from release 1.0's layout.
+# starts from release 1.0's layout. Each checksum file holds the two
+# database lines of its release run's hand-off manifest
+# (build/handoff/MANIFEST.txt), written by
+#   awk '/^database/ {print $4"  "$2}' build/handoff/MANIFEST.txt
+# Release 1.2's is clean-26's (commit 4b82d3c).
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-1.2
 
 RELEASES := $(BUILD)/releases
 
@@ -26,3 +30,4 @@ endef
 
 $(eval $(call release,1.0,34b3405))
 $(eval $(call release,1.1,a6dd997))
+$(eval $(call release,1.2,4b82d3c))

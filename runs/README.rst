@@ -108,6 +108,9 @@ clean-24  top, first route (16 min)      det. route n/a      n/a      n/a       
 clean-24  top                            sign-off   +23.5    0.0      +6.6      0        0     18,746    2,540
 dev-25    a36291b, 198e6a5 top, on c-24  global rt. +17.0    0.0      +12.0     0        n/a   16,714    2,385
 dev-25    as above, 4b82d3c slew ECO     final      +20.9    0.0      +7.6      0        0     n/a       n/a
+clean-26  make signoff of 4b82d3c, part  sign-off   +24.1    0.0      +8.1      0        0     33,826    4,794
+clean-26  top                            global rt. +17.0    0.0      +12.0     0        n/a   16,714    2,385
+clean-26  top (release 1.2)              sign-off   +26.6    0.0      +7.6      0        0     16,975    2,403
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition

@@ -532,3 +532,86 @@ top's slew ECO had already started on the old script, so the build could
 no longer be one ``make signoff`` of one commit; it was stopped at 14:47.
 Clean-26 is ``make signoff THREADS=7`` from a clean clone of 4b82d3c,
 started at 14:46, and is not moved forward.
+
+Clean-26
+--------
+
+``make signoff THREADS=7`` from a clean clone of commit 4b82d3c, started
+at 14:46 with the lock beside the clone, not moved forward. Beside it ran
+the last stages of dev-25 (to 15:08), CI on a clean clone of 198e6a5 (17
+of 17 passed, at low priority) and, by hand in the same build folder
+with their own output folders, the two ``--release`` runs.
+
+- Partition: final stage about 15:16; its final DEF and netlist are byte
+  for byte clean-24's (and so clean-23's), its database file is not
+  (not traced). SIGNOFF PASS mir_part, 28 passed (recorded);
+  ``--release`` 29 passed: setup +24.1 ps at SS, hold +8.1 ps at FF,
+  clock slew 51.5 ps at TT, port register skew 8.7 ps, static drop
+  0.450%, 33,826 placed cells, 56.1 mW.
+- Top: every stage as dev-25's, to the same figures: global route no
+  overflow, setup +17.0 ps, hold +12.0 ps at FF (33 min, beside the
+  partition's release run); first route clean; the timing ECO's clock
+  balance as in dev-25 above, 313 cells, every signal net rerouted,
+  clean; slew ECO 3 cells, route clean in 11.8 min; second pass nothing
+  to repair, database and extraction passed on; hold pass 41 cells,
+  route clean in 12.7 min; final stage 16:54, setup +20.9 ps at SS and
+  hold +7.6 ps at FF on its own extraction.
+- Sign-off: SIGNOFF PASS mir_top, 29 passed (recorded); ``--release``
+  30 passed. Setup +26.6 ps at SS, hold +7.6 ps at FF, clock slew
+  33.1 ps, port register skew 23.1 ps (limit 45.5; clean-24: 42.0),
+  static drop 1.486%, 16,975 placed cells, 2,403.5 um2 of cells, 270.2 mW.
+- Flat timing, every mode and corner:
+
+  ====== ====== =========== ========== ======================= =====================
+  Mode   Corner Setup (ps)  Hold (ps)  Clock spread, clk (ps)  Port reference (ps)
+  ====== ====== =========== ========== ======================= =====================
+  func   SS     +19.8       +20.2      87.6                    395.0
+  func   TT     +146.2      +11.0      82.4                    309.1
+  func   FF     +204.9      +4.7       83.5                    262.6
+  shift  SS     +282.4      +20.2      87.6                    395.0
+  shift  FF     +513.4      +4.7       83.5                    262.6
+  ====== ====== =========== ========== ======================= =====================
+
+- Project checks: every one passed, and ``make signoff`` ended with ``make
+  signoff: every level signed off and every project check passed``
+  (about 18:11). The floorplan check (62 checks on the partition, 93 on
+  the top, centre fence now within its target), the withdrawn-shape
+  check, the scan shift simulation through every chain at both levels
+  (``SCAN PASS``; the Verilator warnings all open spare outputs), the
+  four-state reset check (``XCHECK PASS after 188 cycles``), flat timing
+  above, the targets script (``check_targets: PASS, 34 ok, 0 failed, 0
+  not checked``; skew across both levels 87.6 ps, insertion 489.5 ps,
+  partition clock pins 230.9 to 232.4 ps), the hand-off SDC reading at
+  both levels and modes, spare coverage and hookup (top: 38 islands, 320
+  cells, 78 flops, 45.0 um2, 1.87%, farthest 28.6 um) and shift
+  endpoints; each bad case was rejected.
+- Trial-7, ``make trial-top`` (2 threads) on a copy of clean-26's final
+  top at 17:41: ``u_skid_eg1.request`` led through ``spare_35_inv_1`` and
+  ``spare_35_inv_0``, 6.9 um from its driver; 4 touched nets
+  (``u_skid_eg1.request``, ``spare_35_low_0``, ``spare_35_inv_1_y``,
+  ``spare_35_inv_0_y``), 18,600 other nets held as special wires; the
+  touched nets' old wires on M1, M2, M3, M4, V1, V2 and V3; detailed route
+  of the touched nets 19 s, 0 violations, the router's checker 0 markers
+  after the first pass; 93 s in all. ``signoff run
+  signoff/mir_top_trial.toml --only frozen,lvs,routing,rtl`` (own output
+  folder): frozen 16 of 16 (cells moved 0), lvs 7 of 7, routing 6 of 6,
+  rtl 6 of 6.
+- Pin access probe of clean-26's final top (4 threads)::
+
+      probe_pin_access: 0 pins without an access point
+
+- The picture (doc/layout.png) is clean-26's.
+
+Worst paths of the top in the final stage's reports
+(``reports/6_final_setup.txt`` and ``6_final_hold.txt``, the flow's own
+extraction; sign-off gave +26.6 ps and +7.6 ps), in short::
+
+    Startpoint: mirror0_credit (input, 455 ps after west_bus0[12] at 431.9)   Endpoint: u_queue0.outstanding[7]$_SDFF_PN0_   max, SS
+      arrival 1200.4 (port buffer, an inverter, two AO21, an OR5, an OAI21, an XNOR2 and an AND2)
+      required 1221.3 (capture clock 1267.5, uncertainty -27.0, setup -19.2)
+      slack 20.9 (MET)
+
+    Startpoint: u_skid_eg0.entry1[18]$_DFF_P_   Endpoint: u_skid_ig1.entry1[56]$_DFF_P_   min, FF
+      launch clock 239.2, arrival 295.2
+      required 287.6 (capture clock 299.4, uncertainty 8.0, reconvergence pessimism -21.2, hold 1.4)
+      slack 7.6 (MET)

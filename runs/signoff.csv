@@ -14,17 +14,17 @@ mir_part,timed_endpoints,24932
 mir_part,wire_length_um,168268
 mir_top,bench_mirrors_per_cycle,2
 mir_top,bench_triggers_per_cycle,8
-mir_top,cell_area_um2,2540.46
+mir_top,cell_area_um2,2403.48
 mir_top,core_area_um2,73349.7
 mir_top,die_area_um2,74590.2
 mir_top,excepted_endpoints,964
 mir_top,exceptions,24
-mir_top,hold_slack_ns,0.006616
+mir_top,hold_slack_ns,0.0076
 mir_top,max_delays_ns,0.909
 mir_top,multicycles,3
 mir_top,period_ns,0.909
-mir_top,power_mw,270.146
-mir_top,setup_slack_ns,0.023506
+mir_top,power_mw,270.175
+mir_top,setup_slack_ns,0.026648
 mir_top,synth_cells,9989
 mir_top,timed_endpoints,15062
-mir_top,wire_length_um,310232
+mir_top,wire_length_um,306950

@@ -308,3 +308,17 @@ router's checker on trial-5's final database found no marker on a touched
 net, so no spacing error to a held net's patch showed there, but
 patches were not checked as such. Spare flops were not exercised, and the
 trial has not run on a release 1.2 top.
+
+Trial-7 on release 1.2's top
+----------------------------
+
+``make trial-top`` on a copy of clean-26's final top (commit 4b82d3c, 2
+threads, 17:41): the net ``u_skid_eg1.request`` through ``spare_35_inv_1``
+and ``spare_35_inv_0``; nets_rerouted 4 (the net, the two inverters'
+outputs and the tie net ``spare_35_low_0``), cells_moved 0, layers changed
+M1, M2, M3, M4, V1, V2 and V3 (the touched nets' old wires), route
+violations 0 and no marker of the router's checker after the first pass,
+19 s of detailed route and 93 s for the whole make. ``signoff run
+signoff/mir_top_trial.toml --only frozen,lvs,routing,rtl`` with its own
+output folder: frozen 16 of 16, lvs 7 of 7, routing 6 of 6, rtl 6 of 6.
+Nothing failed on the way.

@@ -11,20 +11,20 @@ pipeline, under the top `mir_top`, with 30 SRAM macros.
 
 ![Routed block: the four partitions with their own layouts along the south edge, each with its six SRAMs, and the strip above them with the four output queue macros at its centre and an encapsulation macro at each end](doc/layout.png)
 
-The picture is the routed block of clean-24 (release 1.2's layout, not
-released), with the partition's layout in its four places, the SRAMs
-drawn as outlines and the 154 spare islands marked as squares (`make
-picture`, a generated file, from commit 734c006's databases).
+The picture is the routed block of clean-26 (release 1.2), with the
+partition's layout in its four places, the SRAMs drawn as outlines and the
+154 spare islands marked as squares (`scripts/picture.py`, which `make
+picture` runs, a generated file, from clean-26's final databases of commit
+4b82d3c).
 
 ## Targets and results
 
-The table gives release 1.1, the last signed-off release. Every figure
+The table gives release 1.1. Every figure
 comes from clean-21, the `make signoff` build of commit a6dd997 from a
 clean clone, which rebuilt release 1.0 from its commit and put the register
 port ECO on its top: its sign-off runs, its release sign-off runs (`signoff
 run --release`), flat timing and the project's checks on its final
-databases. Release 1.2's figures (clean-24, not released) are under
-Status.
+databases. Release 1.2's figures (clean-26) are under Status.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -55,68 +55,71 @@ Status.
 ## Status
 
 **Release 1.2** (spare cell islands at both levels, a new layout of
-release 1.1's RTL) is **not released**. Clean-24, `make signoff` from a
-clean clone of commit 2cd9882 started on 2026-12-23 at 07:08 at 7 threads
-(commit 734c006, which changes only the slew ECO script, was
-fast-forwarded into the clone at 08:26, before the top's first stage that
-reads that script), built both levels to their final databases and gave
-**SIGNOFF PASS mir_part** (28 passed) and **SIGNOFF PASS mir_top** (29
-passed) in its recorded sign-off runs, and `signoff run --release` gave
-SIGNOFF PASS at both levels (29 and 30 passed). `make signoff` still
-failed: the project's checks on release 1.2's final databases, which ran
-there for the first time, failed in flat timing (a script fault with open
-spare outputs, fixed after the run in commit ac08553 and seen to pass at
-func SS on clean-24's databases; the other four runs were not repeated),
-in the targets script and its bad case (both read the flat timing
-report), in the floorplan check (the top's centre fence holds 56.6% of its
-rows, against 52% +/- 3%) and in the scan shift simulation of the top
-(8 chains failed, and Verilator stopped on the spare cells' open outputs).
-So no single clean `make signoff` has passed every check (runs/
-release_1_2.rst, section Clean-24).
+release 1.1's RTL) is commit **4b82d3c**, run **clean-26**: `make signoff
+THREADS=7` from a clean clone of that commit, started on 2026-12-23 at
+14:46 and not moved forward while it ran. It gave **SIGNOFF PASS
+mir_part** (28 passed) and **SIGNOFF PASS mir_top** (29 passed) in its
+recorded sign-off runs, every project check passed (`make signoff: every
+level signed off and every project check passed`), and `signoff run
+--release` (started by hand in the same build folder, each with its own
+output folder) gave SIGNOFF PASS at both levels (29 and 30 passed).
+The figures below are clean-26's (runs/release_1_2.rst, section
+Clean-26). Its hand-off manifest is `build/handoff/MANIFEST.txt` of that
+build; its two database checksums are `eco/release_1.2.sha256`.
 
-- Partition (clean-24, byte for byte clean-23's): 29 islands, 580 spare
-  cells, 58 spare flops, 65.5 um2 or 1.37% of the cell area, farthest
-  logic cell 14.4 um from an island; setup +24.1 ps at SS, hold +8.1 ps
-  at FF, clock slew 51.5 ps, port register skew 8.7 ps, static drop
-  0.450%, 33,826 placed cells.
-- Top (clean-24): 38 islands (4 full, 34 small), 320 spare cells, 78
-  spare flops, 45.0 um2 or 1.77% of the 2,540.5 um2 of cells, farthest
-  logic cell 28.5 um from an island (`scripts/spare_coverage.tcl`: pass at
-  both levels); setup +23.5 ps at SS, hold +6.6 ps at FF, clock slew
-  35.5 ps, port register skew 42.0 ps (limit 45.5), static drop 1.486%,
-  18,746 placed cells, 270.1 mW for the block. The top took 2 h 01 min
-  from synthesis to its final stage: first detailed route clean after 7
-  iterations in 16 min (clean-23: 2 h 26 min, 40 violations), every ECO
-  route clean.
-- Trial metal-only change on the top (trial-6, `make trial-top` on
-  clean-24's final top): 4 nets rerouted, 0 cells moved, M1 to M4 and V1
-  to V3 changed, 2 passes, 2 min 20 s; sign-off's frozen (16 of 16), lvs,
-  routing and rtl passed. The partition's (trial-5) is unchanged, since
-  the partition is clean-23's (runs/spare_trial.rst).
-- The pin access probe of clean-24's final top found no pin without an
-  access point among 55,343 standard cell pins, and iteration 0 of a
-  detailed route with nothing changed ended with no violation.
+- Partition (byte for byte clean-23's and clean-24's final DEF and
+  netlist): 29 islands, 580 spare cells, 58 spare flops, 65.5 um2 or 1.37%
+  of the cell area, farthest logic cell 14.4 um from an island; setup
+  +24.1 ps at SS, hold +8.1 ps at FF, clock slew 51.5 ps, port register
+  skew 8.7 ps, static drop 0.450%, 33,826 placed cells, 56.1 mW.
+- Top: 38 islands (4 full, one in each fence, and 34 small), 320 spare
+  cells, 78 spare flops, 45.0 um2 or 1.87% of the cell area, farthest logic
+  cell 28.6 um from an island (`scripts/spare_coverage.tcl`: pass at both
+  levels); setup +26.6 ps at SS, hold +7.6 ps at FF, clock slew
+  33.1 ps, port register skew 23.1 ps (limit 45.5), static drop 1.486%,
+  16,975 placed cells and 2,403.5 um2 of cells, 270.2 mW for the block.
+- Flat timing, every mode and corner passed: func setup +19.8 / +146.2 /
+  +204.9 ps and hold +20.2 / +11.0 / +4.7 ps at SS / TT / FF; shift setup
+  +282.4 and +513.4 ps, hold +20.2 and +4.7 ps at SS and FF. Clock spread
+  across both levels 87.6 ps at SS (limit 100, 90 aimed at; clean-24:
+  117.2 ps), partition clock pins 230.9 to 232.4 ps at SS, 1.5 ps apart (budget 250).
+- Trial metal-only change on the top (trial-7, `make trial-top` on a copy
+  of clean-26's final top): 4 nets rerouted (`u_skid_eg1.request` through
+  `spare_35_inv_1` and `spare_35_inv_0`, and the tie net they left), 0
+  cells moved, old wires of the touched nets on M1 to M4 and V1 to V3, 0
+  violations after the first pass, 19 s of detailed route and 93 s in all;
+  sign-off's frozen (16 of 16, with `base_layers`), lvs, routing and rtl
+  (equivalence) passed. The partition's (trial-5, on clean-23's partition)
+  stands, since clean-26's partition layout is the same.
+- The pin access probe of clean-26's final top found no pin without an
+  access point.
 
 Closed for release 1.2 (records in `runs/`):
 - the spare cell plan (doc/plan.rst, section Spare cells; review rows S1
   to S6) and the spares stage with its coverage script, which fails on
   the partition with the west islands removed (`make check-spares-bad`,
   in CI)
+- the top's fences are sized for their members and their island, with
+  edges rounded to whole sites and rows (clean-24's centre fence held
+  56.6% of its rows against 52% +/- 3%)
+- the timing ECO balances the top's tree again on the first route's
+  parasitics against the partitions' register mean (clean-24's flat
+  timing read 117.2 ps of skew and a 0.4 ps hold miss at an input port)
 - the slew ECO no longer falls back: it routes again (at the top every
-  signal net, in the partition there is no such stage) and fails when the
-  route is not clean, or passes its input on when nothing needs repair;
-  in clean-24 its three passes routed clean (runs/slew_eco_route.rst)
+  signal net) and fails when the route is not clean, or passes its input
+  on, database and extraction, when nothing needs repair; in clean-26 the
+  first pass changed 3 cells and routed clean in 11.8 min, the second had
+  nothing to repair, and the hold pass changed 41 cells and routed clean
+  in 12.7 min (runs/slew_eco_route.rst)
 - the top's fences stay as even as global placement left them
-  (legalization with the fences off first; the output fences' bottom rows
-  were 96 to 100% full in clean-23 and the first route took 2 h 26 min),
-  and the top's spares cover every free row at a 28.5 um reach
-  (runs/release_1_2.rst, section The fences' bottom rows)
+  (legalization with the fences off first), and the top's spares cover
+  every free row at a 28.5 um reach
 - every ECO stage reads the constraints again on the extracted,
   propagated tree, so that port paths are timed as sign-off times them
-  (clean-22's top read +286.9 ps where sign-off read -5.2 ps)
-- the trial metal-only change routes only the touched nets and now checks
-  them with the router's checker, since the route against held special
-  wires does not see corner spacing (runs/spare_trial.rst)
+- the scan shift simulation of the top builds with the spare gates' open
+  outputs and fails on any other Verilator warning
+- the trial metal-only change routes only the touched nets and checks
+  them with the router's checker (runs/spare_trial.rst)
 - shift mode's unconstrained endpoints traced by class: 1,140 to 0 in the
   partition and 2,597 to 5 at the top, the 5 explained in the shift
   constraints (runs/shift_endpoints.rst, `make shift-endpoints`)
@@ -127,22 +130,21 @@ Closed for release 1.2 (records in `runs/`):
   (rebuild-2; `make release-1.1`)
 
 Open:
-- a clean `make signoff` with every project check passing: in clean-24
-  flat timing, the targets script and its bad case, the top's floorplan
-  check (centre fence 56.6% against 52% +/- 3%) and the top's scan shift
-  simulation (8 failing chains; Verilator stops on open spare outputs)
-  failed. The flat timing fault is fixed (ac08553); the other three are
-  not yet traced. The four-state reset check, the withdrawn-shape check,
-  the hand-off SDC reading, spare coverage and shift endpoints passed.
-- the excerpts of the worst setup and hold paths at the top are not
-  committed (the partition's are in runs/release_1_2.rst); the top's
-  worst slacks are in runs/signoff.csv
+- `make release-1.2` (added with the checksums of clean-26's manifest)
+  has not been run; no second build of 4b82d3c has been compared with
+  them. The partition's final database file differs from clean-24's
+  although its DEF and netlist are the same; not traced.
+- the top's latest clock sinks are the east encapsulation SRAM and the
+  spare flops of the west edge (about 489 ps at SS), which no step of the
+  tree balance moves; the skew across both levels rests on them
 - the slew ECO and its two later passes route every signal net again at
-  the top (the route of the changed nets and their neighbours stood at 291
-  violations in dev24c); the partial route's cause is not found
-  (runs/slew_eco_route.rst)
-- the block is 4 x 33,826 + 18,746 placed cells (clean-24) against the planned 96,000; most of the
-  difference is logic (doc/plan.rst, section Size)
+  the top; the partial route's cause (291 violations in dev24c) is not
+  found (runs/slew_eco_route.rst)
+- the block is 4 x 33,826 + 16,975 placed cells (clean-26) against the
+  planned 96,000; most of the difference is logic (doc/plan.rst, section
+  Size)
+- the targets table above still gives release 1.1; release 1.2's figures
+  are the ones in this section
 - earlier items stand: the targets script's VSS figure (three digits of the
   log against sign-off's own), 36 against 32 unloaded drivers, Liberty
   VDD/VSS as plain pins, the top Liberty needs propagated clocks, capture
@@ -204,11 +206,13 @@ map's refusal of the withdrawn shape, the reading of the hand-off SDC
 (`make handoff-sdc`), the spare islands' coverage, area and hookup
 (`make check-spares`) and the shift mode's unconstrained endpoints
 (`make shift-endpoints`), each also on its bad input. It fails at the end
-with a list of what failed. Clean-24 built the partition in 38 minutes and the top in
-2 h 01 min at 7 threads; sign-off and the checks took about 2 h 30 min more.
+with a list of what failed. Clean-26 took 3 h 25 min at 7 threads (about
+30 minutes for the partition, 1 h 40 min for the top, the rest sign-off
+and the checks).
 
-`make release-1.0` and `make release-1.1` rebuild the earlier releases from
-their commits and check them against their checksums. `make trial-part`
+`make release-1.0`, `make release-1.1` and `make release-1.2` rebuild each
+release from its commit and check it against its checksums (release 1.2's
+has not been run yet). `make trial-part`
 and `make trial-top` make the trial metal-only change on the final
 databases (runs/spare_trial.rst); they are not part of `make signoff`.
 
