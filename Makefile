@@ -44,7 +44,7 @@ $(call stamp_of,$(1)): $(2) FORCE
 endef
 
 .PHONY: picture all platform part top synth-part synth-top floorplan-part floorplan-top place-part place-top \
-	cts-part route-part eco-part final-part cts-top route-top eco-top final-top abstract views signoff \
+	cts-part route-part eco-part final-part cts-top route-top eco-top final-top abstract views signoff base \
 	ci ci-place ci-top-synth check-spares check-spares-bad shift-endpoints shift-endpoints-bad check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad \
 	flat-timing flat-timing-bad check-targets check-targets-bad signoff-checks scan-shift xcheck macro-map macro-map-bad clean FORCE
 .DELETE_ON_ERROR:
@@ -58,11 +58,20 @@ $(PLATFORM):
 	tclsh flow/platform.tcl $@
 $(eval $(call hashed,$(PLATFORM),flow/platform.tcl))
 
-# Release 1.2 is built by the full flow, from RTL at both levels, with
-# spare cells placed in it (mk/full.mk). Releases 1.0 and 1.1 are rebuilt
-# from their own commits (mk/releases.mk).
-include mk/full.mk
+# Which flow builds the levels: release (the default) rebuilds release 1.2
+# from its commit, checks it against its checksums and puts the change of
+# release 1.3 on its top from spare cells (mk/release.mk); full runs every
+# stage from RTL, as release 1.2 was built (mk/full.mk). Earlier releases
+# are rebuilt from their own commits (mk/releases.mk).
+FLOW ?= release
 include mk/releases.mk
+ifeq ($(FLOW),full)
+include mk/full.mk
+else ifeq ($(FLOW),release)
+include mk/release.mk
+else
+$(error FLOW must be release or full, not $(FLOW))
+endif
 
 # Top synthesis
 synth-top: $(TOP)/1_synth.v
@@ -74,11 +83,13 @@ $(eval $(call hashed,$(TOP)/1_synth.v,flow/synth.tcl flow/config.tcl $(PLATFORM)
 
 # Sign-off
 # Every level from a clean checkout to GDS, then the sign-off command on
-# the partition and the top, and the project's own checks.
+# the partition and the top, and the project's own checks. The release
+# flow's base, release 1.2 rebuilt from its commit, is made first.
 # A failing verdict does not stop the project's checks; the target fails
 # at the end and build/so/failed lists what failed.
 signoff:
 	$(MAKE) clean
+	$(MAKE) base
 	$(MAKE) final-part views final-top handoff
 	mkdir -p $(BUILD)/so && rm -f $(BUILD)/so/failed
 	signoff run signoff/mir_part.toml -j 7 --record --out $(BUILD)/so/mir_part || echo "signoff mir_part" >> $(BUILD)/so/failed
@@ -87,7 +98,7 @@ signoff:
 	@if [ -s $(BUILD)/so/failed ]; then echo "make signoff: failed:"; cat $(BUILD)/so/failed; exit 1; fi
 	@echo "make signoff: every level signed off and every project check passed"
 
-signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad handoff-sdc handoff-sdc-bad check-spares check-spares-bad shift-endpoints shift-endpoints-bad
+signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad handoff-sdc handoff-sdc-bad check-spares check-spares-bad shift-endpoints shift-endpoints-bad id-revision id-revision-old $(FLOW_CHECKS)
 
 scan-shift: $(PART)/3_place.odb $(SCAN_TOP_DB) $(PART_REPORTS)
 	bash scripts/scan_shift.sh
@@ -190,8 +201,9 @@ check-targets-bad:
 		|| { echo "check-targets-bad: the late partition pin was not rejected"; exit 1; }
 
 # Continuous integration
+# The flow's stages run from RTL, with no release build
 ci:
-	bash scripts/ci.sh
+	FLOW=full bash scripts/ci.sh
 
 ci-place: $(PART)/3_place.odb
 
@@ -254,3 +266,4 @@ macro-map-bad: $(TOP)/6_final.def
 
 include mk/handoff.mk
 include mk/trial.mk
+include mk/id_revision.mk

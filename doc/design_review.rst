@@ -182,6 +182,11 @@ row gives the case that made the plan as first written fail.
      - high
      - Release 1.1: the register reset raises a flush level that the core echoes through a synchronizer once the request is low and no access is open. The register side raises no request until the echo has come and gone, with no cycle count (the Graffias-MIR interface, section Resets). Put on release 1.0's routed top as an ECO.
      - ``mir_top_tb +test=reg_reset_ratio`` (``clk`` from 0.909 to 50 ns and ``reg_clk`` from 5 to 50 ns, random phases); runs/reg_reset_ratio.rst
+   * - C6
+     - The identification word read 0x4D495201 in releases 1.0, 1.1 and 1.2, so software could not tell a block with the flush handshake (release 1.1 on) from release 1.0 and had to keep release 1.0's settle wait after a register reset on every part. The testbench's ``ID`` read, with its block code and revision checked apart, fails on release 1.2's RTL on the revision.
+     - low
+     - Bits 7:0 of ``ID`` hold a revision, 0x02 from release 1.3 on, raised by every later release that changes what software sees. Bits 31:8 keep the block code 0x4D4952 (the Graffias-MIR interface, section Register map). Release 1.3 takes it as a metal-only ECO from spare cells on release 1.2's layout.
+     - ``mir_top_tb +test=csr`` on the RTL of releases 1.2 and 1.3 (``make id-revision-old id-revision``); the run record Revision field of the identification word
 
 Spare cells
 -----------

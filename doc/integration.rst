@@ -257,6 +257,30 @@ access that had reached the core completes there and its acknowledgement is
 discarded, and the first access after the reset is answered with its own
 data.
 
+Identification word
+-------------------
+
+Software reads ``ID`` (top register 0x000) and checks bits 31:8 against the
+block code 0x4D4952 before it reads the revision in bits 7:0:
+
+============= ============= ==============================================================
+Revision      Releases      After a register reset
+============= ============= ==============================================================
+0x01          1.0 to 1.2    settle wait before the first access, unless ``clk`` is much
+                            faster than ``reg_clk``
+0x02 or above 1.3 and later no precaution, the register port has the flush handshake
+============= ============= ==============================================================
+
+Releases 1.1 and 1.2 have the flush handshake, but their revision cannot
+show it, so revision 0x01 must be handled as release 1.0. Release 1.0's
+register port can answer the first access after a register reset with an older
+access's data when ``clk`` is not much faster than ``reg_clk``, because it
+waits a fixed number of ``reg_clk`` cycles rather than for the core
+(the Graffias-MIR design review, row C5). The length of the settle wait
+has not been specified or simulated. Note that on such a part the read of
+``ID`` can itself be that first access, so it is made only after the
+settle wait.
+
 Software set-up
 ---------------
 

@@ -320,13 +320,27 @@ Top registers (``csr_addr[15:13]`` = 4):
 ============= ====================== ====== ============ =====================================================
 Address       Name                   Access Reset        Bits
 ============= ====================== ====== ============ =====================================================
-0x000         ``ID``                 RO     0x4D495201   block identifier
+0x000         ``ID``                 RO     0x4D495202   block code and revision
 0x001         ``STATUS``             RW1C   0            bit 0 ``CREDIT_ERROR0``, bit 1 ``CREDIT_ERROR1``
 0x002, 0x003  ``LIMIT<k>``           RW     32           bits 7:0, outstanding words allowed on output k
 0x004, 0x005  ``OUTSTANDING<k>``     RO     0            bits 7:0, output k's outstanding count
 0x006, 0x007  ``SENT<k>``            RO     0            words sent on output k
 0x100 - 0x1FF ``ENCAP``              RW     memory       encapsulation entry of ``session``, ``0x100 + session``
 ============= ====================== ====== ============ =====================================================
+
+The identification word ``ID``:
+
+===== ===== ==============================================================
+Bits  Width Field
+===== ===== ==============================================================
+31:8  24    block code, 0x4D4952
+7:0   8     revision, 0x01 in releases 1.0 to 1.2, 0x02 from release 1.3
+===== ===== ==============================================================
+
+Release 1.3 is the first whose revision tells software that the register
+port has the flush handshake (see `Resets`_), although releases 1.1 and 1.2
+have it as well. Every later release that changes what software can see
+raises the revision.
 
 Session table and bucket access
 -------------------------------

@@ -22,6 +22,63 @@ proc write_list {path names} {
   close $out
 }
 
+# Old wires of the touched nets, removed; their layers are returned
+proc remove_wires {names} {
+  set block [ord::get_db_block]
+  set layers {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $shape]} {
+        set item [$shape cget -shape]
+        if {[$item isVia]} {
+          set via [$item getTechVia]
+          set via [expr {$via ne "NULL" ? $via : [$item getVia]}]
+          foreach box [$via getBoxes] {
+            lappend layers [[$box getTechLayer] getName]
+          }
+        } else {
+          lappend layers [[$item getTechLayer] getName]
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  return [lsort -unique $layers]
+}
+
+# The DEF holds no dont_touch flags, so the final step sets them again from these lists
+proc write_lists {directory touched layers} {
+  set block [ord::get_db_block]
+  set keep {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend keep [$inst getName]
+    }
+  }
+  set keep_nets {}
+  foreach item [$block getNets] {
+    if {[$item isDoNotTouch]} {
+      lappend keep_nets [$item getName]
+    }
+  }
+  write_list $directory/touched.txt $touched
+  write_list $directory/dont_touch.txt $keep
+  write_list $directory/dont_touch_nets.txt $keep_nets
+  write_list $directory/old_layers.txt $layers
+}
+
 # A spare gate is free while every input is on a spare tie net and its output is open
 proc free_spare {inst} {
   foreach iterm [$inst getITerms] {
@@ -130,53 +187,192 @@ if {$step eq "change"} {
   }
   lappend touched [$middle getName] [$output getName]
 
-  # Old wires of the touched nets
-  set layers {}
-  foreach name $touched {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL"} {
+  set layers [remove_wires $touched]
+  puts "trial: old wires of the touched nets on $layers"
+  write_lists $trial_dir $touched $layers
+  puts "trial: [llength $touched] touched nets: $touched"
+  write_db $trial_dir/1_change.odb
+  write_def $trial_dir/1_change.def
+}
+
+if {$step eq "patch"} {
+  # Logical patch on spare cells
+  # eco/spare_map.py gives the gates of each changed flop input by master
+  # and pin nets. Each point takes the nearest island that has every gate
+  # it needs free. Only the spares used lose dont_touch; their tie nets
+  # lose it for the reconnection and take it back after.
+  package require json
+  set ::clock_tree_built 1
+  load_stage $trial_source
+  set block [ord::get_db_block]
+  set in [open $::env(ECO_PATCH)]
+  set patch [json::json2dict [read $in]]
+  close $in
+
+  proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+  }
+  proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "patch: no instance $name"
+    }
+    return $inst
+  }
+  proc location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # Start state, to show that no cell is added, removed, moved or resized
+  set start [dict create]
+  foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set start_nets [llength [$block getNets]]
+
+  # Free spare gates by island and master
+  set free [dict create]
+  set island_centres [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> island]} {
       continue
     }
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    set path [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $shape]} {
-        set item [$shape cget -shape]
-        if {[$item isVia]} {
-          set via [$item getTechVia]
-          set via [expr {$via ne "NULL" ? $via : [$item getVia]}]
-          foreach box [$via getBoxes] {
-            lappend layers [[$box getTechLayer] getName]
-          }
-        } else {
-          lappend layers [[$item getTechLayer] getName]
+    dict lappend island_centres $island [location [lindex [$inst getITerms] 0]]
+    if {![[$inst getMaster] isSequential] && ![string match TIE* [[$inst getMaster] getName]] && [free_spare $inst]} {
+      dict lappend free $island [$inst getName]
+    }
+  }
+
+  set touched {}
+  set used {}
+  set held_ties {}
+  set report {}
+  foreach point [dict get $patch points] {
+    set flop [find_inst [dict get $point flop]]
+    set old_net [find_net [dict get $point old_net]]
+    set data [$flop findITerm [dict get $point pin]]
+    if {[$data getNet] ne $old_net} {
+      error "patch: [dict get $point flop]/[dict get $point pin] is not on [dict get $point old_net]"
+    }
+
+    # Pins that the gates reach, for the island's distance
+    set points [list [location $data]]
+    foreach gate [dict get $point gates] {
+      dict for {pin name} [dict get $gate pins] {
+        set net [find_net $name]
+        if {$net ne "NULL" && [driver_of $net] ne ""} {
+          lappend points [location [driver_of $net]]
         }
       }
     }
-    odb::dbWire_destroy $wire
-  }
-  puts "trial: old wires of the touched nets on [lsort -unique $layers]"
 
-  # The DEF holds no dont_touch flags, so the final step sets them again from these lists
-  set keep {}
+    # Nearest island with every master free
+    set best ""
+    dict for {island names} $free {
+      set pool $names
+      set chosen {}
+      foreach gate [dict get $point gates] {
+        set index -1
+        set position 0
+        foreach name $pool {
+          if {[string match "[dict get $gate master]_*" [[[$block findInst $name] getMaster] getName]]} {
+            set index $position
+            break
+          }
+          incr position
+        }
+        if {$index < 0} {
+          set chosen ""
+          break
+        }
+        lappend chosen [lindex $pool $index]
+        set pool [lreplace $pool $index $index]
+      }
+      if {$chosen eq ""} {
+        continue
+      }
+      set centre [lindex [dict get $island_centres $island] 0]
+      set distance 0
+      foreach xy $points {
+        set distance [expr {$distance + abs([lindex $xy 0] - [lindex $centre 0]) + abs([lindex $xy 1] - [lindex $centre 1])}]
+      }
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $island $chosen $pool]
+      }
+    }
+    if {$best eq ""} {
+      error "patch: no island has the gates of [dict get $point flop]/[dict get $point pin] free"
+    }
+    lassign $best distance island chosen pool
+    dict set free $island $pool
+
+    # Reconnection
+    foreach gate [dict get $point gates] name $chosen {
+      set inst [$block findInst $name]
+      $inst setDoNotTouch 0
+      lappend used [list $name [[$inst getMaster] getName] $island]
+      dict for {pin net_name} [dict get $gate pins] {
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+          if {[$old isDoNotTouch]} {
+            $old setDoNotTouch 0
+            lappend held_ties $old
+          }
+          lappend touched [$old getName]
+          $iterm disconnect
+        }
+        set net [find_net $net_name]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block $net_name]
+        }
+        $iterm connect $net
+        lappend touched [$net getName]
+      }
+    }
+    $data disconnect
+    set new_net [find_net [dict get $point new_net]]
+    if {$new_net eq "NULL"} {
+      error "patch: no gate drives [dict get $point new_net]"
+    }
+    $data connect $new_net
+    lappend touched [$old_net getName] [$new_net getName]
+    lappend report [format "patch: %s/%s on %s, from island %s (%s), %.1f um summed to its pins" \
+      [dict get $point flop] [dict get $point pin] [$new_net getName] $island [join $chosen " "] [expr {$distance / 1000.0}]]
+  }
+  foreach tie [lsort -unique $held_ties] {
+    $tie setDoNotTouch 1
+  }
+  set touched [lsort -unique $touched]
+
+  # Cells as they were
+  set changed 0
   foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-      lappend keep [$inst getName]
+    if {![dict exists $start [$inst getName]] || [dict get $start [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      incr changed
     }
   }
-  set keep_nets {}
-  foreach item [$block getNets] {
-    if {[$item isDoNotTouch]} {
-      lappend keep_nets [$item getName]
-    }
+  if {$changed || [dict size $start] != [llength [$block getInsts]]} {
+    error "patch: $changed cells changed and [expr {[llength [$block getInsts]] - [dict size $start]}] added"
   }
-  write_list $trial_dir/touched.txt $touched
-  write_list $trial_dir/dont_touch.txt $keep
-  write_list $trial_dir/dont_touch_nets.txt $keep_nets
-  write_list $trial_dir/old_layers.txt [lsort -unique $layers]
-  puts "trial: [llength $touched] touched nets: $touched"
+
+  set layers [remove_wires $touched]
+  write_lists $trial_dir $touched $layers
+  write_list $trial_dir/spares_used.txt [lmap item $used {join $item " "}]
+  foreach line $report {
+    puts $line
+  }
+  puts "patch: [llength $used] spare cells used, [expr {[llength [$block getNets]] - $start_nets}] nets added, [llength $touched] touched nets: $touched"
+  puts "patch: old wires of the touched nets on $layers"
+  puts "patch: cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0"
   write_db $trial_dir/1_change.odb
   write_def $trial_dir/1_change.def
 }

@@ -1,6 +1,10 @@
 # From RTL to GDS at both levels, the flow that release 1.0 was built with.
 # CI runs it up to the partition's placement and the top's floorplan.
 
+# The full flow has no base release and no checks of its own
+base:
+FLOW_CHECKS :=
+
 # Partition
 synth-part: $(PART)/1_synth.v
 floorplan-part: $(PART)/2_floorplan.odb

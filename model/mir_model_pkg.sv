@@ -3,9 +3,13 @@
 package mir_model_pkg;
 
   localparam bit [31:0] LFSR_RESET = 32'h1ACE5EED;
-  localparam bit [31:0] BLOCK_ID = 32'h4D495201;
   localparam int ACCESS_TIMEOUT = 4096;
   localparam bit [19:0] TOKEN_MAX = 20'hFFFFF;
+
+  // Identification word
+  localparam bit [23:0] BLOCK_CODE = 24'h4D4952;
+  localparam bit [7:0] BLOCK_REVISION = 8'h02;
+  localparam bit [31:0] BLOCK_ID = {BLOCK_CODE, BLOCK_REVISION};
 
   // Partition register map
   localparam bit [12:0] PART_CTRL = 13'h000;

@@ -111,6 +111,7 @@ dev-25    as above, 4b82d3c slew ECO     final      +20.9    0.0      +7.6      
 clean-26  make signoff of 4b82d3c, part  sign-off   +24.1    0.0      +8.1      0        0     33,826    4,794
 clean-26  top                            global rt. +17.0    0.0      +12.0     0        n/a   16,714    2,385
 clean-26  top (release 1.2)              sign-off   +26.6    0.0      +7.6      0        0     16,975    2,403
+id-1      ID revision, 1.2 and 1.3 RTL   RTL bench  n/a      n/a      n/a       n/a      n/a   n/a       n/a
 ========= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -131,6 +132,11 @@ with 4b82d3c's slew ECO (runs/release_1_2.rst). Part-8 is the partition built ag
 with the scripts of top-5, whose changes leave the partition's own path as
 it was. It gave the same netlist, DEF and timing view as part-7, and its
 sign-off run the same figures.
+
+id-1 is a testbench run on RTL with no layout, so its flow figures are
+n/a. The top testbench's ``ID`` read fails on the revision on release
+1.2's RTL and passes on the RTL of release 1.3 (the run record Revision
+field of the identification word).
 
 The records of the runs that decided something are in this folder:
 
@@ -188,3 +194,6 @@ The records of the runs that decided something are in this folder:
 - ``release_1_2.rst``: the spare islands on release 1.0's placements,
   release 1.1 rebuilt from its commit (rebuild-2), clean-22 and its
   continuations, and clean-23, the release 1.2 build.
+- Revision field of the identification word: id-1, the top testbench's
+  ``ID`` read with its block code and revision checked apart, on the RTL
+  of releases 1.2 and 1.3.

@@ -45,18 +45,41 @@ proc driver_master {net} {
   return ""
 }
 
+# A spare gate that a metal-only change has taken drives a load or has an
+# input off the tie cells, and counts as a logic cell from then on
+proc in_use {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [string match TIE* [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![string match TIE* [driver_master $net]]} {
+      return 1
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Islands and logic cells
 set islands [dict create]
 set logic_cells {}
 set logic_area 0.0
 set spare_area 0.0
+set taken {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[regexp {^spare_(\d+)_} [$inst getName] -> island]} {
+  set spare [regexp {^spare_(\d+)_} [$inst getName] -> island]
+  if {$spare && [in_use $inst]} {
+    lappend taken [$inst getName]
+  } elseif {$spare} {
     dict lappend islands $island $inst
     set spare_area [expr {$spare_area + $area}]
     continue
@@ -67,6 +90,7 @@ foreach inst [$block getInsts] {
   lappend logic_cells $inst
   set logic_area [expr {$logic_area + $area}]
 }
+puts "spare_coverage: [llength $taken] spare cells in use, counted as logic cells: [lsort $taken]"
 if {[dict size $islands] == 0} {
   puts "spare_coverage: FAIL, no spare islands in $db_file"
   exit 1

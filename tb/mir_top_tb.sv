@@ -280,6 +280,14 @@ module mir_top_tb;
     endcase
   endfunction
 
+  // ID fields, each against the model's word
+  function automatic void check_id(logic [31:0] data, bit [31:0] expected);
+    if (data[31:8] !== expected[31:8])
+      fail($sformatf("ID block code (bits 31:8) expected 0x%06h, read 0x%06h", expected[31:8], data[31:8]));
+    if (data[7:0] !== expected[7:0])
+      fail($sformatf("ID revision (bits 7:0) expected 0x%02h, read 0x%02h", expected[7:0], data[7:0]));
+  endfunction
+
   // Register port monitor and acknowledge handling
   always @(posedge reg_clk) begin
     bit [31:0] expected;
@@ -303,7 +311,9 @@ module mir_top_tb;
           expected = access_expect_timeout ? 32'd0 : expected_read(access_address);
           if (access_expect_timeout)
             apply_write(access_address, 0, 1);
-          if (access_check && csr_rdata !== expected)
+          if (access_check && access_address == {3'd4, TOP_ID} && !access_expect_timeout)
+            check_id(csr_rdata, expected);
+          else if (access_check && csr_rdata !== expected)
             fail($sformatf("read of 0x%04h returned 0x%08h, expected 0x%08h", access_address, csr_rdata, expected));
         end
         for (int i = 0; i < 8; i++)

@@ -48,7 +48,8 @@ module mir_cfg_master (
   input  wire [31:0] sent1
 );
 
-  localparam [31:0] BLOCK_ID = 32'h4D495201;
+  // Block code and revision
+  localparam [31:0] BLOCK_ID = 32'h4D495202;
 
   localparam [2:0] IDLE         = 3'd0;
   localparam [2:0] DECODE       = 3'd1;

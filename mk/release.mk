@@ -1,0 +1,117 @@
+# Release 1.3: release 1.2's layout with the identification word's
+# revision put in as a metal-only change from spare cells on the top.
+# Release 1.2 is rebuilt from its own commit (mk/releases.mk) and checked
+# against its checksums. Its partition is copied as it is; the top's
+# change starts from its final top.
+
+.PHONY: base final-part views final-top part top eco-top eco-logic eco-logic-bad
+
+BASE := $(RELEASES)/1.2
+BASE_BUILD := $(BASE)/build
+BASE_CHECKED := $(BASE)/checked
+base: $(BASE_CHECKED)
+
+# Partition, as released
+PART_RELEASED := 1_synth.v 3_place.odb 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef 6_final.sdc \
+	mir_part.lef 6_final.lef mir_part_ss.lib mir_part_tt.lib mir_part_ff.lib \
+	reports/scan_chains.txt reports/scan_chains.lst reports/floorplan.txt
+$(addprefix $(PART)/,$(PART_RELEASED)): $(PART)/%: $(BASE_CHECKED)
+	mkdir -p $(@D)
+	cp $(BASE_BUILD)/mir_part/$* $@
+
+final-part: $(addprefix $(PART)/,$(PART_RELEASED))
+views: $(PART)/mir_part.lef $(PART)/6_final.lef $(PART_VIEWS)
+part: final-part
+
+# Top, as released: its synthesis and final netlist for the logic
+# difference, its final database for the change, its placement and chains
+# for the floorplan and target checks
+TOP_RELEASED := 1_synth.v 3_place.odb 6_final.odb 6_final.v reports/scan_chains.txt reports/scan_chains.lst
+$(addprefix $(TOP)/release_1.2/,$(TOP_RELEASED)): $(TOP)/release_1.2/%: $(BASE_CHECKED)
+	mkdir -p $(@D)
+	cp $(BASE_BUILD)/mir_top/$* $@
+$(TOP)/reports/scan_chains.txt: $(TOP)/release_1.2/reports/scan_chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# Logic difference between the two syntheses, and its gates
+ECO_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
+ECO := $(TOP)/eco
+$(ECO)/change.json:
+	mkdir -p $(ECO)/reports
+	python3 eco/derive_change.py --old $(TOP)/release_1.2/1_synth.v --new $(TOP)/1_synth.v --liberty $(ECO_LIBERTY) \
+		--out $@ --report $(ECO)/reports/change.txt
+$(eval $(call hashed,$(ECO)/change.json,$(TOP)/1_synth.v $(TOP)/release_1.2/1_synth.v eco/derive_change.py eco/netlist_logic.py))
+$(ECO)/patch.json:
+	python3 eco/spare_map.py --change $(ECO)/change.json --final $(TOP)/release_1.2/6_final.v --liberty $(ECO_LIBERTY) \
+		--out $@ --report $(ECO)/reports/patch.txt
+$(eval $(call hashed,$(ECO)/patch.json,$(ECO)/change.json $(TOP)/release_1.2/6_final.v eco/spare_map.py eco/netlist_logic.py))
+eco-logic: $(ECO)/patch.json
+
+# Two equal syntheses must give no difference, and the derivation must fail
+eco-logic-bad: $(TOP)/release_1.2/1_synth.v
+	mkdir -p $(ECO)/bad
+	python3 eco/derive_change.py --old $(TOP)/release_1.2/1_synth.v --new $(TOP)/release_1.2/1_synth.v --liberty $(ECO_LIBERTY) \
+		--out $(ECO)/bad/change.json --report $(ECO)/bad/change.txt > $(ECO)/bad/change.log 2>&1; \
+	status=$$?; \
+	[ $$status -ne 0 ] && grep -q 'derive_change: FAIL, no point differs' $(ECO)/bad/change.log \
+		&& echo "eco-logic-bad: two equal syntheses gave no difference" \
+		|| { echo "eco-logic-bad: two equal syntheses were not rejected"; exit 1; }
+FLOW_CHECKS := eco-logic-bad
+
+# Change on spare cells, then the route of the touched nets only, in up to
+# ECO_PASSES passes of route, splice and the router's checker, as the
+# spare trial runs them (mk/trial.mk)
+ECO_PASSES := 4
+ECO_FLOW := eco/spare_trial.tcl flow/config.tcl flow/common.tcl $(PLATFORM) $(SDC_TOP) $(PART_VIEWS) $(PART)/mir_part.lef
+eco_step = mkdir -p $(ECO)/logs && LEVEL=mir_top TRIAL_STEP=$(1) TRIAL_DIR=$(abspath $(ECO)) $(2) \
+	$(OPENROAD) eco/spare_trial.tcl 2>&1 | tee $(ECO)/logs/$(3).log > /dev/null
+$(ECO)/1_change.odb:
+	$(call eco_step,patch,TRIAL_SOURCE=$(abspath $(TOP)/release_1.2/6_final.odb) ECO_PATCH=$(abspath $(ECO)/patch.json),1_patch)
+	grep '^patch:' $(ECO)/logs/1_patch.log
+$(eval $(call hashed,$(ECO)/1_change.odb,$(ECO)/patch.json $(TOP)/release_1.2/6_final.odb $(ECO_FLOW)))
+$(ECO)/1_change.def $(ECO)/touched.txt: $(ECO)/1_change.odb ;
+
+$(ECO)/6_trial.odb:
+	rm -f $(ECO)/keepouts.txt $(ECO)/new.txt
+	for pass in $$(seq $(ECO_PASSES)); do \
+	  $(call eco_step,route,,2_route_$$pass) || exit 1; \
+	  python3 eco/def_splice.py $(ECO)/1_change.def $(ECO)/2_route.def $(ECO)/touched.txt $(ECO)/3_spliced.def || exit 1; \
+	  $(call eco_step,final,,3_final_$$pass) || exit 1; \
+	  if ! grep -q . $(ECO)/new.txt; then echo "eco: clean after pass $$pass"; exit 0; fi; \
+	done; \
+	echo "eco: the router's checker still finds markers on the touched nets after $(ECO_PASSES) passes"; \
+	rm -f $@; exit 1
+$(eval $(call hashed,$(ECO)/6_trial.odb,$(ECO)/1_change.def $(ECO)/touched.txt $(PART)/6_final.gds eco/def_splice.py flow/stream_gds.py $(ECO_FLOW)))
+$(ECO)/6_trial.def $(ECO)/6_trial.v $(ECO)/6_trial.gds: $(ECO)/6_trial.odb ;
+eco-top: $(ECO)/6_trial.odb
+
+# Final top: the change's database, DEF, netlist and GDS, then its
+# parasitics and timing
+$(TOP)/6_final.odb: $(ECO)/6_trial.odb
+	for suffix in odb def v gds; do cp $(ECO)/6_trial.$$suffix $(TOP)/6_final.$$suffix || exit 1; done
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.gds: $(TOP)/6_final.odb ;
+$(TOP)/6_final.spef:
+	mkdir -p $(TOP)/logs && ROUTED=6_final LEVEL=mir_top $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/6_final_extract.log > /dev/null
+$(eval $(call hashed,$(TOP)/6_final.spef,$(TOP)/6_final.odb flow/extract.tcl $(FLOW_TOP)))
+$(TOP)/6_final.sdc:
+	mkdir -p $(TOP)/logs && LEVEL=mir_top $(OPENROAD) eco/timing.tcl 2>&1 | tee $(TOP)/logs/6_final_timing.log > /dev/null
+	grep '^eco_timing:' $(TOP)/logs/6_final_timing.log
+$(eval $(call hashed,$(TOP)/6_final.sdc,$(TOP)/6_final.odb $(TOP)/6_final.spef $(ECO)/spares_used.txt eco/timing.tcl $(FLOW_TOP) $(PART_VIEWS)))
+$(ECO)/spares_used.txt: $(ECO)/1_change.odb ;
+
+final-top: $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP)/6_final.sdc $(TOP)/reports/scan_chains.txt
+top: final-top
+
+# The scan shift runs on the final database, whose chains are release 1.2's
+SCAN_TOP_DB := $(TOP)/6_final.odb
+# The withdrawn-shape check reads release 1.2's build folder, not the copy
+# of its sources, whose bad cases hold the shape on purpose
+WITHDRAWN_ROOTS := $(PART) $(TOP) $(BASE_BUILD) $(wildcard $(BUILD)/handoff)
+TOP_PLACED := $(TOP)/release_1.2/3_place.odb
+# The change leaves the top's floorplan and placement as release 1.2 made
+# them, so the floorplan check reads release 1.2's placed top
+FLOORPLAN_TOP_DB := $(TOP)/release_1.2/3_place.odb
+FLOORPLAN_TOP_CHAINS := $(TOP)/release_1.2/reports/scan_chains.lst
+PART_REPORTS := $(PART)/reports/floorplan.txt $(PART)/reports/scan_chains.txt $(PART)/reports/scan_chains.lst
