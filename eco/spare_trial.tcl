@@ -351,6 +351,11 @@ if {$step eq "patch"} {
   foreach tie [lsort -unique $held_ties] {
     $tie setDoNotTouch 1
   }
+  set left {}
+  foreach island [lsort -integer [dict keys $island_centres]] {
+    lappend left "$island [expr {[dict exists $free $island] ? [llength [dict get $free $island]] : 0}]"
+  }
+  write_list $trial_dir/spares_free.txt $left
   set touched [lsort -unique $touched]
 
   # Cells as they were
@@ -488,6 +493,7 @@ if {$step eq "final"} {
   set touched [read_list $trial_dir/touched.txt]
   set xs {}
   set ys {}
+  set new_layers {}
   foreach name $touched {
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
@@ -498,9 +504,20 @@ if {$step eq "final"} {
         set box [$shape cget -shape]
         lappend xs [$box xMin] [$box xMax]
         lappend ys [$box yMin] [$box yMax]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          set via [expr {$via ne "NULL" ? $via : [$box getVia]}]
+          foreach cut [$via getBoxes] {
+            lappend new_layers [[$cut getTechLayer] getName]
+          }
+        } else {
+          lappend new_layers [[$box getTechLayer] getName]
+        }
       }
     }
   }
+  write_list $trial_dir/new_layers.txt [lsort -unique $new_layers]
+  puts "trial: new wires of the touched nets on [lsort -unique $new_layers]"
   set margin [ord::microns_to_dbu 1.0]
   set x1 [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
   set y1 [expr {[tcl::mathfunc::min {*}$ys] - $margin}]

@@ -87,6 +87,22 @@ $(eval $(call hashed,$(ECO)/6_trial.odb,$(ECO)/1_change.def $(ECO)/touched.txt $
 $(ECO)/6_trial.def $(ECO)/6_trial.v $(ECO)/6_trial.gds: $(ECO)/6_trial.odb ;
 eco-top: $(ECO)/6_trial.odb
 
+# Short report of the change, committed with each release as eco/release_1.3_change.txt
+$(ECO)/reports/summary.txt: $(ECO)/6_trial.odb
+	{ \
+		echo "# Metal-only change of release 1.3 on release 1.2's top, written by mk/release.mk"; \
+		grep '^patch: cells_added' $(ECO)/logs/1_patch.log | sed 's/^patch: //'; \
+		echo "spare cells used (cell, master, island):"; sed 's/^/  /' $(ECO)/spares_used.txt; \
+		grep '^patch: .* on eco_' $(ECO)/logs/1_patch.log | sed 's/^patch: /  /'; \
+		echo "nets changed: $$(tr '\n' ' ' < $(ECO)/touched.txt)"; \
+		echo "layers of the removed wires: $$(tr '\n' ' ' < $(ECO)/old_layers.txt)"; \
+		echo "layers of the new wires: $$(tr '\n' ' ' < $(ECO)/new_layers.txt)"; \
+		echo "layers with a changed shape: $$(cat $(ECO)/old_layers.txt $(ECO)/new_layers.txt | sort -u | tr '\n' ' ')"; \
+		echo "free spare gates per island after the change (island, gates):"; \
+		tr '\n' ';' < $(ECO)/spares_free.txt | sed 's/;/; /g; s/^/  /'; echo; \
+	} > $@
+	cat $@
+
 # Final top: the change's database, DEF, netlist and GDS, then its
 # parasitics and timing
 $(TOP)/6_final.odb: $(ECO)/6_trial.odb
@@ -101,7 +117,7 @@ $(TOP)/6_final.sdc:
 $(eval $(call hashed,$(TOP)/6_final.sdc,$(TOP)/6_final.odb $(TOP)/6_final.spef $(ECO)/spares_used.txt eco/timing.tcl $(FLOW_TOP) $(PART_VIEWS)))
 $(ECO)/spares_used.txt: $(ECO)/1_change.odb ;
 
-final-top: $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP)/6_final.sdc $(TOP)/reports/scan_chains.txt
+final-top: $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP)/6_final.sdc $(TOP)/reports/scan_chains.txt $(ECO)/reports/summary.txt
 top: final-top
 
 # The scan shift runs on the final database, whose chains are release 1.2's
