@@ -4,11 +4,15 @@
 # tree's environment. Its final databases must then match the checksums
 # of its hand-off manifest (eco/release_VERSION.sha256). Release 1.1's
 # make rebuilds release 1.0 inside its own folder first, as its flow
-# starts from release 1.0's layout. Each checksum file holds the two
-# database lines of its release run's hand-off manifest
-# (build/handoff/MANIFEST.txt), written by
+# starts from release 1.0's layout. The checksum files of releases 1.0
+# and 1.1 hold the two database lines of their release runs' hand-off
+# manifests (build/handoff/MANIFEST.txt), written by
 #   awk '/^database/ {print $4"  "$2}' build/handoff/MANIFEST.txt
-# Release 1.2's is clean-26's (commit 4b82d3c).
+# Release 1.2's holds the final DEF and netlist of each level of clean-26
+# (commit 4b82d3c) instead, because its partition's database file is not
+# the same from one build to the next: the object order inside it varies
+# while every view written from it is the same. Its hand-off manifest is
+# kept as eco/release_1.2_manifest.txt.
 
 .PHONY: release-1.0 release-1.1 release-1.2
 
