@@ -1486,6 +1486,90 @@ module mir_top_tb;
       check_register(reads[$urandom_range(reads.size() - 1)]);
   endtask
 
+  // Counterexample of the formal check of the flush and echo (its replay
+  // task), driven through the whole top. Trace step k is k - 1 steps of
+  // 2.5 ns after the first clk edge. Both clocks toggle at every step except
+  // in the half periods of three steps that start at the steps listed. Pins
+  // change half a step after the edges of their step, because the formal
+  // wrapper's flops take the values of the step before.
+  task automatic test_flush_replay();
+    real step_ns = 2.5;
+    int clk_slow [$] = '{25, 28, 35, 47};
+    int reg_slow [$] = '{20, 23, 32};
+    int clk_next = 2;
+    int reg_next = 2;
+    int start;
+    bit [31:0] data;
+
+    // The generators read their half period at each toggle, so every change
+    // is made in the half period before. reg_clk first rises at step 2, after
+    // its generator's start offset of 1.37 ns.
+    #0.01;
+    reg_half_ns = clk_half_ns + step_ns - 1.37;
+    clk_half_ns = step_ns;
+
+    // The master's command as from step 20. The solver changed it only
+    // during power-on, while the port's input registers just follow it.
+    csr_write = 0;
+    csr_addr = top_address(TOP_LIMIT);
+    csr_wdata = 32'hD000_0000;
+
+    @(posedge clk);
+    #(step_ns / 2.0);
+
+    for (int k = 1; k <= 51; k++) begin
+      // half periods that start at the next step
+      if (clk_next == k + 1) begin
+        clk_half_ns = (k + 1) inside {clk_slow} ? 3.0 * step_ns : step_ns;
+        clk_next = (k + 1) inside {clk_slow} ? k + 4 : k + 2;
+      end
+      if (reg_next == k + 1) begin
+        reg_half_ns = (k + 1) inside {reg_slow} ? 3.0 * step_ns : step_ns;
+        reg_next = (k + 1) inside {reg_slow} ? k + 4 : k + 2;
+      end
+
+      case (k)
+        // power-on ends
+        16: begin
+          rst_n = 1;
+          accept_from = edge_count + 7;
+          in_reset = 0;
+        end
+        17: reg_rst_n = 1;
+
+        // reset A, then the read of LIMIT0
+        26: reg_rst_n = 0;
+        27: reg_rst_n = 1;
+        30: raise_request(0, top_address(TOP_LIMIT), 32'hD000_0000);
+
+        // reset B cuts the read off
+        36: reg_rst_n = 0;
+        37: reg_rst_n = 1;
+
+        // The reset holds the port from step 42, so the master may change
+        // its command with csr_req high. The trace sets csr_write for one
+        // reg_clk cycle and then reads ID.
+        42: begin
+          access_active = 0;
+          csr_write = 1;
+        end
+        44: begin
+          start = ack_count;
+          raise_request(0, top_address(TOP_ID), 32'hD000_0000);
+        end
+        default: ;
+      endcase
+      #(step_ns);
+    end
+
+    // first read after both resets, then three more on other registers
+    complete_access(top_address(TOP_ID), start, data);
+    $display("flush_replay: first read after the resets, of ID, answered with 0x%08h", data);
+    check_register(top_address(TOP_LIMIT + 13'd1));
+    check_register(top_address(TOP_ID));
+    check_register(top_address(TOP_LIMIT));
+  endtask
+
   // Encapsulation writes under traffic: order per output, new pointer after csr_ack
   task automatic test_encap();
     bit [7:0] sessions [$] = '{20, 21, 22, 23};
@@ -1900,17 +1984,19 @@ module mir_top_tb;
     encap_serial = 0;
     probe_spacing = 1;
 
-    // both resets, released apart
-    repeat (4) @(negedge reg_clk);
-    reg_rst_n = 1;
-    wait_cycles(3);
-    if (test_name == "enable")
-      traffic(8'hFF, 1);
-    rst_n = 1;
-    accept_from = edge_count + 7;
-    in_reset = 0;
-    wait_cycles(10);
-    repeat (8) @(negedge reg_clk);
+    // both resets, released apart; the replay releases them as in its trace
+    if (test_name != "flush_replay") begin
+      repeat (4) @(negedge reg_clk);
+      reg_rst_n = 1;
+      wait_cycles(3);
+      if (test_name == "enable")
+        traffic(8'hFF, 1);
+      rst_n = 1;
+      accept_from = edge_count + 7;
+      in_reset = 0;
+      wait_cycles(10);
+      repeat (8) @(negedge reg_clk);
+    end
 
     case (test_name)
       "workload": test_workload();
@@ -1920,6 +2006,7 @@ module mir_top_tb;
       "reg_reset": test_reg_reset();
       "reg_reset_ratio": test_reg_reset_ratio();
       "flush_echo": test_flush_echo();
+      "flush_replay": test_flush_replay();
       "encap": test_encap();
       "fairness": test_fairness();
       "enable": test_enable();

@@ -1,0 +1,128 @@
+Release 1.3: the revision field as a metal-only change
+======================================================
+
+Release 1.3 puts a revision into the identification word ``ID`` (0x02, the
+Graffias-MIR interface, section Top registers) as a metal-only change on
+release 1.2's layout. The partition is release 1.2's, byte for byte. The top
+is release 1.2's final top with three spare gates of the register corner's
+island wired in and eight nets routed again. The flow is ``mk/release.mk``
+(``FLOW=release``, the default), on release 1.2 rebuilt from its commit by
+``make base``.
+
+The change is built and signed off, but release 1.3 is not marked: the
+formal check of the flush handshake found a counterexample to the
+interface's promise (the run record Formal check of the flush and echo),
+and its fix is not in this build.
+
+Logic difference (dev-26)
+-------------------------
+
+``eco/derive_change.py`` simulates every flop input, macro and partition
+input and output port of release 1.3's synthesis beside release 1.2's on
+65,536 biased random patterns. A quarter of the patterns has each source
+high with a chance of 1/16, so that a decode of one address in 2^16 is
+reached. On clean-26's synthesis and the synthesis of release 1.3's RTL:
+
+::
+
+    derive_change: 5387 points compared on 65536 random patterns, 2 differ
+    derive_change: u_cfg.read_data[0]$_DFFE_PP_/D: old XOR new = ~u_cfg.access_address[13]$_DFFE_PP_ & ... & u_cfg.state[4]$_DFF_P_; the old value there is 1
+    derive_change: u_cfg.read_data[1]$_DFFE_PP_/D: old XOR new = ~u_cfg.access_address[13]$_DFFE_PP_ & ... & u_cfg.state[4]$_DFF_P_; the old value there is 0
+
+Each difference is the 17-literal cube of the ``ID`` read in ``DECODE``
+(``state[4]`` of the one-hot state, address 0x8000). With uniform patterns
+(4,096 of them, a first try) no point differed, so the bias is needed. The
+same script on two equal syntheses fails with ``no point differs``
+(``make eco-logic-bad``). Simulation finds the points; the proof that the
+patched netlist matches release 1.3's synthesis is the sign-off's
+equivalence check.
+
+``eco/spare_map.py`` evaluates every net of release 1.2's final netlist
+whose cone lies in the cube's 17 flops over all 131,072 values, and covers
+the cube with nets that are ANDs of its literals:
+
+::
+
+    spare_map: u_cfg.read_data[0]$_DFFE_PP_/D: old D u_cfg._378_ is 1 under the difference; cover u_cfg._118_ (14 literals, 1 loads), u_cfg._215_ (3 literals, 10 loads); gates NAND2x1 + AND2x2
+    spare_map: u_cfg.read_data[1]$_DFFE_PP_/D: old D u_cfg._271_ is 0 under the difference; cover u_cfg._118_ (14 literals, 1 loads), u_cfg._215_ (3 literals, 10 loads); gates AO21x1
+
+Bit 0 of ``read_data`` becomes ``D & NAND(_118_, _215_)`` and bit 1
+``D | (_118_ & _215_)``. The mapping handles covers of one or two nets and
+fails otherwise.
+
+Patch, route and timing (dev-27, dev-28)
+----------------------------------------
+
+Dev-27 ran ``make final-part views final-top handoff`` (4 threads) in a copy
+of the tree at 316a2d1 whose release 1.2 base was clean-26's build folder.
+The patch step took the nearest island with the three gates free:
+
+::
+
+    patch: u_cfg.read_data[0]$_DFFE_PP_/D on eco_0_d, from island 37 (spare_37_nand2_0 spare_37_and2_0), 30.2 um summed to its pins
+    patch: u_cfg.read_data[1]$_DFFE_PP_/D on eco_1_d, from island 37 (spare_37_ao21_0), 34.1 um summed to its pins
+    patch: 3 spare cells used, 3 nets added, 8 touched nets: eco_0_d eco_0_select_n eco_1_d spare_37_low_0 u_cfg._118_ u_cfg._215_ u_cfg._271_ u_cfg._378_
+    patch: cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0
+
+The route held 18,597 nets as special wires and routed the eight touched
+nets on M1 to M4 in 43 s with no violation. The router's checker then
+found two corner-spacing markers between the tie net ``spare_37_low_0`` and
+its neighbours (M2 and M3), and the second pass, with keep-outs on them,
+came out clean. Nothing fell back. Old wires were on M1 to M3 and V1 to V2,
+new ones on M1 to M4 and V1 to V3.
+
+Timing of the extracted change (``eco/timing.tcl``) through the three gates:
+setup +307.2 ps and hold +48.5 ps, the worst over the corners. The top's
+sign-off in dev-27 passed 29 checks with frozen 17 of 17 (``base_layers``,
+``placement`` and ``clock_tree`` held, V4 to M9 unchanged, 8 nets
+rerouted), equiv (3,058 of 3,058 registers) and rtl, setup +26.6 ps at SS
+and hold +7.6 ps at FF, the same as release 1.2. Two checks failed because
+dev-27 ran no partition sign-off in its folder: ``levels`` (no run of its
+own judged the partition's GDS) and ``record`` (power 45.8 mW, since each
+partition's power comes from its own run, against 270.2 mW recorded).
+Clean-27 runs both levels.
+
+Dev-28 ran the change's stages again in a copy of dev-27 with the reports
+of the spares left per island and of the new wires' layers added: the
+final top came out byte for byte dev-27's at 4 threads.
+
+Release 1.2 rebuilt from its commit (rebuild-3)
+-----------------------------------------------
+
+``make release-1.2 THREADS=7`` ran for the first time from 18:54 to 21:33
+(2 h 39 min, beside other runs). Its final top database matched clean-26's
+checksum (``7fc9ed3a...``), but its partition database did not: its sha256
+was ``21e2f737...``, clean-24's, against clean-26's ``f15c3f25...``. The
+partition's final DEF, netlist, SDC, LEF and Liberty views were byte for
+byte clean-26's; the GDS and SPEF differed only in their dates (the GDS
+header and structure dates, the SPEF's ``*DATE`` line).
+
+The two values go back to the detailed route. Over six builds of the
+partition the routed database took one of two values, with the same DEF:
+
+========= ======== ====================== ====================== ======================
+Build     Commit   ``5_1_global_route``   ``5_route``            ``6_final``
+========= ======== ====================== ====================== ======================
+clean-23  a1cc155  ``952788d5...``        ``e9c77237...``        ``f15c3f25...``
+clean-24  734c006  ``eaa6635d...``        ``233c87bd...``        ``21e2f737...``
+clean-25  4b82d3c  ``733e597b...``        ``e9c77237...``        ``f15c3f25...``
+clean-26  4b82d3c  ``89ad4948...``        ``e9c77237...``        ``f15c3f25...``
+rebuild-3 4b82d3c  ``d12ff5ab...``        ``233c87bd...``        ``21e2f737...``
+clean-27  4b82d3c  (base)                 (base)                 ``21e2f737...``
+========= ======== ====================== ====================== ======================
+
+The global route's database differs in every build, by a few bytes of an
+internal list (one list held 0x14F entries in clean-25 and 0x14E in
+clean-26), and the 497 bytes by which the two final databases differ are
+small integers in a changed order. The database file therefore holds an
+object order that the global route does not repeat, while every view
+written from it is the same. The cause inside the global route was not
+traced further. Release 1.2's checksum file now holds clean-26's final DEF
+and netlist of each level (commit 9a279de), which rebuild-3 matched:
+
+::
+
+    mir_part/6_final.def: OK
+    mir_part/6_final.v: OK
+    mir_top/6_final.def: OK
+    mir_top/6_final.v: OK
