@@ -624,4 +624,13 @@ cell islands (section Spare cells). ``make signoff`` at commit 4b82d3c
 runs the full flow at both levels and builds it. ``make release-1.0``,
 ``make release-1.1`` and ``make release-1.2`` rebuild each release from its
 commit (34b3405, a6dd997, 4b82d3c) and check its final databases against
-``eco/release_VERSION.sha256``; the last has not been run yet.
+``eco/release_VERSION.sha256`` (for release 1.2 its final DEF and
+netlists, since its partition's database file varies in object order from
+build to build).
+
+Release 1.3 is release 1.2's layout with the revision of the
+identification word put in from spare cells on the top (design review row
+C6, doc/eco_1_3.rst). It is built and signed off by ``make signoff`` but
+not marked, because the register port's flush handshake misses the
+interface's promise for the first access after a register reset (review
+row C7), and the fix, ``eco/flush_fix.patch``, is not yet in its layout.

@@ -46,13 +46,10 @@ module flush_echo_check (
 
   // Resets
   // The pins change at any time and pass through the reset synchronizers as
-  // in the top. Both pins are held low until each clock has had eight edges,
-  // so that every synchronizer holds a known value at power-on.
+  // in the top. Both pins are held low through power-on, below, so that
+  // every synchronizer holds a known value.
   wire      core_reset_n;
   wire      register_reset_n;
-  reg [3:0] clk_edges = 4'd0;
-  reg [3:0] reg_clk_edges = 4'd0;
-
   mir_reset_sync u_core_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
@@ -67,22 +64,44 @@ module flush_echo_check (
     .reset_out_n (register_reset_n)
   );
 
-  always @(posedge clk) begin
-    if (clk_edges != 4'd8)
-      clk_edges <= clk_edges + 4'd1;
+  // Power-on
+  // Both resets are held at the logic for POWER_ON_ROUNDS rounds, and a round
+  // ends once each clock has risen, as it does with two free-running clocks.
+`ifndef POWER_ON_ROUNDS
+`define POWER_ON_ROUNDS 8
+`endif
+  wire      both_reset = ~core_reset_n & ~register_reset_n;
+  reg [4:0] power_on_rounds = 5'd0;
+  reg       round_clk = 1'b0;
+  reg       round_reg_clk = 1'b0;
+
+  always @(posedge formal_clock) begin
+    if (both_reset && power_on_rounds != `POWER_ON_ROUNDS) begin
+      if ((round_clk | clk_rise) & (round_reg_clk | reg_clk_rise)) begin
+        power_on_rounds <= power_on_rounds + 5'd1;
+        round_clk <= 1'b0;
+        round_reg_clk <= 1'b0;
+      end else begin
+        round_clk <= round_clk | clk_rise;
+        round_reg_clk <= round_reg_clk | reg_clk_rise;
+      end
+    end
   end
 
-  always @(posedge reg_clk) begin
-    if (reg_clk_edges != 4'd8)
-      reg_clk_edges <= reg_clk_edges + 4'd1;
-  end
-
-  wire powered = (clk_edges == 4'd8) & (reg_clk_edges == 4'd8);
+  wire powered = power_on_rounds == `POWER_ON_ROUNDS;
 
   always @* begin
     if (!powered)
       assume (!rst_n && !reg_rst_n);
   end
+
+  // With REGISTER_RESETS the core reset pin stays high after power-on
+`ifdef REGISTER_RESETS
+  always @* begin
+    if (powered)
+      assume (rst_n);
+  end
+`endif
 
   // Master, four-phase while the register reset is released
   reg        csr_req = 1'b0;
@@ -333,16 +352,23 @@ module flush_echo_check (
   end
 `endif
 
-  // Second register reset while the first echo is still high
+  // Register resets met by an older echo
+  // The first cover is a register reset while the port sees the echo high
+  // and flush low, the second one while an echo is still on its way to the
+  // port. Each must be followed by an answer.
   reg second_reset = 1'b0;
+  reg echo_on_its_way = 1'b0;
 
   always @(posedge formal_clock) begin
     if (powered & reg_clk_rise & ~register_reset_n & ~u_reg_port.flush & u_reg_port.echo_seen)
       second_reset <= 1'b1;
+    if (powered & reg_clk_rise & ~register_reset_n & (u_reg_port.echo_seen != core_flush_echo))
+      echo_on_its_way <= 1'b1;
   end
 
   always @* begin
     cover (second_reset & port_answer);
+    cover (echo_on_its_way & port_answer);
   end
 
 endmodule

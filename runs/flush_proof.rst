@@ -35,7 +35,8 @@ Part                        Model
                             phase is covered, coincident edges included
 ``rst_n``, ``reg_rst_n``    free pins, changing at any step, through ``mir_reset_sync``
                             (``test_mode`` 0) as in the top
-power-on                    both pins low until each clock has had eight edges, so that every
+power-on                    both pins low until both resets have reached the logic and then for
+                            eight rounds, a round ending once each clock has risen, so that every
                             synchronizer holds a known value, then free
 synchronizers               ``mir_sync`` as it is, two flops, on the six handshake bits
 late resolution             each of the six bits can be taken by its first stage one edge late,
@@ -70,30 +71,35 @@ access started after the request was raised, with the request's own
 command. When it fails, the port has taken an acknowledge and read data
 left over from an older access.
 
-A cover statement shows that the model reaches the case in question, a
+Two cover statements show that the model reaches the case in question: a
 register reset reaching the port after ``flush`` has fallen at an echo
-that the port still sees, followed by an answer.
+that the port still sees, and a register reset reaching the port while
+the echo is on its way to it, each followed by an answer.
 
 Results
 -------
 
-All runs use ``smtbmc yices`` with a 600 s limit. A step moves each clock at
-most once, so a clock has at most half as many rising edges as there are
-steps.
+All runs use ``smtbmc yices`` with a 600 s limit (5,400 s for
+``register``). A step moves each clock at most once, so a clock has at most
+half as many rising edges as there are steps. The table is run
+flush-proof-2, on the model as given above. The first run, flush-proof,
+counted eight edges of each clock for power-on from the start of the trace
+instead of the rounds, had no ``register`` task, and gave the same steps.
 
 =============== ==================================================== ========================= ======
 Task            Model                                                Result                    Time
 =============== ==================================================== ========================= ======
-``cover``       as above                                             PASS, reached in step 43  8 s
-``prove``       as above, k-induction to depth 64                    FAIL, base case step 43   10 s
-``replay``      on-time synchronizers, no core reset after power-on  FAIL, step 51             29 s
-``every``       no register reset after power-on, every answer       FAIL, step 57             30 s
-``ratio``       at least two ``clk`` rises in each ``reg_clk`` cycle FAIL, step 58             11 s
+``cover``       as above                                             PASS, both in step 43     16 s
+``prove``       as above, k-induction to depth 64                    FAIL, base case step 43   9 s
+``register``    no core reset after power-on, to depth 90            FAIL, step 51             29 s
+``replay``      on-time synchronizers, no core reset after power-on  FAIL, step 51             20 s
+``every``       no register reset after power-on, every answer       FAIL, step 57             42 s
+``ratio``       at least two ``clk`` rises in each ``reg_clk`` cycle FAIL, step 58             20 s
 =============== ==================================================== ========================= ======
 
 ::
 
-    summary:   failed assertion flush_echo_check._witness_.check_337 at flush_echo_check.sv:295.7-295.27 step 43
+    summary:   failed assertion flush_echo_check._witness_.check_346 at flush_echo_check.sv:314.7-314.27 step 43
     flush_echo_prove] DONE (FAIL, rc=2)
 
 The induction step also failed, which is expected of a property that the
@@ -188,12 +194,13 @@ and it does:
 
 ::
 
-    summary:   failed assertion flush_echo_check._witness_.check_335 at flush_echo_check.sv:295.7-295.27 step 43
+    summary:   failed assertion flush_echo_check._witness_.check_344 at flush_echo_check.sv:314.7-314.27 step 43
     flush_echo_bad/prove] DONE (FAIL, rc=2)
 
 The real RTL fails at the same step, so this only shows that the target
-recognizes a failing proof. It does not show that the check tells a good
-design from a bad one, because no passing design was available.
+recognizes a failing proof. The run record Register port fix for the flush
+and echo gives a register port that passes the ``register`` task and a
+copy of it, with one term removed, that fails it.
 
 Replay in the top testbench
 ---------------------------
@@ -340,8 +347,7 @@ flush_echo.sby TASK``. Each run takes one or two solver processes.
 What was not covered
 --------------------
 
-No unbounded result was reached, since the base case fails, and no invariants
-for induction were written. The bus paths (request address, direction and
+No unbounded result was reached on this RTL, since the base case fails. The bus paths (request address, direction and
 data into the core, read data back) are taken in zero delay, so their
 timing across the two clocks is not checked. Late resolution is modelled
 for one edge on the first stage only, and a late second stage is not. The

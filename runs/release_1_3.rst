@@ -12,7 +12,8 @@ island wired in and eight nets routed again. The flow is ``mk/release.mk``
 The change is built and signed off, but release 1.3 is not marked: the
 formal check of the flush handshake found a counterexample to the
 interface's promise (the run record Formal check of the flush and echo),
-and its fix is not in this build.
+and its fix (the run record Register port fix for the flush and echo) is
+not in this build.
 
 Logic difference (dev-26)
 -------------------------
@@ -80,7 +81,9 @@ and hold +7.6 ps at FF, the same as release 1.2. Two checks failed because
 dev-27 ran no partition sign-off in its folder: ``levels`` (no run of its
 own judged the partition's GDS) and ``record`` (power 45.8 mW, since each
 partition's power comes from its own run, against 270.2 mW recorded).
-Clean-27 runs both levels.
+Clean-27, ``make signoff`` from a clean clone, was to run both levels. It
+ended with its machine during the base build and left nothing, and
+clean-28 (below) took its place.
 
 Dev-28 ran the change's stages again in a copy of dev-27 with the reports
 of the spares left per island and of the new wires' layers added: the

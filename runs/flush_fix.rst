@@ -1,0 +1,193 @@
+Register port fix for the flush and echo
+========================================
+
+The run record Formal check of the flush and echo shows that the register
+port can answer the first access after a register reset with the data of
+an access that the reset cut off. The flush level that a reset raises is
+answered by any echo that is high, including one that answers an earlier
+flush, so the port can take an echo that was sent before the core saw the
+cut-off request. We fixed this in ``eco/flush_fix.patch`` and checked the
+fix with the same formal model and the top testbench. The patch is applied
+to a copy of the tree (``make -f mk/flush_fix.mk``). The layout does not
+have it, so the tree's RTL stays as release 1.3's layout is.
+
+The fix
+-------
+
+``flush`` becomes a toggle and the echo a copy of it, a two-phase
+handshake that runs on through register resets instead of starting again
+from a reset value. The core copies ``flush`` into ``flush_echo`` only when
+it is in ``IDLE`` and sees no request, as before. A register reset sets
+``drain`` in the port. While ``drain`` is set, the port toggles ``flush``
+once the echo equals it and then waits for the echo of that toggle. Only
+the return of a toggle sent after the reset clears ``drain``. A toggle that
+was already on its way at the reset is let through first, and it does not
+count. The core copies a toggle only when it sees the request low, and it
+samples ``flush`` and the request on the same edges, so an echo of a toggle
+sent after the reset shows that the cut-off request has either been run to
+its end or will never be seen.
+
+================================= ==================================================================
+Part                              Change
+================================= ==================================================================
+``mir_reg_port``, ``drain``       new flop, set by the register reset, cleared when the echo of a
+                                  toggle sent after the reset comes back
+``mir_reg_port``, ``drain_sent``  new flop, set when that toggle is sent, cleared by the register
+                                  reset and while the core is in reset
+``mir_reg_port``, ``flush``       no longer reset by the register reset, toggled for the drain, held
+                                  low while the synchronized core status is low
+request condition                 ``~drain`` in place of ``~flush & ~echo_seen``
+input registers                   also held while ``drain`` is set, so that a cut-off request that
+                                  the core still starts runs with its own command
+``mir_cfg_master``, echo          copies ``flush`` when ``IDLE`` with no request seen and holds
+                                  otherwise, instead of being the AND of the three
+================================= ==================================================================
+
+No ports change. Without the held input registers the cut-off access runs
+with whatever the master drives during the reset, as the replay of the
+counterexample showed (a read of ``LIMIT0`` that ran as a write).
+
+Designs that failed
+-------------------
+
+Three simpler changes were tried first in the formal model and each failed
+on a trace that the solver found in under two minutes:
+
+- ``flush`` held low after a reset until the echo was seen low, then raised
+  (``prove`` failed at step 48). An echo that answered a flush raised just
+  before the reset was still on its way, so the port saw it low, raised
+  ``flush`` and then took the late echo as the answer.
+- ``flush`` set to the inverse of the echo at every edge of a reset, with
+  the echo copying ``flush`` (``replay`` failed at step 56). During a long
+  reset the two formed a ring through the synchronizers, and the port left
+  the reset with an old copy on its way that matched the new value.
+- A valid bit beside the echo, cleared by a core reset (``prove`` failed at
+  step 41). The valid bit and the echo reach the port on two synchronizers,
+  and the port saw the new valid bit with the old echo.
+
+Each of them sets a handshake signal to a fixed value at a reset, which
+makes or removes a transition that the other side has not seen. The fix
+resets neither ``flush`` nor the echo at a register reset.
+
+Formal check
+------------
+
+The model and property are those of the run record Formal check of the
+flush and echo. The ``register`` task keeps the core reset pin high after
+power-on and checks the first answer after every register reset, with
+``reg_rst_n`` free, both clocks free and late resolution on every
+synchronizer. It is a bounded check to depth 90, which takes in power-on
+(at least 16 steps) and then traces with at most 37 rising edges of each
+clock and any number of register resets that fit. Run flush-fix,
+with ``smtbmc yices``:
+
+=================== ============================================= ========================== ========
+RTL                 Task                                          Result                     Time
+=================== ============================================= ========================== ========
+fixed               ``cover``                                     PASS, steps 54 and 53      45 s
+fixed               ``register``, to depth 90                     PASS                       22 min
+fixed               ``register``, k-induction to depth 90         base case PASS, induction  18 min
+                                                                  FAIL, so UNKNOWN
+bad copy            ``register``                                  FAIL, step 41              4 s
+fixed               ``prove`` (core resets free)                  FAIL, step 53              32 s
+fixed               ``every`` (core resets only)                  FAIL, step 67              2 min
+releases 1.1 to 1.3 ``register``                                  FAIL, step 51              29 s
+=================== ============================================= ========================== ========
+
+The k-induction row is the same task run in prove mode. Its induction step
+failed after 3 s on a state that power-on cannot reach, and no invariants
+were written, so the result stays bounded. The bad copy, without
+``~drain`` in the request condition, is made by ``sed`` from the fixed
+port (``make -f mk/flush_fix.mk prove-flush-fixed-bad``), so the check is
+seen to tell the fixed port from a broken one.
+
+With core resets the fix still fails. In the ``prove`` trace the port
+toggles ``flush``, then sees a core reset and clears ``flush`` again. The
+core, back from its reset, samples the toggle that the port has taken
+back and copies it, and that copy answers the port's next drain while the
+cut-off access is still starting in the core. A core reset clears the echo,
+and the port clears ``flush`` when it sees one, so each makes a transition
+that the other side has not sent, and the fix cannot tell it from a real
+one. The interface's promise for the first access after a register reset
+is therefore shown, in the bounded proof, only while no core reset comes
+after power-on. The ``every`` task, core resets alone, fails as it did on
+release 1.2's RTL (the run record Formal check of
+the flush and echo, section Core resets alone).
+
+One more form was tried for core resets and dropped: the core's two
+synchronizers cleared by the core reset (``flush`` to high), and the core's
+status held low after a reset until it saw ``flush`` low, so that the port
+could not miss the reset. ``prove`` failed at step 59. The port had
+toggled ``flush`` on the same edge at which the core's reset reached it,
+then cleared it again, and the core, already back, copied the toggle that
+the port had taken back. That copy later answered a drain.
+
+The power-on of the model holds both resets at the logic for eight rounds
+of both clocks. An earlier form of the fix, which did not clear
+``drain_sent`` during a core reset, was also run with power-on counted in
+edges of each clock, and failed: at step 81 with 16 edges counted from the
+start of the trace, and at step 52 with 8 edges counted once both resets
+were at the logic. In both traces ``reg_clk`` stopped for several ``clk``
+periods, the core left its reset before the port had seen it and cleared
+``flush``, and the core copied a level of ``flush`` from before. Two
+free-running clocks cannot do this, but the interface does not yet ask for
+both resets together for some cycles of each clock at power-on, and it
+would have to before the fix goes into a release. The final form was not
+run with those power-on models.
+
+Top testbench and four-state check
+----------------------------------
+
+``mir_top_tb`` was built in Verilator 5.046 from the fixed copy with the
+model and bench of this tree. Every run of the design's bench
+(``designs/mir_top.json``), the extra ``+test=flush_echo +seed=1`` and the
+replay of the counterexample ended on ``BENCH PASS`` with no error line.
+In the replay, the first read after the two register resets, of ``ID``,
+was answered with 0x4D495202, and ``LIMIT0`` kept 0x20 to the end. The
+four-state check in Icarus passed after 188 cycles and failed with
+``-DNO_RESET``, as it must.
+
+::
+
+    flush_replay: first read after the resets, of ID, answered with 0x4d495202
+    BENCH PASS
+
+================================== ===========================
+Run                                Result on the fixed RTL
+================================== ===========================
+``+test=flush_replay``             BENCH PASS
+twelve runs of the design's bench  BENCH PASS each
+``+test=flush_echo +seed=1``       BENCH PASS
+four-state check                   XCHECK PASS after 188 cycles
+================================== ===========================
+
+The bench's clock stretch is still cleared right after each toggle (the
+run record Formal check of the flush and echo, section Replay in the top
+testbench), so its phase sweep is weaker than it looks. It was not changed.
+
+Layout
+------
+
+The fix is not in release 1.3's layout. As a metal-only change it needs,
+in the register corner's island 37, both of its spare ``reg_clk`` flops
+for ``drain`` and ``drain_sent``, new logic for the ``flush`` toggle and
+the request condition, a new enable for the 49 input registers, and a hold
+term for the core's echo. The derivation of the logic difference
+(``eco/derive_change.py``) cannot take it as it stands. Run on the top's
+synthesis of this tree's RTL against that of the fixed copy, it found 54
+points that differ, none of them a cube of flop literals, and it matched no
+point of the 49 input registers, because synthesis names them after their
+enable polarity. The ECO flow needs new flops, enables and a derivation of
+this kind of change before the fix can go in.
+
+Reproducing
+-----------
+
+::
+
+    make -k -f mk/flush_fix.mk BUILD=DIR prove-flush-fixed prove-flush-fixed-bad \
+        flush-replay-fixed bench-fixed xcheck-fixed
+
+``prove-flush-fixed`` runs ``cover`` and ``register`` and passes only on
+PASS from both. Each bench target builds the bench in Verilator with four
+jobs.
