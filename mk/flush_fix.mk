@@ -4,7 +4,8 @@
 # testbench and the four-state check run on it. The layout does not have it
 # yet, so this tree's RTL stays as the layout is.
 
-.PHONY: flush-fix prove-flush-fixed prove-flush-fixed-bad flush-replay-fixed bench-fixed xcheck-fixed
+.PHONY: flush-fix prove-flush-fixed prove-flush-fixed-bad flush-replay-fixed bench-fixed xcheck-fixed \
+	reset-pairs reset-pairs-fixed reset-pairs-bad
 
 BUILD ?= build
 FLUSH_FIX := $(abspath $(BUILD))/flush_fix
@@ -68,3 +69,24 @@ bench-fixed: $(FIXED)/applied
 xcheck-fixed: $(FIXED)/applied
 	bash $(FIXED)/scripts/xcheck.sh
 	! bash $(FIXED)/scripts/xcheck.sh -DNO_RESET
+
+# Register resets with periodic clocks over a sweep of ratios and phases
+# (tb/mir_reset_pairs_tb.sv). This tree's RTL fails with clk slower than
+# about 0.7 times reg_clk, so reset-pairs is a listed miss; the fixed RTL
+# must pass, and a copy of it without the drain term must fail.
+RESET_PAIRS_ALL := +seed=11 +trials=20000 +ratios=all
+RESET_PAIRS_SPEC := +seed=12 +trials=40000 +ratios=spec
+reset-pairs:
+	PROBE_NAME=tree_all bash scripts/reset_pairs.sh rtl $(RESET_PAIRS_ALL)
+
+reset-pairs-fixed: $(FIXED)/applied
+	PROBE_NAME=fixed_all bash scripts/reset_pairs.sh $(FIXED)/rtl $(RESET_PAIRS_ALL)
+	PROBE_NAME=fixed_spec bash scripts/reset_pairs.sh $(FIXED)/rtl $(RESET_PAIRS_SPEC)
+
+reset-pairs-bad: $(FIXED)/applied
+	rm -rf $(FLUSH_FIX)/pairs_bad && mkdir -p $(FLUSH_FIX)/pairs_bad/rtl
+	cp -r $(FIXED)/rtl/top $(FLUSH_FIX)/pairs_bad/rtl/
+	sed -i 's/wire ready = ~drain & /wire ready = /' $(FLUSH_FIX)/pairs_bad/rtl/top/mir_reg_port.v
+	! cmp -s $(FIXED)/rtl/top/mir_reg_port.v $(FLUSH_FIX)/pairs_bad/rtl/top/mir_reg_port.v
+	! PROBE_NAME=bad_spec bash scripts/reset_pairs.sh $(FLUSH_FIX)/pairs_bad/rtl +seed=12 +trials=2000 +ratios=spec
+	grep -q '^PROBE FAIL' build/reset_pairs/bad_spec/run.log

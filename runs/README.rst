@@ -121,6 +121,7 @@ dev-28        dev-27's stages again          final      n/a      n/a      n/a   
 clean-27      make signoff of 316a2d1        base       n/a      n/a      n/a       n/a      n/a   n/a       n/a
 flush-proof-2 flush-proof, power-on rounds   formal     n/a      n/a      n/a       n/a      n/a   n/a       n/a
 flush-fix     eco/flush_fix.patch            formal     n/a      n/a      n/a       n/a      n/a   n/a       n/a
+pairs-1       reset probe, periodic clocks   RTL bench  n/a      n/a      n/a       n/a      n/a   n/a       n/a
 ============= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -176,7 +177,9 @@ counted in rounds of both clocks and with the ``register`` task, on the
 same RTL and with the same failing steps. flush-fix is the same model on
 the RTL with ``eco/flush_fix.patch``, with the top testbench and the
 four-state check on that RTL (the run record Register port fix for the
-flush and echo).
+flush and echo). pairs-1 is the register reset probe with periodic clocks
+(``tb/mir_reset_pairs_tb.sv``) on this tree's RTL, the fixed RTL and a
+broken copy of it, in the same record.
 
 The records of the runs that decided something are in this folder:
 

@@ -161,6 +161,54 @@ twelve runs of the design's bench  BENCH PASS each
 four-state check                   XCHECK PASS after 188 cycles
 ================================== ===========================
 
+Periodic clocks
+---------------
+
+The formal model moves each clock at any step, which no pair of real
+clocks does. ``tb/mir_reset_pairs_tb.sv`` checks the same promise with two
+free-running clocks of set periods and a random phase each trial, around
+``mir_reg_port``, ``mir_cfg_master`` and the two reset synchronizers wired
+as in ``mir_top``. Each trial has a power-on with both pins low for 20
+periods of the slower clock, then eight register reset patterns: a single
+pulse of 0.1 to 60 ``reg_clk`` periods, a pair of short pulses with the
+first landing while a read is pending, or a pair with the second landing
+just after the port leaves the first. The master reads and writes ``ID``,
+``LIMIT0`` and ``LIMIT1``, and changes its command while the port is held
+in reset. Each limit keeps the set of values that it may hold, since a
+write cut off by a reset may or may not have taken effect, and a read
+narrows the set. A command given only while the port was held must never
+take effect. ``all`` draws a quarter of the trials at the specified
+periods (``clk`` 0.909 ns, ``reg_clk`` 5 ns) and the rest from ``clk`` 0.909
+to 50 ns and ``reg_clk`` 5 to 50 ns; ``spec`` uses the specified periods
+only. Run pairs-1, Verilator 5.046 (each run under three minutes):
+
+================ ========= ======= ====== ================================================
+RTL              Ratios    Trials  Misses Where
+================ ========= ======= ====== ================================================
+this tree's      ``all``   20,000  497    ``clk`` period 0.69 to over 4 times ``reg_clk``'s
+this tree's      ``spec``  40,000  0
+fixed            ``all``   20,000  0
+fixed            ``spec``  40,000  0
+bad copy         ``spec``  2,000   11,640
+================ ========= ======= ====== ================================================
+
+Every miss of this tree's RTL is of one kind: a write that the master gave
+only while the reset held the port ran in the core, and a later read found
+it. The access that the reset cut off was still in the core's request
+synchronizer, and the port's input registers had followed the master. This
+needs ``clk`` slower than about 0.7 times ``reg_clk``. At the specified
+periods, 5,108 trials of the ``all`` run and the 40,000 of the ``spec``
+run had no miss, and no run read ``ID`` back with another register's data,
+as the formal counterexample does. So with periodic clocks we found the
+first miss only well away from the specified ratio. The bad
+copy is the fixed port without ``~drain`` in the request condition
+(``make -f mk/flush_fix.mk reset-pairs-bad``), which fails at the
+specified periods as well, for example:
+
+::
+
+    MISS trial 0 clk 0.909 reg_clk 5.000 ... after pair_pending ...: read 0x8000 answered 0x00000083, expected 0x4d495202
+
 The bench's clock stretch is still cleared right after each toggle (the
 run record Formal check of the flush and echo, section Replay in the top
 testbench), so its phase sweep is weaker than it looks. It was not changed.
@@ -180,13 +228,28 @@ point of the 49 input registers, because synthesis names them after their
 enable polarity. The ECO flow needs new flops, enables and a derivation of
 this kind of change before the fix can go in.
 
+The top's synthesis of this tree's RTL shows how small the points are
+(the final netlist of release 1.2 was not read for this):
+
+============================ ==================================================================
+Point                        In the synthesis of this tree's RTL
+============================ ==================================================================
+request condition            ``~flush & ~echo_seen`` is one AND2 (``u_reg_port._572_``) into
+                             the AND5 of the request condition, so ``~drain`` goes to that pin
+``flush``                    next state is one AO21 of ``~echo_seen``, ``flush`` and the reset
+input registers' enable      ``core_request``'s inverted output, through one inverter and five
+                             buffers; one buffer also feeds ``core_request``'s own next state
+core's echo                  next state is one AND4 of the reset, ``IDLE``, ``~request_seen``
+                             and ``flush_seen``
+============================ ==================================================================
+
 Reproducing
 -----------
 
 ::
 
     make -k -f mk/flush_fix.mk BUILD=DIR prove-flush-fixed prove-flush-fixed-bad \
-        flush-replay-fixed bench-fixed xcheck-fixed
+        flush-replay-fixed bench-fixed xcheck-fixed reset-pairs reset-pairs-fixed reset-pairs-bad
 
 ``prove-flush-fixed`` runs ``cover`` and ``register`` and passes only on
 PASS from both. Each bench target builds the bench in Verilator with four
