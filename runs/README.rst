@@ -122,6 +122,8 @@ clean-27      make signoff of 316a2d1        base       n/a      n/a      n/a   
 flush-proof-2 flush-proof, power-on rounds   formal     n/a      n/a      n/a       n/a      n/a   n/a       n/a
 flush-fix     eco/flush_fix.patch            formal     n/a      n/a      n/a       n/a      n/a   n/a       n/a
 pairs-1       reset probe, periodic clocks   RTL bench  n/a      n/a      n/a       n/a      n/a   n/a       n/a
+clean-28      1.3 at 8bdbb7b, part (1.2's)   sign-off   +24.1    0.0      +8.1      0        0     33,826    4,794
+clean-28      top with the ID change         sign-off   +26.6    0.0      +7.6      0        0     16,975    2,403
 ============= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -179,7 +181,9 @@ the RTL with ``eco/flush_fix.patch``, with the top testbench and the
 four-state check on that RTL (the run record Register port fix for the
 flush and echo). pairs-1 is the register reset probe with periodic clocks
 (``tb/mir_reset_pairs_tb.sv``) on this tree's RTL, the fixed RTL and a
-broken copy of it, in the same record.
+broken copy of it, in the same record. clean-28 is release 1.3 built from
+a clean clone, release 1.2 rebuilt first (the run record Release 1.3: the
+revision field as a metal-only change, section Clean-28).
 
 The records of the runs that decided something are in this folder:
 

@@ -50,8 +50,9 @@ counterexample showed (a read of ``LIMIT0`` that ran as a write).
 Designs that failed
 -------------------
 
-Three simpler changes were tried first in the formal model and each failed
-on a trace that the solver found in under two minutes:
+Three simpler changes were tried first in the formal model, with its
+earlier power-on of eight edges of each clock from the start of the trace,
+and each failed on a trace that the solver found in under two minutes:
 
 - ``flush`` held low after a reset until the echo was seen low, then raised
   (``prove`` failed at step 48). An echo that answered a flush raised just
@@ -65,8 +66,8 @@ on a trace that the solver found in under two minutes:
   step 41). The valid bit and the echo reach the port on two synchronizers,
   and the port saw the new valid bit with the old echo.
 
-Each of them sets a handshake signal to a fixed value at a reset, which
-makes or removes a transition that the other side has not seen. The fix
+Each of them gives a handshake signal a new value at a reset, which makes
+or removes a transition that the other side has not seen. The fix
 resets neither ``flush`` nor the echo at a register reset.
 
 Formal check
@@ -86,6 +87,7 @@ RTL                 Task                                          Result        
 =================== ============================================= ========================== ========
 fixed               ``cover``                                     PASS, steps 54 and 53      45 s
 fixed               ``register``, to depth 90                     PASS                       22 min
+fixed               ``register``, to depth 110                    PASS                       1 h 47 min
 fixed               ``register``, k-induction to depth 90         base case PASS, induction  18 min
                                                                   FAIL, so UNKNOWN
 bad copy            ``register``                                  FAIL, step 41              4 s
@@ -94,7 +96,11 @@ fixed               ``every`` (core resets only)                  FAIL, step 67 
 releases 1.1 to 1.3 ``register``                                  FAIL, step 51              29 s
 =================== ============================================= ========================== ========
 
-The k-induction row is the same task run in prove mode. Its induction step
+The depth 110 row is the same task in a copy of the fixed tree with only
+the depth and the time limit (9,000 s) raised, which takes in traces with
+up to 47 rising edges of each clock after power-on; ``make
+prove-flush-fixed`` runs depth 90. The k-induction row is the same task
+run in prove mode. Its induction step
 failed after 3 s on a state that power-on cannot reach, and no invariants
 were written, so the result stays bounded. The bad copy, without
 ``~drain`` in the request condition, is made by ``sed`` from the fixed

@@ -112,6 +112,7 @@ clean-25  4b82d3c  ``733e597b...``        ``e9c77237...``        ``f15c3f25...``
 clean-26  4b82d3c  ``89ad4948...``        ``e9c77237...``        ``f15c3f25...``
 rebuild-3 4b82d3c  ``d12ff5ab...``        ``233c87bd...``        ``21e2f737...``
 clean-27  4b82d3c  (base)                 (base)                 ``21e2f737...``
+clean-28  4b82d3c  (base)                 (base)                 ``f15c3f25...``
 ========= ======== ====================== ====================== ======================
 
 The global route's database differs in every build, by a few bytes of an
@@ -129,3 +130,44 @@ and netlist of each level (commit 9a279de), which rebuild-3 matched:
     mir_part/6_final.v: OK
     mir_top/6_final.def: OK
     mir_top/6_final.v: OK
+
+Clean-28
+--------
+
+Clean-28 built release 1.3 from a clean clone. ``make base THREADS=7`` ran
+from a clone of 9755184 (22:16 to 02:11, beside the formal and bench runs
+of the flush fix and a CI run). Release 1.2 rebuilt matched its checksums
+of final DEF and netlists, and this time its partition database came out
+as clean-26's (``f15c3f25...``), the other of the two values above. The
+clone then moved forward to 8bdbb7b, which changes no input of the base or
+the change, and ran the rest of the ``make signoff`` recipe by hand in the
+same folder: ``make clean``, ``make base`` (nothing to do), ``make
+final-part views final-top handoff THREADS=7``, the two recorded sign-off
+runs one after the other, and beside them the project checks of the
+layout. The targets script ran after the sign-off runs, whose reports it
+reads. The checks on RTL alone (``id-revision``, ``id-revision-old``,
+``prove-flush``, ``prove-flush-bad``, ``flush-replay``,
+``flush-replay-old`` and the targets of ``mk/flush_fix.mk``) were left out
+of clean-28 to save time. They were run on the same RTL in /work's build
+of the same commits: ``id-revision``, ``id-revision-old`` and
+``flush-replay-old`` passed and ``flush-replay`` failed, as in runs id-1
+and flush-replay, ``prove-flush`` failed and ``prove-flush-bad`` passed
+(flush-proof-2), ``reset-pairs`` failed, and the other targets of
+``mk/flush_fix.mk`` passed (flush-fix, pairs-1).
+
+The change came out as in dev-27: the same three spares, the same eight
+nets, clean after the router's second pass, and through the spares setup
++307.2 ps and hold +48.5 ps. The top's ECO timing read setup +27.0 ps and
+hold +7.0 ps.
+
+Both sign-off runs passed: ``SIGNOFF PASS mir_part`` (27 passed, 02:20 to
+02:35) and ``SIGNOFF PASS mir_top`` (29 passed, 02:35 to 03:30), the top
+with frozen 17 of 17 (8 nets rerouted, no cell added, removed, resized or
+moved), equiv, rtl, drc and lvs, setup +26.6 ps at SS and hold +7.6 ps at
+FF. Every check of the layout passed with its bad input. Flat timing read
+func setup +24.1 / +146.2 / +206.2 ps and hold +18.6 / +14.7 / +7.0 ps at
+SS / TT / FF, a clock spread of 85.0 ps at SS and partition clock pins of
+224.7 to 226.4 ps. Clean-26, on the same partition and the top without
+the change, read +19.8 ps, 87.6 ps and 230.9 to 232.4 ps. The difference
+was not traced. ``eco/release_1.3_change.txt`` is clean-28's report of the
+change.

@@ -25,6 +25,6 @@ mir_top,multicycles,3
 mir_top,period_ns,0.909
 mir_top,power_mw,270.175
 mir_top,setup_slack_ns,0.026648
-mir_top,synth_cells,9989
+mir_top,synth_cells,9982
 mir_top,timed_endpoints,15062
-mir_top,wire_length_um,306950
+mir_top,wire_length_um,306980

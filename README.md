@@ -15,7 +15,8 @@ The picture is the routed block of clean-26 (release 1.2), with the
 partition's layout in its four places, the SRAMs drawn as outlines and the
 154 spare islands marked as squares (`scripts/picture.py`, which `make
 picture` runs, a generated file, from clean-26's final databases of commit
-4b82d3c).
+4b82d3c). Release 1.3's change, three spare gates and eight nets, is not
+visible at this scale, and the picture was not drawn again.
 
 ## Targets and results
 
@@ -24,7 +25,8 @@ comes from clean-21, the `make signoff` build of commit a6dd997 from a
 clean clone, which rebuilt release 1.0 from its commit and put the register
 port ECO on its top: its sign-off runs, its release sign-off runs (`signoff
 run --release`), flat timing and the project's checks on its final
-databases. Release 1.2's figures (clean-26) are under Status.
+databases. The figures of release 1.2 (clean-26) and of release 1.3 in
+progress (clean-28) are under Status.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -37,7 +39,7 @@ databases. Release 1.2's figures (clean-26) are under Status.
 | Trigger acceptance | 8 per cycle | 8.000 | `mir_top_tb +test=workload` |
 | Mirror output | up to 2 per cycle (goal 1.99) | 2.000 | `mir_top_tb +test=workload` |
 | Trigger to descriptor | at most 8 cycles | 7 in every run | `mir_part_tb`, all runs |
-| First access after a register reset | its own data at any clock ratio | 486 resets over `clk` 0.909 to 50 ns and `reg_clk` 5 to 50 ns, no miss | `mir_top_tb +test=reg_reset_ratio` |
+| First access after a register reset | its own data at any clock ratio | 486 resets over `clk` 0.909 to 50 ns and `reg_clk` 5 to 50 ns, no miss in the bench; the formal check finds a counterexample with two register resets close together, so the target is not met (open, see Status) | `mir_top_tb +test=reg_reset_ratio`; `make prove-flush` |
 | Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none in 18 netlists and DEFs | `scripts/check_no_withdrawn.sh` on clean-21's build folders, hand-off views included |
 | Macros | 30 | 30 (6 per partition, 6 at the top) | doc/macro_map.rst |
 | Die area | partition at most 12,120 um2, block at most 74,600 um2 | 12,111 um2 and 74,590 um2 | clean-21, sign-off goals |
@@ -53,6 +55,72 @@ databases. Release 1.2's figures (clean-26) are under Status.
 | Power | for information | partition 56.0 mW (its smoke test), block 268.4 mW on the workload | clean-21, release sign-off |
 
 ## Status
+
+**Release 1.3** is in progress and not marked. It is release 1.2's layout
+with the identification word's revision (0x02) put in as a metal-only
+change from three spare gates of the top (doc/eco_1_3.rst, review row C6).
+Figures are from **clean-28**: release 1.2 rebuilt from its commit in a
+clean clone (`make base`, matched its checksums), then the rest of the
+`make signoff` recipe at commit **8bdbb7b** in the same folder, with the
+checks on RTL alone run separately on the same commits (runs/release_1_3.rst,
+section Clean-28).
+
+- Partition: release 1.2's, byte for byte (final DEF and netlist);
+  **SIGNOFF PASS mir_part** (27 passed), setup +24.1 ps at SS, hold
+  +8.1 ps at FF.
+- Top: the change uses `spare_37_nand2_0`, `spare_37_and2_0` and
+  `spare_37_ao21_0` of island 37 and reroutes 8 nets, with no cell added,
+  removed, resized or moved (`eco/release_1.3_change.txt`); clean after
+  the router's second pass; through the spares setup +307.2 ps and hold
+  +48.5 ps. **SIGNOFF PASS mir_top** (29 passed), with frozen 17 of 17
+  (ports, pins, placement, base layers and clock tree held against release
+  1.2's final top, V4 to M9 unchanged, 8 nets rerouted), equiv and rtl
+  passed; setup +26.6 ps at SS and hold +7.6 ps at FF, as release 1.2;
+  270.2 mW for the block.
+- Spares left: 317 at the top (1.86% of the cell area), 13 free gates and
+  all four flops in island 37; the partition's 580 (1.37%).
+- Flat timing, every mode and corner passed: func setup +24.1 / +146.2 /
+  +206.2 ps and hold +18.6 / +14.7 / +7.0 ps at SS / TT / FF; shift setup
+  +290.0 and +538.6 ps, hold +18.6 and +7.0 ps. Clock spread 85.0 ps at SS,
+  partition clock pins 224.7 to 226.4 ps. These differ from clean-26's on
+  the same partition (87.6 ps, 230.9 to 232.4 ps); the cause was not
+  traced.
+- Every project check of the layout passed, each with its bad input; the
+  targets script gave 34 ok and 0 failed, with static drop summed over
+  both levels at 1.864% (VDD) and 1.936% (VSS) against 2.5%.
+  `signoff run --release` was not run: release 1.3 is not marked, and the
+  pending items would hold it open.
+
+The formal check of the register port (runs/flush_proof.rst) found that
+the first access after two register resets close together can be
+answered with the data of an access that the second reset cut off, on the
+RTL of releases 1.1 to 1.3 (review row C7). Its replay in the top
+testbench fails the same way. A register reset probe with periodic clocks
+(run pairs-1) finds a second miss on the same RTL, a write given only
+while the reset held the port taking effect, with `clk` slower than about
+0.7 times `reg_clk`, and no miss in 40,000 trials at the specified periods.
+All three are listed misses of `make signoff` and stand in
+`signoff/pending`.
+
+- The fix is `eco/flush_fix.patch` (runs/flush_fix.rst, run flush-fix):
+  `flush` becomes a toggle that a register reset does not reset, and the
+  port raises no request and holds its input registers until a toggle sent
+  after the reset has come back. On a copy of the tree with the patch, the
+  formal check passes as a bounded proof to depth 90 with no core reset
+  after power-on (k-induction is undecided), the replay, every bench run
+  and 60,000 trials of the probe pass, and the four-state check passes
+  (`make -f mk/flush_fix.mk`; `make signoff` runs these targets too).
+- Open: the fix still fails the formal check when core resets come between
+  a register reset and the first access, and when core resets come alone
+  (as release 1.2's RTL does). It assumes both resets together for eight
+  cycles of each clock at power-on, which the interface does not yet ask
+  for.
+- Open: the fix is not in the layout. It needs both spare `reg_clk` flops
+  of the register corner's island, new enables for 49 input registers and
+  a hold term in the core's echo, and the ECO flow's logic derivation
+  cannot take such a change yet (54 points differ, none as a cube).
+- Open: the bench's clock stretch is cleared right after each toggle, so
+  its phase sweep of the clock ratio runs is weaker than it looks.
 
 **Release 1.2** (spare cell islands at both levels, a new layout of
 release 1.1's RTL) is commit **4b82d3c**, run **clean-26**: `make signoff
@@ -130,10 +198,12 @@ Closed for release 1.2 (records in `runs/`):
   (rebuild-2; `make release-1.1`)
 
 Open:
-- `make release-1.2` (added with the checksums of clean-26's manifest)
-  has not been run; no second build of 4b82d3c has been compared with
-  them. The partition's final database file differs from clean-24's
-  although its DEF and netlist are the same; not traced.
+- `make release-1.2` ran in rebuild-3 and again as the base of clean-28:
+  each matched clean-26's final DEF and netlists (`eco/release_1.2.sha256`
+  holds those since 9a279de). The partition's database file takes one of
+  two values from build to build with the same views, an object order that
+  the global route does not repeat; its cause inside the global route is
+  not traced (runs/release_1_3.rst).
 - the top's latest clock sinks are the east encapsulation SRAM and the
   spare flops of the west edge (about 489 ps at SS), which no step of the
   tree balance moves; the skew across both levels rests on them
@@ -190,29 +260,38 @@ of the placed partition, the floorplan check and the withdrawn-shape check.
 Each project check is also run once on a bad input, where it must fail. It
 takes about 9 minutes on 15 cores.
 
-`make signoff` builds release 1.2 from an empty build folder, at both
-levels from RTL (mk/full.mk): synthesis, floorplan and grid, global
+`make signoff` builds release 1.3 from an empty build folder. It first
+rebuilds release 1.2 from its commit (`make base`, the same as `make
+release-1.2`) and checks it against its checksums, copies its partition as
+it is, and makes release 1.3's change on its final top (mk/release.mk):
+the logic difference of the two syntheses (`eco/derive_change.py`), its
+gates on spare cells (`eco/spare_map.py`, `eco/spare_trial.tcl`), the
+route of the touched nets only with the router's checker, extraction and
+the timing of the paths through the used spares (`eco/timing.tcl`). It then
+builds the hand-off views, runs `signoff` on the partition and the top
+(recording `runs/signoff.csv`), and the project's own checks: the
+floorplan and withdrawn-shape checks, the scan shift simulation through
+all 37 chains, the four-state reset check, flat timing in every mode and
+corner (`make flat-timing`), the targets script (`make check-targets`), the
+macro map's refusal of the withdrawn shape, the reading of the hand-off SDC
+(`make handoff-sdc`), the spare islands' coverage, area and hookup (`make
+check-spares`), the shift mode's unconstrained endpoints (`make
+shift-endpoints`), the `ID` read on the RTL of releases 1.2 and 1.3 (`make
+id-revision-old id-revision`), the formal check of the flush and echo and
+its replay in the top bench (`make prove-flush flush-replay`, both listed
+misses), and the same on the fixed copy (mk/flush_fix.mk), each also on
+its bad input. It fails at the end with a list of what failed, so at
+this commit it fails on the listed misses of the flush handshake.
+
+`make signoff FLOW=full` runs release 1.2's flow instead, every stage of
+both levels from RTL (mk/full.mk): synthesis, floorplan and grid, global
 placement, the spare islands, the scan stitch, placement, clock tree,
 global and detailed route, extraction, the timing ECO and, at the top, the
-slew ECO and its two later passes (a second slew pass and a hold pass,
-each routing every signal net again at the top), then the final files
-and merged GDS. It then builds the hand-off
-views, runs `signoff` on the partition and the top (recording
-`runs/signoff.csv`), and the project's own checks: the floorplan and
-withdrawn-shape checks, the scan shift simulation through all 37 chains,
-the four-state reset check, flat timing in every mode and corner
-(`make flat-timing`), the targets script (`make check-targets`), the macro
-map's refusal of the withdrawn shape, the reading of the hand-off SDC
-(`make handoff-sdc`), the spare islands' coverage, area and hookup
-(`make check-spares`) and the shift mode's unconstrained endpoints
-(`make shift-endpoints`), each also on its bad input. It fails at the end
-with a list of what failed. Clean-26 took 3 h 25 min at 7 threads (about
-30 minutes for the partition, 1 h 40 min for the top, the rest sign-off
-and the checks).
+slew ECO and its two later passes, then the final files and merged GDS.
+Clean-26 took 3 h 25 min at 7 threads that way. `make ci` uses this flow.
 
 `make release-1.0`, `make release-1.1` and `make release-1.2` rebuild each
-release from its commit and check it against its checksums (release 1.2's
-has not been run yet). `make trial-part`
+release from its commit and check it against its checksums. `make trial-part`
 and `make trial-top` make the trial metal-only change on the final
 databases (runs/spare_trial.rst); they are not part of `make signoff`.
 
@@ -231,15 +310,16 @@ Each stage is redone only when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes, release-change note, release 1.1 ECO note, macro map, layout picture |
+| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes, release-change note, release 1.1 and 1.3 ECO notes, macro map, layout picture |
 | `rtl/` | Verilog: `common/`, `part/` (the partition), `top/` |
 | `sim/` | behavioural models of the macros and the clock gate, for simulation |
 | `model/` | reference model used by the benches |
-| `tb/` | the partition and top benches |
+| `tb/` | the partition and top benches, and the register reset probe |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
-| `mk/` | make rules of the full flow, the hand-off views, the earlier releases and the trial change |
-| `eco/` | checksums of releases 1.0 and 1.1, and the trial metal-only change |
+| `mk/` | make rules of the release 1.3 flow, the full flow, the hand-off views, the earlier releases, the trial change, the formal check and the flush fix |
+| `eco/` | checksums and manifest of the earlier releases, the metal-only change's scripts (logic difference, spare mapping, patch and route, timing), the trial change and the flush fix patch |
+| `formal/` | SymbiYosys check of the register port's flush and echo |
 | `scripts/` | CI, floorplan, withdrawn-shape, four-state, scan shift, flush echo, flat timing, targets, spare coverage, shift endpoints, pin access probe, macro map, size and picture scripts |
 | `tests/` | inputs of the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and pending items |
