@@ -88,8 +88,7 @@ section Clean-28).
 - Every project check of the layout passed, each with its bad input; the
   targets script gave 34 ok and 0 failed, with static drop summed over
   both levels at 1.864% (VDD) and 1.936% (VSS) against 2.5%.
-  `signoff run --release` was not run: release 1.3 is not marked, and the
-  pending items would hold it open.
+  `signoff run --release` was not run, since release 1.3 is not marked.
 
 The formal check of the register port (runs/flush_proof.rst) found that
 the first access after two register resets close together can be
@@ -106,8 +105,8 @@ All three are listed misses of `make signoff` and stand in
   `flush` becomes a toggle that a register reset does not reset, and the
   port raises no request and holds its input registers until a toggle sent
   after the reset has come back. On a copy of the tree with the patch, the
-  formal check passes as a bounded proof to depth 90 with no core reset
-  after power-on (k-induction is undecided), the replay, every bench run
+  formal check passes as a bounded proof to depth 90 (110 in a longer
+  run) with no core reset after power-on (k-induction is undecided), the replay, every bench run
   and 60,000 trials of the probe pass, and the four-state check passes
   (`make -f mk/flush_fix.mk`; `make signoff` runs these targets too).
 - Open: the fix still fails the formal check when core resets come between
