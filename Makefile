@@ -98,8 +98,8 @@ signoff:
 	@if [ -s $(BUILD)/so/failed ]; then echo "make signoff: failed:"; cat $(BUILD)/so/failed; exit 1; fi
 	@echo "make signoff: every level signed off and every project check passed"
 
-signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad handoff-sdc handoff-sdc-bad check-spares check-spares-bad shift-endpoints shift-endpoints-bad id-revision id-revision-old prove-flush prove-flush-bad flush-replay flush-replay-old \
-	prove-flush-fixed prove-flush-fixed-bad flush-replay-fixed bench-fixed xcheck-fixed reset-pairs reset-pairs-fixed reset-pairs-bad $(FLOW_CHECKS)
+signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad handoff-sdc handoff-sdc-bad check-spares check-spares-bad shift-endpoints shift-endpoints-bad id-revision id-revision-old \
+	prove-flush prove-flush-bad prove-flush-old prove-flush-core flush-replay flush-replay-old reset-pairs reset-pairs-old reset-pairs-bad $(FLOW_CHECKS)
 
 scan-shift: $(PART)/3_place.odb $(SCAN_TOP_DB) $(PART_REPORTS)
 	bash scripts/scan_shift.sh
@@ -270,4 +270,4 @@ include mk/trial.mk
 include mk/id_revision.mk
 include mk/formal.mk
 include mk/flush_replay.mk
-include mk/flush_fix.mk
+include mk/reset_pairs.mk

@@ -235,6 +235,11 @@ edge 7 and later (the Graffias-MIR interface, section Resets). The reset
 pins have no port budget. The constraints bound them to one ``clk`` period
 from the pin to the synchronizers' reset pins, with no hold check.
 
+At power-on, assert ``rst_n`` and ``reg_rst_n`` together, with both clocks
+running, for at least 16 periods of the slower clock. From release 1.3 on
+the register port's flush handshake is not restarted by a register reset,
+so it needs this one joint reset to start from a known state.
+
 The core reset is seen from the fifth edge after ``rst_n`` falls. From then
 until its release, triggers are ignored and not counted, ``mirror<k>_valid``
 is low, credits are ignored and the outstanding counts are 0. The packet
@@ -271,8 +276,10 @@ Revision      Releases      After a register reset
 0x02 or above 1.3 and later no precaution, the register port has the flush handshake
 ============= ============= ==============================================================
 
-Releases 1.1 and 1.2 have the flush handshake, but their revision cannot
-show it, so revision 0x01 must be handled as release 1.0. Release 1.0's
+Releases 1.1 and 1.2 have an earlier form of the flush handshake, which
+two register resets close together can defeat (the Graffias-MIR design
+review, row C7), and their revision cannot show it, so revision 0x01 must be
+handled as release 1.0. Release 1.0's
 register port can answer the first access after a register reset with an older
 access's data when ``clk`` is not much faster than ``reg_clk``, because it
 waits a fixed number of ``reg_clk`` cycles rather than for the core

@@ -338,9 +338,9 @@ Bits  Width Field
 ===== ===== ==============================================================
 
 Release 1.3 is the first whose revision tells software that the register
-port has the flush handshake (see `Resets`_), although releases 1.1 and 1.2
-have it as well. Every later release that changes what software can see
-raises the revision.
+port has the flush handshake (see `Resets`_). Releases 1.1 and 1.2 have an
+earlier form of it, which two register resets close together can defeat.
+Every later release that changes what software can see raises the revision.
 
 Session table and bucket access
 -------------------------------
@@ -420,19 +420,39 @@ While the core reset is asserted, that is from the fifth edge after
 
 While the register reset is asserted, ``csr_ack`` is low and ``csr_req`` is
 ignored. The reset reaches the port on the third ``reg_clk`` edge after
-``reg_rst_n`` falls at the pin, and until then the port runs on. An access that had reached the core completes there, and its
-acknowledgement is discarded. After ``reg_rst_n`` is released, the block
-sends no new access to the core until the core has finished the old one, so
-the first access after the register reset is answered with its own data.
-This holds for any ratio of the ``clk`` and ``reg_clk`` periods and any
-phase between them, and for a reset of any length, because the register
+``reg_rst_n`` falls at the pin, and until then the port runs on. An access
+that had reached the core, or was still on its way there, completes with
+its own address, direction and data, and its acknowledgement is discarded.
+After ``reg_rst_n`` is released, the block sends no new access to the core
+until the core has finished the old one, so the first access after the
+register reset is answered with its own data. This holds for any ratio of
+the ``clk`` and ``reg_clk`` periods and any phase between them, for a reset
+of any length and for register resets close together, because the register
 side waits for an answer from the core rather than for a number of cycles.
-The reset raises a flush level towards the core, and the core echoes it
-back once it sees no request and has no access open. The register side
-drops the flush when the echo arrives and raises the next request only
-after the echo has fallen again. The first access after a register reset
-therefore takes a few cycles of each clock longer than a later one. Core
-registers and memories are not affected by the register reset.
+
+From release 1.3 on, the port and the core keep a two-phase flush
+handshake that a register reset does not restart. A register reset starts
+a drain. The port toggles its flush level once the core's echo equals it,
+and the drain ends when the echo of that toggle comes back. The core copies
+the flush level to its echo only while it sees no request and has no access
+open. Until the drain ends, the port raises no request and holds the
+address, direction and data of the last access. An echo that was already
+on its way at the reset does not end the drain. Releases 1.1 and 1.2 raised
+a flush level at each register reset and took any high echo as its answer,
+so after two register resets close together the first access could be
+answered with the data of the access that the second one cut off (the
+Graffias-MIR design review, row C7). The first access after a register
+reset takes a few cycles of each clock longer than a later one.
+
+At power-on, ``rst_n`` and ``reg_rst_n`` must be asserted together, with
+both clocks running, for at least 16 periods of the slower clock, so that
+the handshake starts from a known state. A core reset clears the echo, and
+the port clears its flush level while it sees the core in reset. The
+promise for the first access after a register reset is proved, to a
+bounded depth, for register resets with no core reset after power-on. With
+core resets it is not proved, and a trace is known in which it fails (the
+Graffias-MIR design review, row C7). Core registers and memories are not
+affected by the register reset.
 
 Test mode
 ---------

@@ -1,8 +1,7 @@
 # Replay of the flush and echo counterexample in the top testbench
 # The formal check's replay trace is driven through mir_top. On this tree's
-# RTL the target passes only on BENCH PASS, so it fails for as long as the
-# register port is not fixed. On release 1.2's RTL the bench must fail with
-# the read of ID answered with LIMIT0's data.
+# RTL the target passes only on BENCH PASS. On release 1.2's RTL the bench
+# must fail with the read of ID answered with LIMIT0's data.
 
 .PHONY: flush-replay flush-replay-old
 

@@ -191,3 +191,36 @@ shows that both terms are reached, not that a missing term would be
 caught. Only the first stages of the four handshake synchronizers are
 disturbed, by one cycle at most. The reset synchronizers and a late second
 stage are not modelled, and no gate-level run was made.
+
+The toggle echo of release 1.3
+------------------------------
+
+From release 1.3 the core copies ``flush_seen`` into ``flush_echo`` only
+while it is in ``IDLE`` and sees no request, and holds it otherwise (the
+run record Register port fix for the flush and echo). With the probe
+unchanged, both counts were non-zero even with ``+late_percent=0`` (285 and
+286), so the check that needs late resolution no longer failed. The probe
+now counts a cycle for a term when the core is out of reset, a copy is
+pending (``flush_seen`` differs from ``flush_echo``) and that term alone
+keeps the copy from being made at the edge. Run echo-2, ``bash
+scripts/flush_echo.sh`` with seed 1 and 120 trials, on release 1.3's RTL:
+
+::
+
+    flush echo held by one term alone: state == IDLE in 135 cycles, ~request_seen in 54 cycles
+    BENCH PASS
+
+and with ``+late_percent=0``, exit 1:
+
+::
+
+    flush echo held by one term alone: state == IDLE in 0 cycles, ~request_seen in 0 cycles
+    ERROR edge 26271: the state == IDLE term of the flush echo was never reached
+    ERROR edge 26271: the ~request_seen term of the flush echo was never reached
+    BENCH FAIL
+
+The probe still counts only that a blocking case is reached. It does not
+check that ``flush_echo`` stayed unchanged after such an edge, so an echo
+that ignored one term would probably still give a non-zero count. Whether
+the formal check (``make prove-flush``) fails on such an echo was not
+tried.

@@ -29,15 +29,16 @@ module mir_top_echo_tb;
   endfunction
 
   // Echo terms
-  // A cycle counts for a term when the other two factors are true, the core
-  // is out of reset, and that term alone keeps flush_echo low at the edge.
+  // A cycle counts for a term when the core is out of reset, flush_seen has
+  // not yet been copied to flush_echo, and that term alone keeps the copy
+  // from being made at the edge.
   localparam [2:0] IDLE = 3'd0;
 
   longint idle_term_cycles;
   longint request_term_cycles;
 
   always @(posedge bench.clk) begin
-    if (bench.dut.u_cfg.reset_n && bench.dut.u_cfg.flush_seen) begin
+    if (bench.dut.u_cfg.reset_n && bench.dut.u_cfg.flush_seen != bench.dut.u_cfg.flush_echo) begin
       if (bench.dut.u_cfg.state != IDLE && !bench.dut.u_cfg.request_seen)
         idle_term_cycles++;
       if (bench.dut.u_cfg.state == IDLE && bench.dut.u_cfg.request_seen)
@@ -46,7 +47,7 @@ module mir_top_echo_tb;
   end
 
   always @(bench.test_end) begin
-    $display("flush echo held low by one term alone: state == IDLE in %0d cycles, ~request_seen in %0d cycles",
+    $display("flush echo held by one term alone: state == IDLE in %0d cycles, ~request_seen in %0d cycles",
              idle_term_cycles, request_term_cycles);
     if (sync_late && idle_term_cycles == 0)
       bench.fail("the state == IDLE term of the flush echo was never reached");

@@ -145,14 +145,14 @@ module mir_cfg_master (
   end
 
   // Flush echo
-  // flush rises on the edge at which the request falls, so by the time it is seen
-  // here the request synchronizer holds a low, and a request seen low in IDLE
-  // means that nothing is open or still to arrive.
+  // A toggle of flush after a register reset comes after the request has fallen,
+  // so by the time it is seen here the request synchronizer holds a low, and a
+  // request seen low in IDLE means that nothing is open or still to arrive.
   always @(posedge clk) begin
     if (!reset_n)
       flush_echo <= 1'b0;
-    else
-      flush_echo <= flush_seen & (state == IDLE) & ~request_seen;
+    else if ((state == IDLE) & ~request_seen)
+      flush_echo <= flush_seen;
   end
 
   // Access sequence
