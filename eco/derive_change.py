@@ -15,6 +15,8 @@ patched layout's netlist matches the new synthesis is the sign-off's
 equivalence check.
 """
 import argparse
+import fnmatch
+import json
 import random
 import sys
 
@@ -94,6 +96,7 @@ def main():
     parser.add_argument("--out", required=True, help="JSON of the changed points")
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--hand", help="JSON of a change on named spares, whose 'points' (patterns of instance/pin) it makes instead")
     arguments = parser.parse_args()
 
     liberty = read_liberty(arguments.liberty)
@@ -103,6 +106,20 @@ def main():
     new_points = compared_points(new)
     lines = [f"derive_change: old {arguments.old}, new {arguments.new}"]
     failures = []
+
+    # Points left to the change on named spares
+    hand_points = []
+    if arguments.hand:
+        with open(arguments.hand) as hand:
+            hand_points = json.load(hand)["points"]
+    for pattern in hand_points:
+        matched = sorted(point for point in set(old_points) | set(new_points) if fnmatch.fnmatchcase(point, pattern))
+        if not matched:
+            failures.append(f"--hand {pattern} matches no point")
+        lines.append(f"derive_change: {len(matched)} points left to the change on named spares by {pattern}")
+        for point in matched:
+            old_points.pop(point, None)
+            new_points.pop(point, None)
     if set(old_points) != set(new_points):
         failures.append(f"points only in the old synthesis: {sorted(set(old_points) - set(new_points))[:10]}, "
                         f"only in the new: {sorted(set(new_points) - set(old_points))[:10]}")

@@ -161,6 +161,15 @@ class Netlist:
         return sorted(name for name, (cell, _) in self.instances.items() if cell.startswith(("DFF", "SDF")))
 
 
+def register_name(instance):
+    """Register name without the suffix of Yosys's cell type.
+
+    The suffix names the enable and reset polarity ($_DFFE_PN_, $_SDFFE_PN1P_),
+    which a change of RTL can turn round while the register stays the same.
+    """
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
+
+
 def library_name(cell):
     """Cell name without the threshold voltage flavour."""
     return re.sub(r"_ASAP7_75t_(L|R|SL)$", "", cell)
@@ -197,7 +206,7 @@ class Evaluator:
         name, pin = driver
         cell = self.netlist.cell_of(name)
         if cell.startswith(("DFF", "SDF")):
-            return ("flop", name)
+            return ("flop", register_name(name))
         if cell.startswith(LEAF_PREFIXES):
             return ("macro", f"{name}/{pin}")
         if cell.startswith("TIE"):

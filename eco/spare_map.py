@@ -13,7 +13,7 @@ import json
 import random
 import sys
 
-from netlist_logic import finish, Evaluator, Netlist, exhaustive_patterns, read_liberty
+from netlist_logic import finish, Evaluator, Netlist, exhaustive_patterns, read_liberty, register_name
 
 
 class Sources(dict):
@@ -66,7 +66,8 @@ def main():
             continue
         old_net = netlist.pin_net(flop, "D")
         support = [("flop", name) for name, _ in point["cube"]]
-        missing = [name for name, _ in point["cube"] if name not in netlist.instances]
+        registers = {register_name(name) for name in netlist.flops()}
+        missing = [name for name, _ in point["cube"] if name not in registers]
         if missing:
             failures.append(f"{point['point']}: the final netlist has no flop {missing}")
             continue

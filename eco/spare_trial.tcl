@@ -22,6 +22,34 @@ proc write_list {path names} {
   close $out
 }
 
+# Layers of a net's wires and vias
+proc wire_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set layers {}
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set item [$shape cget -shape]
+      if {[$item isVia]} {
+        set via [$item getTechVia]
+        set via [expr {$via ne "NULL" ? $via : [$item getVia]}]
+        foreach box [$via getBoxes] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      } else {
+        lappend layers [[$item getTechLayer] getName]
+      }
+    }
+  }
+  return [lsort -unique $layers]
+}
+
 # Old wires of the touched nets, removed; their layers are returned
 proc remove_wires {names} {
   set block [ord::get_db_block]
@@ -35,24 +63,7 @@ proc remove_wires {names} {
     if {$wire eq "NULL"} {
       continue
     }
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    set path [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $shape]} {
-        set item [$shape cget -shape]
-        if {[$item isVia]} {
-          set via [$item getTechVia]
-          set via [expr {$via ne "NULL" ? $via : [$item getVia]}]
-          foreach box [$via getBoxes] {
-            lappend layers [[$box getTechLayer] getName]
-          }
-        } else {
-          lappend layers [[$item getTechLayer] getName]
-        }
-      }
-    }
+    lappend layers {*}[wire_layers $net]
     odb::dbWire_destroy $wire
   }
   return [lsort -unique $layers]
@@ -226,6 +237,32 @@ if {$step eq "patch"} {
     }
     return $inst
   }
+  # A spare's pin onto a net, made if it is new; a dont_touch tie net that
+  # the pin leaves loses the flag, and the caller sets it again
+  proc connect_pin {inst pin net_name} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "patch: [$inst getName] has no pin $pin"
+    }
+    set touched {}
+    set held {}
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      if {[$old isDoNotTouch]} {
+        $old setDoNotTouch 0
+        lappend held $old
+      }
+      lappend touched [$old getName]
+      $iterm disconnect
+    }
+    set net [find_net $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [ord::get_db_block] $net_name]
+    }
+    $iterm connect $net
+    lappend touched [$net getName]
+    return [list $touched $held $net]
+  }
   proc location {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -255,6 +292,81 @@ if {$step eq "patch"} {
   set used {}
   set held_ties {}
   set report {}
+
+  # Change on named spares
+  # ECO_HAND gives gates on named spare cells (flops included) and pins of
+  # released cells that move to another net. It goes first, so that the
+  # derived points below take other spares. A spare flop is free while its
+  # D input is on a spare tie net; its clock, scan input and scan enable
+  # stay as they are.
+  if {[info exists ::env(ECO_HAND)] && $::env(ECO_HAND) ne ""} {
+    set in [open $::env(ECO_HAND)]
+    set hand [json::json2dict [read $in]]
+    close $in
+    set hand_nets {}
+    foreach gate [dict get $hand gates] {
+      set name [dict get $gate inst]
+      set inst [find_inst $name]
+      if {![regexp {^spare_(\d+)_} $name -> island]} {
+        error "patch: $name is not a spare cell"
+      }
+      if {[[$inst getMaster] isSequential]} {
+        set data [[$inst findITerm D] getNet]
+        if {$data eq "NULL" || ![string match spare_*_low_* [$data getName]]} {
+          error "patch: spare flop $name is not free"
+        }
+      } elseif {![free_spare $inst]} {
+        error "patch: spare $name is not free"
+      }
+      if {[dict exists $free $island]} {
+        dict set free $island [lsearch -all -inline -not -exact [dict get $free $island] $name]
+      }
+      $inst setDoNotTouch 0
+      lappend used [list $name [[$inst getMaster] getName] $island]
+      dict for {pin net_name} [dict get $gate pins] {
+        lassign [connect_pin $inst $pin $net_name] names held net
+        lappend touched {*}$names
+        lappend held_ties {*}$held
+        lappend hand_nets $net
+      }
+      lappend report [format "patch: %s (%s) on %s" $name [dict get $gate name] \
+        [join [lmap {pin net_name} [dict get $gate pins] {string cat $pin = $net_name}] " "]]
+    }
+    foreach change [dict get $hand rewire] {
+      set inst [find_inst [dict get $change inst]]
+      set iterm [$inst findITerm [dict get $change pin]]
+      set old [find_net [dict get $change old_net]]
+      if {$iterm eq "NULL" || $old eq "NULL" || [$iterm getNet] ne $old} {
+        error "patch: [dict get $change inst]/[dict get $change pin] is not on [dict get $change old_net]"
+      }
+      set net [find_net [dict get $change new_net]]
+      if {$net eq "NULL"} {
+        error "patch: no net [dict get $change new_net] for [dict get $change inst]/[dict get $change pin]"
+      }
+      $iterm disconnect
+      $iterm connect $net
+      lappend touched [$old getName] [$net getName]
+      lappend hand_nets $net
+      lappend report "patch: [dict get $change inst]/[dict get $change pin] from [dict get $change old_net] to [dict get $change new_net]"
+    }
+
+    # Every net that the change made or reached has one driver and a load
+    foreach net [lsort -unique $hand_nets] {
+      set drivers 0
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          incr drivers
+        } else {
+          incr loads
+        }
+      }
+      if {$drivers != 1 || $loads < 1} {
+        error "patch: [$net getName] has $drivers drivers and $loads loads after the change on named spares"
+      }
+    }
+  }
+
   foreach point [dict get $patch points] {
     set flop [find_inst [dict get $point flop]]
     set old_net [find_net [dict get $point old_net]]
@@ -320,22 +432,9 @@ if {$step eq "patch"} {
       $inst setDoNotTouch 0
       lappend used [list $name [[$inst getMaster] getName] $island]
       dict for {pin net_name} [dict get $gate pins] {
-        set iterm [$inst findITerm $pin]
-        set old [$iterm getNet]
-        if {$old ne "NULL"} {
-          if {[$old isDoNotTouch]} {
-            $old setDoNotTouch 0
-            lappend held_ties $old
-          }
-          lappend touched [$old getName]
-          $iterm disconnect
-        }
-        set net [find_net $net_name]
-        if {$net eq "NULL"} {
-          set net [odb::dbNet_create $block $net_name]
-        }
-        $iterm connect $net
-        lappend touched [$net getName]
+        lassign [connect_pin $inst $pin $net_name] names held
+        lappend touched {*}$names
+        lappend held_ties {*}$held
       }
     }
     $data disconnect
@@ -391,7 +490,20 @@ if {$step eq "route"} {
   read_physical_views
   read_def $trial_dir/1_change.def
   set block [ord::get_db_block]
-  set touched [read_list $trial_dir/touched.txt]
+  set touched [read_list $trial_dir/routed.txt]
+
+  # Neighbours that an earlier pass added to the routed nets still have
+  # their released wires here; those go, and their layers count as changed
+  set layers [remove_wires $touched]
+  if {[llength $layers]} {
+    set before {}
+    if {[file exists $trial_dir/neighbour_layers.txt]} {
+      set before [read_list $trial_dir/neighbour_layers.txt]
+    }
+    write_list $trial_dir/neighbour_layers.txt [lsort -unique [concat $before $layers]]
+    puts "trial: released wires of added neighbours removed, on $layers"
+  }
+
   set held 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [lsearch -exact $touched [$net getName]] >= 0} {
@@ -479,8 +591,11 @@ if {$step eq "final"} {
       }
     }
   }
-  foreach name [read_list $trial_dir/touched.txt] {
-    if {[[$block findNet $name] getWire] eq "NULL"} {
+  # A net left with its driver alone, such as the old D net of a rewired
+  # flop, has nothing to route
+  foreach name [read_list $trial_dir/routed.txt] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
       error "trial: $name has no wire after the splice"
     }
   }
@@ -490,15 +605,19 @@ if {$step eq "final"} {
   # The router's checker on the touched nets, with every net ordinary again
   # Markers that name a touched net are added to keepouts.txt for the next
   # route pass (route step), and new.txt tells the make rule to route again.
-  set touched [read_list $trial_dir/touched.txt]
+  set touched [read_list $trial_dir/routed.txt]
   set xs {}
   set ys {}
   set new_layers {}
   foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set shape [odb::dbWirePathShape]
-    $paths begin [[$block findNet $name] getWire]
+    $paths begin $wire
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $shape]} {
         set box [$shape cget -shape]
@@ -527,20 +646,56 @@ if {$step eq "final"} {
   set in [open $trial_dir/4_check.rpt]
   set report [read $in]
   close $in
+  # A marker between a routed net and an ordinary signal net of a few pins
+  # wired on M1 to M4 only adds that neighbour to the routed nets, so that
+  # the next pass routes both and its router sees the pair. Against a clock
+  # net, a high-fanout net, a net with wires above M4 or no other net, the
+  # marker becomes a keep-out. Keep-outs can block a pin's access, so they
+  # are the last resort.
+  set clock_nets [clock_network_nets]
+  set low_layers {M1 M2 M3 M4 V1 V2 V3}
   set found {}
+  set added {}
   foreach {-> type sources x1 y1 x2 y2 layer} [regexp -all -inline \
     {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
     set ours 0
+    set others {}
     foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name] && [lsearch -exact $touched [string map {\\ {}} $name]] >= 0} {
+      if {![regexp {^net:(.*)$} $source -> name]} {
+        continue
+      }
+      set name [string map {\\ {}} $name]
+      if {[lsearch -exact $touched $name] >= 0} {
         set ours 1
+      } else {
+        lappend others $name
       }
     }
-    if {$ours} {
+    if {!$ours} {
+      continue
+    }
+    set movable [expr {[llength $others] > 0}]
+    foreach name $others {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets $name] || [llength [$net getITerms]] > 16} {
+        set movable 0
+      } else {
+        foreach wire_layer [wire_layers $net] {
+          if {$wire_layer ni $low_layers} {
+            set movable 0
+          }
+        }
+      }
+    }
+    if {$movable} {
+      lappend added {*}$others
+      puts "trial: marker $type on $layer at ($x1, $y1) - ($x2, $y2): $sources, neighbour routed again"
+    } else {
       lappend found [list $layer [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
-      puts "trial: marker $type on $layer at ($x1, $y1) - ($x2, $y2): $sources"
+      puts "trial: marker $type on $layer at ($x1, $y1) - ($x2, $y2): $sources, keep-out"
     }
   }
+  set added [lsort -unique $added]
   set markers [regexp -all {violation type:} $report]
   set parsed [regexp -all {violation type: [^\n]*\n\s*srcs: [^\n]*\n\s*bbox = \([-\d.]+, [-\d.]+\) - \([-\d.]+, [-\d.]+\) on Layer \S+} $report]
   if {$markers != $parsed} {
@@ -553,8 +708,11 @@ if {$step eq "final"} {
     set keepouts [read_list $trial_dir/keepouts.txt]
   }
   write_list $trial_dir/keepouts.txt [concat $keepouts $found]
-  write_list $trial_dir/new.txt $found
-  puts "trial: the router's checker found [llength $found] markers on the touched nets"
+  write_list $trial_dir/new.txt [concat $found $added]
+  if {[llength $added]} {
+    write_list $trial_dir/routed.txt [lsort -unique [concat $touched $added]]
+  }
+  puts "trial: the router's checker found [expr {[llength $found] + [llength $added]}] markers on the touched nets, [llength $found] keep-outs and [llength $added] neighbours added"
   set physical_cells {}
   foreach master {TAPCELL FILLER FILLERxp5} {
     foreach vt $cell_vts {

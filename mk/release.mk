@@ -4,7 +4,7 @@
 # against its checksums. Its partition is copied as it is; the top's
 # change starts from its final top.
 
-.PHONY: base final-part views final-top part top eco-top eco-logic eco-logic-bad
+.PHONY: base final-part views final-top part top eco-top eco-logic eco-logic-bad eco-hand-bad
 
 BASE := $(RELEASES)/1.2
 BASE_BUILD := $(BASE)/build
@@ -37,12 +37,17 @@ $(TOP)/reports/scan_chains.txt: $(TOP)/release_1.2/reports/scan_chains.txt
 # Logic difference between the two syntheses, and its gates
 ECO_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
+# The register port fix for the flush and echo is made on named spares
+# (eco/flush_fix.json), written from the RTL difference: its new flops,
+# rewired enables and non-cube next states are beyond the derivation. The
+# derivation leaves those points to it.
 ECO := $(TOP)/eco
+ECO_HAND := eco/flush_fix.json
 $(ECO)/change.json:
 	mkdir -p $(ECO)/reports
 	python3 eco/derive_change.py --old $(TOP)/release_1.2/1_synth.v --new $(TOP)/1_synth.v --liberty $(ECO_LIBERTY) \
-		--out $@ --report $(ECO)/reports/change.txt
-$(eval $(call hashed,$(ECO)/change.json,$(TOP)/1_synth.v $(TOP)/release_1.2/1_synth.v eco/derive_change.py eco/netlist_logic.py))
+		--hand $(ECO_HAND) --out $@ --report $(ECO)/reports/change.txt
+$(eval $(call hashed,$(ECO)/change.json,$(TOP)/1_synth.v $(TOP)/release_1.2/1_synth.v eco/derive_change.py eco/netlist_logic.py $(ECO_HAND)))
 $(ECO)/patch.json:
 	python3 eco/spare_map.py --change $(ECO)/change.json --final $(TOP)/release_1.2/6_final.v --liberty $(ECO_LIBERTY) \
 		--out $@ --report $(ECO)/reports/patch.txt
@@ -58,26 +63,49 @@ eco-logic-bad: $(TOP)/release_1.2/1_synth.v
 	[ $$status -ne 0 ] && grep -q 'derive_change: FAIL, no point differs' $(ECO)/bad/change.log \
 		&& echo "eco-logic-bad: two equal syntheses gave no difference" \
 		|| { echo "eco-logic-bad: two equal syntheses were not rejected"; exit 1; }
-FLOW_CHECKS := eco-logic-bad
+FLOW_CHECKS := eco-logic-bad eco-hand-bad
 
 # Change on spare cells, then the route of the touched nets only, in up to
 # ECO_PASSES passes of route, splice and the router's checker, as the
 # spare trial runs them (mk/trial.mk)
-ECO_PASSES := 4
+ECO_PASSES := 8
+# The change's steps run at a fixed thread count, so that a rebuild gives
+# the same wires whatever THREADS is
+ECO_THREADS := 4
 ECO_FLOW := eco/spare_trial.tcl flow/config.tcl flow/common.tcl $(PLATFORM) $(SDC_TOP) $(PART_VIEWS) $(PART)/mir_part.lef
-eco_step = mkdir -p $(ECO)/logs && LEVEL=mir_top TRIAL_STEP=$(1) TRIAL_DIR=$(abspath $(ECO)) $(2) \
-	$(OPENROAD) eco/spare_trial.tcl 2>&1 | tee $(ECO)/logs/$(3).log > /dev/null
+eco_step = mkdir -p $(ECO)/logs && LEVEL=mir_top TRIAL_STEP=$(1) TRIAL_DIR=$(abspath $(ECO)) THREADS=$(ECO_THREADS) $(2) \
+	openroad -no_init -no_splash -exit -threads $(ECO_THREADS) eco/spare_trial.tcl 2>&1 | tee $(ECO)/logs/$(3).log > /dev/null
 $(ECO)/1_change.odb:
-	$(call eco_step,patch,TRIAL_SOURCE=$(abspath $(TOP)/release_1.2/6_final.odb) ECO_PATCH=$(abspath $(ECO)/patch.json),1_patch)
+	$(call eco_step,patch,TRIAL_SOURCE=$(abspath $(TOP)/release_1.2/6_final.odb) ECO_PATCH=$(abspath $(ECO)/patch.json) \
+		ECO_HAND=$(abspath $(ECO_HAND)),1_patch)
 	grep '^patch:' $(ECO)/logs/1_patch.log
-$(eval $(call hashed,$(ECO)/1_change.odb,$(ECO)/patch.json $(TOP)/release_1.2/6_final.odb $(ECO_FLOW)))
+$(eval $(call hashed,$(ECO)/1_change.odb,$(ECO)/patch.json $(ECO_HAND) $(TOP)/release_1.2/6_final.odb $(ECO_FLOW)))
 $(ECO)/1_change.def $(ECO)/touched.txt: $(ECO)/1_change.odb ;
 
+# The change on named spares must stop on a pin that is not where the file
+# says, and on a gate that is not a spare
+eco-hand-bad: $(ECO)/patch.json
+	mkdir -p $(ECO)/bad
+	sed 's/"old_net": "u_reg_port._112_"/"old_net": "u_reg_port._111_"/' $(ECO_HAND) > $(ECO)/bad/moved_pin.json
+	sed 's/"inst": "spare_37_xnor2_0"/"inst": "u_reg_port._572_"/' $(ECO_HAND) > $(ECO)/bad/not_spare.json
+	for case in moved_pin not_spare; do \
+	  ! cmp -s $(ECO_HAND) $(ECO)/bad/$$case.json || exit 1; \
+	  LEVEL=mir_top TRIAL_STEP=patch TRIAL_DIR=$(abspath $(ECO))/bad/$$case TRIAL_SOURCE=$(abspath $(TOP)/release_1.2/6_final.odb) \
+	    ECO_PATCH=$(abspath $(ECO)/patch.json) ECO_HAND=$(abspath $(ECO))/bad/$$case.json THREADS=$(ECO_THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(ECO_THREADS) eco/spare_trial.tcl > $(ECO)/bad/$$case.log 2>&1; \
+	done; \
+	grep -q 'patch: u_reg_port.flush$$_SDFFE_PN1P_/D is not on u_reg_port._111_' $(ECO)/bad/moved_pin.log \
+		&& grep -q 'patch: u_reg_port._572_ is not a spare cell' $(ECO)/bad/not_spare.log \
+		&& ! test -e $(ECO)/bad/moved_pin/1_change.odb && ! test -e $(ECO)/bad/not_spare/1_change.odb \
+		&& echo "eco-hand-bad: the moved pin and the gate that is not a spare were rejected" \
+		|| { echo "eco-hand-bad: a bad change on named spares was not rejected"; exit 1; }
+
 $(ECO)/6_trial.odb:
-	rm -f $(ECO)/keepouts.txt $(ECO)/new.txt
+	rm -f $(ECO)/keepouts.txt $(ECO)/new.txt $(ECO)/neighbour_layers.txt
+	cp $(ECO)/touched.txt $(ECO)/routed.txt
 	for pass in $$(seq $(ECO_PASSES)); do \
 	  $(call eco_step,route,,2_route_$$pass) || exit 1; \
-	  python3 eco/def_splice.py $(ECO)/1_change.def $(ECO)/2_route.def $(ECO)/touched.txt $(ECO)/3_spliced.def || exit 1; \
+	  python3 eco/def_splice.py $(ECO)/1_change.def $(ECO)/2_route.def $(ECO)/routed.txt $(ECO)/3_spliced.def || exit 1; \
 	  $(call eco_step,final,,3_final_$$pass) || exit 1; \
 	  if ! grep -q . $(ECO)/new.txt; then echo "eco: clean after pass $$pass"; exit 0; fi; \
 	done; \
@@ -95,9 +123,10 @@ $(ECO)/reports/summary.txt: $(ECO)/6_trial.odb
 		echo "spare cells used (cell, master, island):"; sed 's/^/  /' $(ECO)/spares_used.txt; \
 		grep '^patch: .* on eco_' $(ECO)/logs/1_patch.log | sed 's/^patch: /  /'; \
 		echo "nets changed: $$(tr '\n' ' ' < $(ECO)/touched.txt)"; \
-		echo "layers of the removed wires: $$(tr '\n' ' ' < $(ECO)/old_layers.txt)"; \
+		echo "neighbours routed again: $$(sort $(ECO)/routed.txt $(ECO)/touched.txt | uniq -u | tr '\n' ' ')"; \
+		echo "layers of the removed wires: $$(cat $(ECO)/old_layers.txt $(wildcard $(ECO)/neighbour_layers.txt) | sort -u | tr '\n' ' ')"; \
 		echo "layers of the new wires: $$(tr '\n' ' ' < $(ECO)/new_layers.txt)"; \
-		echo "layers with a changed shape: $$(cat $(ECO)/old_layers.txt $(ECO)/new_layers.txt | sort -u | tr '\n' ' ')"; \
+		echo "layers with a changed shape: $$(cat $(ECO)/old_layers.txt $(wildcard $(ECO)/neighbour_layers.txt) $(ECO)/new_layers.txt | sort -u | tr '\n' ' ')"; \
 		echo "free spare gates per island after the change (island, gates):"; \
 		tr '\n' ';' < $(ECO)/spares_free.txt | sed 's/;/; /g; s/^/  /'; echo; \
 	} > $@

@@ -19,8 +19,9 @@ trial_step = mkdir -p $(BUILD)/$(1)/trial/logs && LEVEL=$(1) TRIAL_STEP=$(2) TRI
 	$(TRIAL_OPENROAD) eco/spare_trial.tcl 2>&1 | tee $(BUILD)/$(1)/trial/logs/$(3).log > /dev/null
 
 # Route, splice and final step, in up to TRIAL_PASSES passes: the final
-# step runs the router's checker on the touched nets, and each marker that
-# it finds becomes a keep-out of the next pass's route (eco/spare_trial.tcl).
+# step runs the router's checker on the routed nets, and each marker that
+# it finds adds its neighbour to the next pass's route or becomes a
+# keep-out there (eco/spare_trial.tcl).
 TRIAL_PASSES := 4
 
 define trial
@@ -30,10 +31,11 @@ $(call hashed,$(BUILD)/$(1)/trial/1_change.odb,$(BUILD)/$(1)/6_final.odb $(TRIAL
 $(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/touched.txt: $(BUILD)/$(1)/trial/1_change.odb ;
 
 $(BUILD)/$(1)/trial/6_trial.odb:
-	rm -f $(BUILD)/$(1)/trial/keepouts.txt $(BUILD)/$(1)/trial/new.txt
+	rm -f $(BUILD)/$(1)/trial/keepouts.txt $(BUILD)/$(1)/trial/new.txt $(BUILD)/$(1)/trial/neighbour_layers.txt
+	cp $(BUILD)/$(1)/trial/touched.txt $(BUILD)/$(1)/trial/routed.txt
 	for pass in $$$$(seq $(TRIAL_PASSES)); do \
 	  $(call trial_step,$(1),route,route_$$$$pass) || exit 1; \
-	  python3 eco/def_splice.py $(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/2_route.def $(BUILD)/$(1)/trial/touched.txt \
+	  python3 eco/def_splice.py $(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/2_route.def $(BUILD)/$(1)/trial/routed.txt \
 	    $(BUILD)/$(1)/trial/3_spliced.def || exit 1; \
 	  $(call trial_step,$(1),final,final_$$$$pass) || exit 1; \
 	  if ! grep -q . $(BUILD)/$(1)/trial/new.txt; then echo "trial: clean after pass $$$$pass"; exit 0; fi; \
