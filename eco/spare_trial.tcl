@@ -483,26 +483,18 @@ if {$step eq "patch"} {
 
 if {$step eq "route"} {
   # Scratch session
-  # Every net but the touched ones becomes special, its shapes copied as
+  # Every net but the ones to route becomes special, its shapes copied as
   # special wires, so that the router takes them as fixed. The session
   # reads the DEF: loaded from the .odb, the held nets keep the guides of
   # the release's route and the router stops on them (DRT-0155, DRT-0218).
+  # A later pass starts from the last spliced DEF and routes again only
+  # the nets of its markers and the neighbours added for them, so that
+  # nets already clean keep their wires
   read_physical_views
-  read_def $trial_dir/1_change.def
+  read_def $trial_dir/base.def
   set block [ord::get_db_block]
-  set touched [read_list $trial_dir/routed.txt]
-
-  # Neighbours that an earlier pass added to the routed nets still have
-  # their released wires here; those go, and their layers count as changed
-  set layers [remove_wires $touched]
-  if {[llength $layers]} {
-    set before {}
-    if {[file exists $trial_dir/neighbour_layers.txt]} {
-      set before [read_list $trial_dir/neighbour_layers.txt]
-    }
-    write_list $trial_dir/neighbour_layers.txt [lsort -unique [concat $before $layers]]
-    puts "trial: released wires of added neighbours removed, on $layers"
-  }
+  set touched [read_list $trial_dir/dirty.txt]
+  remove_wires $touched
 
   set held 0
   foreach net [$block getNets] {
@@ -656,6 +648,7 @@ if {$step eq "final"} {
   set low_layers {M1 M2 M3 M4 V1 V2 V3}
   set found {}
   set added {}
+  set dirty {}
   foreach {-> type sources x1 y1 x2 y2 layer} [regexp -all -inline \
     {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $report] {
     set ours 0
@@ -667,6 +660,7 @@ if {$step eq "final"} {
       set name [string map {\\ {}} $name]
       if {[lsearch -exact $touched $name] >= 0} {
         set ours 1
+        lappend dirty $name
       } else {
         lappend others $name
       }
@@ -709,7 +703,18 @@ if {$step eq "final"} {
   }
   write_list $trial_dir/keepouts.txt [concat $keepouts $found]
   write_list $trial_dir/new.txt [concat $found $added]
+  write_list $trial_dir/dirty.txt [lsort -unique [concat $dirty $added]]
   if {[llength $added]} {
+    # The added neighbours' wires are still the release's here
+    set before {}
+    if {[file exists $trial_dir/neighbour_layers.txt]} {
+      set before [read_list $trial_dir/neighbour_layers.txt]
+    }
+    set layers $before
+    foreach name $added {
+      lappend layers {*}[wire_layers [$block findNet $name]]
+    }
+    write_list $trial_dir/neighbour_layers.txt [lsort -unique $layers]
     write_list $trial_dir/routed.txt [lsort -unique [concat $touched $added]]
   }
   puts "trial: the router's checker found [expr {[llength $found] + [llength $added]}] markers on the touched nets, [llength $found] keep-outs and [llength $added] neighbours added"

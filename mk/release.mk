@@ -67,7 +67,8 @@ FLOW_CHECKS := eco-logic-bad eco-hand-bad
 
 # Change on spare cells, then the route of the touched nets only, in up to
 # ECO_PASSES passes of route, splice and the router's checker, as the
-# spare trial runs them (mk/trial.mk)
+# spare trial runs them (mk/trial.mk). Each later pass starts from the last
+# splice and routes again only the nets of the checker's markers.
 ECO_PASSES := 8
 # The change's steps run at a fixed thread count, so that a rebuild gives
 # the same wires whatever THREADS is
@@ -102,12 +103,13 @@ eco-hand-bad: $(ECO)/patch.json
 
 $(ECO)/6_trial.odb:
 	rm -f $(ECO)/keepouts.txt $(ECO)/new.txt $(ECO)/neighbour_layers.txt
-	cp $(ECO)/touched.txt $(ECO)/routed.txt
+	cp $(ECO)/touched.txt $(ECO)/routed.txt && cp $(ECO)/touched.txt $(ECO)/dirty.txt && cp $(ECO)/1_change.def $(ECO)/base.def
 	for pass in $$(seq $(ECO_PASSES)); do \
 	  $(call eco_step,route,,2_route_$$pass) || exit 1; \
-	  python3 eco/def_splice.py $(ECO)/1_change.def $(ECO)/2_route.def $(ECO)/routed.txt $(ECO)/3_spliced.def || exit 1; \
+	  python3 eco/def_splice.py $(ECO)/base.def $(ECO)/2_route.def $(ECO)/dirty.txt $(ECO)/3_spliced.def || exit 1; \
 	  $(call eco_step,final,,3_final_$$pass) || exit 1; \
 	  if ! grep -q . $(ECO)/new.txt; then echo "eco: clean after pass $$pass"; exit 0; fi; \
+	  cp $(ECO)/3_spliced.def $(ECO)/base.def; \
 	done; \
 	echo "eco: the router's checker still finds markers on the touched nets after $(ECO_PASSES) passes"; \
 	rm -f $@; exit 1

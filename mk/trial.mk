@@ -33,12 +33,15 @@ $(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/touched.txt: $(BUILD)/$(1)/
 $(BUILD)/$(1)/trial/6_trial.odb:
 	rm -f $(BUILD)/$(1)/trial/keepouts.txt $(BUILD)/$(1)/trial/new.txt $(BUILD)/$(1)/trial/neighbour_layers.txt
 	cp $(BUILD)/$(1)/trial/touched.txt $(BUILD)/$(1)/trial/routed.txt
+	cp $(BUILD)/$(1)/trial/touched.txt $(BUILD)/$(1)/trial/dirty.txt
+	cp $(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/base.def
 	for pass in $$$$(seq $(TRIAL_PASSES)); do \
 	  $(call trial_step,$(1),route,route_$$$$pass) || exit 1; \
-	  python3 eco/def_splice.py $(BUILD)/$(1)/trial/1_change.def $(BUILD)/$(1)/trial/2_route.def $(BUILD)/$(1)/trial/routed.txt \
+	  python3 eco/def_splice.py $(BUILD)/$(1)/trial/base.def $(BUILD)/$(1)/trial/2_route.def $(BUILD)/$(1)/trial/dirty.txt \
 	    $(BUILD)/$(1)/trial/3_spliced.def || exit 1; \
 	  $(call trial_step,$(1),final,final_$$$$pass) || exit 1; \
 	  if ! grep -q . $(BUILD)/$(1)/trial/new.txt; then echo "trial: clean after pass $$$$pass"; exit 0; fi; \
+	  cp $(BUILD)/$(1)/trial/3_spliced.def $(BUILD)/$(1)/trial/base.def; \
 	done; \
 	echo "trial: the router's checker still finds markers on the touched nets after $(TRIAL_PASSES) passes"; \
 	rm -f $$@; exit 1
