@@ -46,11 +46,17 @@ proc driver_master {net} {
 }
 
 # A spare gate that a metal-only change has taken drives a load or has an
-# input off the tie cells, and counts as a logic cell from then on
+# input off the tie cells, and counts as a logic cell from then on. A spare
+# flop always drives the next flop of its scan chain, so only its D input
+# tells.
 proc in_use {inst} {
   set master [$inst getMaster]
-  if {[$master isSequential] || [string match TIE* [$master getName]]} {
+  if {[string match TIE* [$master getName]]} {
     return 0
+  }
+  if {[$master isSequential]} {
+    set data [[$inst findITerm D] getNet]
+    return [expr {$data ne "NULL" && ![string match TIE* [driver_master $data]]}]
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
