@@ -103,9 +103,11 @@ signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift x
 
 scan-shift: $(PART)/3_place.odb $(SCAN_TOP_DB) $(PART_REPORTS)
 	bash scripts/scan_shift.sh
-	! bash scripts/scan_shift.sh 1
+	! bash scripts/scan_shift.sh 1 > $(BUILD)/scan/part_off_by_one.log 2>&1
+	grep -q '^SCAN FAIL in [0-9]* chains' $(BUILD)/scan/part_off_by_one.log
 	SCAN_TOP_DB=$(SCAN_TOP_DB) bash scripts/scan_shift.sh mir_top
-	! SCAN_TOP_DB=$(SCAN_TOP_DB) bash scripts/scan_shift.sh mir_top 1
+	! SCAN_TOP_DB=$(SCAN_TOP_DB) bash scripts/scan_shift.sh mir_top 1 > $(BUILD)/scan/top_off_by_one.log 2>&1
+	grep -q '^SCAN FAIL in [0-9]* chains' $(BUILD)/scan/top_off_by_one.log
 	mkdir -p $(BUILD)/scan && awk -f scripts/verilator_warnings.awk tests/cases/verilator_pinmissing_logic.log > $(BUILD)/scan/verilator_warnings_bad.log; \
 	status=$$?; \
 	[ $$status -ne 0 ] && grep -q 'not allowed: .*missing pin: .B.' $(BUILD)/scan/verilator_warnings_bad.log \

@@ -27,7 +27,7 @@ step top_synth make ci-top-synth
 step xcheck bash scripts/xcheck.sh
 step xcheck_fails_without_reset bash -c '! bash scripts/xcheck.sh -DNO_RESET'
 step scan_shift bash scripts/scan_shift.sh
-step scan_shift_fails_off_by_one bash -c '! bash scripts/scan_shift.sh 1'
+step scan_shift_fails_off_by_one bash -c 'out=$(bash scripts/scan_shift.sh 1 2>&1); status=$?; echo "$out"; [ $status -ne 0 ] && grep -q "^SCAN FAIL in [0-9]* chains" <<< "$out"'
 step flush_echo bash scripts/flush_echo.sh
 step flush_echo_fails_without_late bash -c '! bash scripts/flush_echo.sh +late_percent=0'
 wait

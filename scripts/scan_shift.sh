@@ -82,6 +82,9 @@ else
   # The netlists leave out unconnected pins, and the spare gates' outputs are
   # open by design: Verilator's warnings do not stop the build, and
   # verilator_warnings.awk then fails on any warning but a missing pin of a spare cell.
+  # A fresh object folder each build: a build left half done by a crashed
+  # compiler gave truncated headers to the next one
+  rm -rf "$out/obj"
   verilator --binary --timing --hierarchical -j 4 -Wno-fatal -I"$PWD/tests/scan" --top-module mir_top_scan_tb -Mdir "$out/obj" \
     tests/scan/mir_top_scan.vlt tests/scan/mir_top_scan_tb.v "$out/mir_top.v" sim/fakeram7_256x32.v sim/fakeregfile_64x64.v \
     "${sources[@]}" > "$out/verilator.log" 2>&1 || { tail -20 "$out/verilator.log"; echo "SCAN FAIL Verilator build"; exit 1; }
