@@ -190,8 +190,8 @@ row gives the case that made the plan as first written fail.
    * - C7
      - Two short register resets close together: the port takes the echo of the flush before as the answer to its new one, raises its first request while the core is still starting the access that the second reset cut off, and answers a read of ``ID`` with ``LIMIT0``'s data. The cut-off read also runs as a write of ``LIMIT0``, because the port's input registers follow the master during the reset. Found by the formal check of releases 1.1 to 1.3, against the Graffias-MIR interface, section Resets.
      - high
-     - Open. ``eco/flush_fix.patch`` makes ``flush`` a toggle that a register reset does not reset and holds requests and the input registers until a toggle sent after the reset has come back. It passes a bounded proof with register resets only and fails with core resets, and it is not in release 1.3's layout.
-     - ``make prove-flush``, ``make flush-replay`` (both fail on the RTL of releases 1.1 to 1.3); ``make -f mk/flush_fix.mk prove-flush-fixed flush-replay-fixed bench-fixed``; the run records Formal check of the flush and echo, and Register port fix for the flush and echo
+     - Release 1.3: ``flush`` becomes a toggle that a register reset does not reset, and a drain holds requests and the input registers until a toggle sent after the reset has come back (the Graffias-MIR interface, section Resets). Put on release 1.2's routed top from spare cells, with two spare ``reg_clk`` flops for the drain. It passes a bounded proof with register resets only. With core resets the formal check still fails, so that case stays open.
+     - ``make prove-flush prove-flush-bad prove-flush-old`` (bounded, register resets), ``make prove-flush-core`` (fails), ``make flush-replay flush-replay-old``, ``make reset-pairs reset-pairs-old``; the run records Formal check of the flush and echo, and Register port fix for the flush and echo
 
 Spare cells
 -----------

@@ -628,9 +628,14 @@ commit (34b3405, a6dd997, 4b82d3c) and check its final databases against
 netlists, since its partition's database file varies in object order from
 build to build).
 
-Release 1.3 is release 1.2's layout with the revision of the
-identification word put in from spare cells on the top (design review row
-C6, doc/eco_1_3.rst). It is built and signed off by ``make signoff`` but
-not marked, because the register port's flush handshake misses the
-interface's promise for the first access after a register reset (review
-row C7), and the fix, ``eco/flush_fix.patch``, is not yet in its layout.
+Release 1.3 is release 1.2's layout with two changes put in from spare
+cells on the top (doc/eco_1_3.rst): the revision of the identification word
+(design review row C6), and the register port fix for the flush handshake
+(row C7), which makes the flush a toggle and adds a drain after a register
+reset. ``make signoff`` rebuilds release 1.2 from its commit, checks it
+against its checksums and makes the change on its final top. It was built
+from commit 4318261 (run clean-30), and ``make release-1.3`` rebuilds it
+and checks its final DEF and netlists against ``eco/release_1.3.sha256``.
+The fix is proved to a bounded depth for register resets only. With core
+resets the formal check still fails (review row C7), so release 1.3 is
+not marked.

@@ -124,6 +124,12 @@ flush-fix     eco/flush_fix.patch            formal     n/a      n/a      n/a   
 pairs-1       reset probe, periodic clocks   RTL bench  n/a      n/a      n/a       n/a      n/a   n/a       n/a
 clean-28      1.3 at 8bdbb7b, part (1.2's)   sign-off   +24.1    0.0      +8.1      0        0     33,826    4,794
 clean-28      top with the ID change         sign-off   +26.6    0.0      +7.6      0        0     16,975    2,403
+fix-tree-1    flush fix in the tree's RTL    formal     n/a      n/a      n/a       n/a      n/a   n/a       n/a
+echo-2        echo probe, toggle echo        RTL bench  n/a      n/a      n/a       n/a      n/a   n/a       n/a
+dev-29        ID and flush fix on spares     final      +27.0    0.0      +7.0      0        0     16,975    2,403
+clean-29      make base, clean clone         base       n/a      n/a      n/a       n/a      n/a   n/a       n/a
+clean-30      1.3 at 4318261, part (1.2's)   sign-off   +24.1    0.0      +8.1      0        0     33,826    4,794
+clean-30      top, ID and flush fix          sign-off   +26.6    0.0      +7.6      0        0     16,975    2,403
 ============= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -177,13 +183,27 @@ with the machine during its base build and left no results.
 flush-proof-2 is flush-proof again on the formal model with power-on
 counted in rounds of both clocks and with the ``register`` task, on the
 same RTL and with the same failing steps. flush-fix is the same model on
-the RTL with ``eco/flush_fix.patch``, with the top testbench and the
+the RTL with ``eco/flush_fix.patch`` (the fix before it went into the
+tree's RTL), with the top testbench and the
 four-state check on that RTL (the run record Register port fix for the
 flush and echo). pairs-1 is the register reset probe with periodic clocks
-(``tb/mir_reset_pairs_tb.sv``) on this tree's RTL, the fixed RTL and a
-broken copy of it, in the same record. clean-28 is release 1.3 built from
+(``tb/mir_reset_pairs_tb.sv``) on the RTL before the fix, the fixed RTL and
+a broken copy of it, in the same record. clean-28 is release 1.3 built from
 a clean clone, release 1.2 rebuilt first (the run record Release 1.3: the
 revision field as a metal-only change, section Clean-28).
+
+fix-tree-1 is the register port fix taken into the tree's RTL, with its
+formal, bench and probe checks moved onto the tree and sign-off's function
+checks at both levels, and echo-2 the flush echo probe reworked for the
+toggle echo (the run records Register port fix for the flush and echo, and
+Flush echo under late synchronizer resolution). dev-29 is release 1.3's
+change with the fix on spares, on a copy of clean-28's build; its figures
+are the flow's timing on extracted parasitics and the router's checker
+around the routed nets. clean-29 was ``make base`` from a clean clone of
+5501f05, stopped during the top's global route. clean-30 is release 1.3
+from a clean clone of 4318261 on release 1.2 as clean-28 rebuilt it (the
+run record Release 1.3: the revision field as a metal-only change,
+sections The register port fix on spares and Clean-30).
 
 The records of the runs that decided something are in this folder:
 
@@ -245,11 +265,12 @@ The records of the runs that decided something are in this folder:
   ``ID`` read with its block code and revision checked apart, on the RTL
   of releases 1.2 and 1.3.
 - Release 1.3: the revision field as a metal-only change: dev-26 to
-  dev-28, the change on spare cells, and rebuild-3, release 1.2 rebuilt
-  from its commit.
-- Register port fix for the flush and echo: flush-fix, the fix that passes
-  the formal check with register resets, the designs that failed, and what
-  the layout needs for it.
+  dev-28, the change on spare cells, rebuild-3, release 1.2 rebuilt from
+  its commit, clean-28, dev-29, the register port fix on spares, and
+  clean-30.
+- Register port fix for the flush and echo: flush-fix and fix-tree-1, the
+  fix that passes the formal check with register resets, the designs that
+  failed, and its gates on spare cells.
 - Formal check of the flush and echo: flush-proof, the register port's
   flush and echo against the promise for the first access after a register
   reset, with the counterexample that the RTL gives and a second one with

@@ -6,10 +6,10 @@ port can answer the first access after a register reset with the data of
 an access that the reset cut off. The flush level that a reset raises is
 answered by any echo that is high, including one that answers an earlier
 flush, so the port can take an echo that was sent before the core saw the
-cut-off request. We fixed this in ``eco/flush_fix.patch`` and checked the
-fix with the same formal model and the top testbench. The patch is applied
-to a copy of the tree (``make -f mk/flush_fix.mk``). The layout does not
-have it, so the tree's RTL stays as release 1.3's layout is.
+cut-off request. We first held the fix as a patch applied to a copy of the
+tree (run flush-fix, below), and then took it into the tree's RTL for
+release 1.3 (run fix-tree-1). Release 1.3's layout has it as a metal-only
+change from spare cells (section Layout).
 
 The fix
 -------
@@ -93,19 +93,32 @@ fixed               ``register``, k-induction to depth 90         base case PASS
 bad copy            ``register``                                  FAIL, step 41              4 s
 fixed               ``prove`` (core resets free)                  FAIL, step 53              32 s
 fixed               ``every`` (core resets only)                  FAIL, step 67              2 min
-releases 1.1 to 1.3 ``register``                                  FAIL, step 51              29 s
+releases 1.1, 1.2   ``register``                                  FAIL, step 51              29 s
 =================== ============================================= ========================== ========
 
 The depth 110 row is the same task in a copy of the fixed tree with only
 the depth and the time limit (9,000 s) raised, which takes in traces with
 up to 47 rising edges of each clock after power-on; ``make
-prove-flush-fixed`` runs depth 90. The k-induction row is the same task
+prove-flush`` runs depth 90. The k-induction row is the same task
 run in prove mode. Its induction step
 failed after 3 s on a state that power-on cannot reach, and no invariants
 were written, so the result stays bounded. The bad copy, without
 ``~drain`` in the request condition, is made by ``sed`` from the fixed
-port (``make -f mk/flush_fix.mk prove-flush-fixed-bad``), so the check is
+port (``make prove-flush-bad`` makes it from the tree), so the check is
 seen to tell the fixed port from a broken one.
+
+The same checks ran again once the fix was in the tree (run fix-tree-1,
+with the make targets named, at most six jobs beside other runs):
+
+========================= ============================================== ========================== =========
+Target                    Run                                            Result                     Time
+========================= ============================================== ========================== =========
+``prove-flush``           ``cover``, then ``register`` to depth 90       PASS (steps 54 and 53),    26 min
+                                                                         PASS
+``prove-flush-bad``       ``register`` on the copy without the drain     FAIL, step 41, with trace  7 s
+``prove-flush-old``       ``register`` on release 1.2's RTL              FAIL, step 51, with trace  57 s
+``prove-flush-core``      ``prove`` (core resets free)                   FAIL, step 53 (listed)     48 s
+========================= ============================================== ========================== =========
 
 With core resets the fix still fails. In the ``prove`` trace the port
 toggles ``flush``, then sees a core reset and clears ``flush`` again. The
@@ -136,10 +149,12 @@ start of the trace, and at step 52 with 8 edges counted once both resets
 were at the logic. In both traces ``reg_clk`` stopped for several ``clk``
 periods, the core left its reset before the port had seen it and cleared
 ``flush``, and the core copied a level of ``flush`` from before. Two
-free-running clocks cannot do this, but the interface does not yet ask for
-both resets together for some cycles of each clock at power-on, and it
-would have to before the fix goes into a release. The final form was not
-run with those power-on models.
+free-running clocks cannot do this. The final form was not run with those
+power-on models. The Graffias-MIR interface, section Resets, now asks for
+both reset pins low together for at least 16 periods of the slower clock
+at power-on, which covers the model's power-on. The top testbench's
+power-on holds both pins low for only four ``reg_clk`` periods before it
+releases them apart, and every run passes with it.
 
 Top testbench and four-state check
 ----------------------------------
@@ -167,6 +182,17 @@ twelve runs of the design's bench  BENCH PASS each
 four-state check                   XCHECK PASS after 188 cycles
 ================================== ===========================
 
+In run fix-tree-1, on the tree, ``make flush-replay`` passed (``ID``
+answered with 0x4D495202) and ``make flush-replay-old`` failed on release
+1.2's RTL with both expected lines. ``make id-revision`` passed and
+``id-revision-old`` failed on the revision only. The four-state check
+passed after 188 cycles and failed with ``-DNO_RESET``. Sign-off's function
+checks (``--only lock,design,bench,coverage,mutants``) passed at both
+levels. At the top, 697 of 697 lines and 310 of 311 branches were covered
+(the one missed is in ``mir_reset_sync``), and 30 of 30 mutants were killed,
+two of them in ``mir_reg_port`` and ``mir_cfg_master``, with 20 of 20
+controls.
+
 Periodic clocks
 ---------------
 
@@ -191,14 +217,21 @@ only. Run pairs-1, Verilator 5.046 (each run under three minutes):
 ================ ========= ======= ====== ================================================
 RTL              Ratios    Trials  Misses Where
 ================ ========= ======= ====== ================================================
-this tree's      ``all``   20,000  497    ``clk`` period 0.69 to over 4 times ``reg_clk``'s
-this tree's      ``spec``  40,000  0
+before the fix   ``all``   20,000  497    ``clk`` period 0.69 to over 4 times ``reg_clk``'s
+before the fix   ``spec``  40,000  0
 fixed            ``all``   20,000  0
 fixed            ``spec``  40,000  0
 bad copy         ``spec``  2,000   11,640
 ================ ========= ======= ====== ================================================
 
-Every miss of this tree's RTL is of one kind: a write that the master gave
+Run fix-tree-1 repeated the probe on the tree with the fix: no miss in the
+``all`` and ``spec`` runs (``make reset-pairs``), 11,640 misses in the bad
+copy (``make reset-pairs-bad``), and on release 1.2's RTL a failure with
+the same 497 misses of a write given only under reset (``make
+reset-pairs-old``, which asks for such a miss, since release 1.2's ``ID``
+revision of 0x01 alone fails every read of ``ID`` in this probe).
+
+Every miss of the RTL before the fix is of one kind: a write that the master gave
 only while the reset held the port ran in the core, and a later read found
 it. The access that the reset cut off was still in the core's request
 synchronizer, and the port's input registers had followed the master. This
@@ -208,7 +241,7 @@ run had no miss, and no run read ``ID`` back with another register's data,
 as the formal counterexample does. So with periodic clocks we found the
 first miss only well away from the specified ratio. The bad
 copy is the fixed port without ``~drain`` in the request condition
-(``make -f mk/flush_fix.mk reset-pairs-bad``), which fails at the
+(``make reset-pairs-bad``), which fails at the
 specified periods as well, for example:
 
 ::
@@ -222,41 +255,61 @@ testbench), so its phase sweep is weaker than it looks. It was not changed.
 Layout
 ------
 
-The fix is not in release 1.3's layout. As a metal-only change it needs,
-in the register corner's island 37, both of its spare ``reg_clk`` flops
-for ``drain`` and ``drain_sent``, new logic for the ``flush`` toggle and
-the request condition, a new enable for the 49 input registers, and a hold
-term for the core's echo. The derivation of the logic difference
-(``eco/derive_change.py``) cannot take it as it stands. Run on the top's
-synthesis of this tree's RTL against that of the fixed copy, it found 54
-points that differ, none of them a cube of flop literals, and it matched no
-point of the 49 input registers, because synthesis names them after their
-enable polarity. The ECO flow needs new flops, enables and a derivation of
-this kind of change before the fix can go in.
+Release 1.3 puts the fix into release 1.2's routed top from spare cells,
+beside the revision of the identification word (the run record Release
+1.3: the revision field as a metal-only change). The derivation of the
+logic difference (``eco/derive_change.py``) cannot take this change. Run on
+the top's synthesis against release 1.2's, it first found 52 changed
+points, because the input registers and ``flush`` change their names with
+their enable and reset polarity and every register that reads them
+differed too. With registers keyed by their name without Yosys's cell-type
+suffix it finds only the two points of the revision, once the points of the
+register port and the core's echo are left to the change below.
 
-The top's synthesis of this tree's RTL shows how small the points are
-(the final netlist of release 1.2 was not read for this):
+The fix is therefore written by hand, from the RTL difference, onto named
+spare cells in ``eco/flush_fix.json``. The ECO's patch step applies it
+ahead of the derived points. The sign-off equivalence check proves the
+patched netlist against the synthesis of release 1.3's RTL. An exhaustive
+table of the new next-state functions against the RTL's was also compared
+before the first layout run. The gates, in release 1.2's final netlist
+(``dn`` and ``sn`` are the inverted outputs of the two spare flops):
 
-============================ ==================================================================
-Point                        In the synthesis of this tree's RTL
-============================ ==================================================================
-request condition            ``~flush & ~echo_seen`` is one AND2 (``u_reg_port._572_``) into
-                             the AND5 of the request condition, so ``~drain`` goes to that pin
-``flush``                    next state is one AO21 of ``~echo_seen``, ``flush`` and the reset
-input registers' enable      ``core_request``'s inverted output, through one inverter and five
-                             buffers; one buffer also feeds ``core_request``'s own next state
-core's echo                  next state is one AND4 of the reset, ``IDLE``, ``~request_seen``
-                             and ``flush_seen``
-============================ ==================================================================
+==================================== ========================================================== ==================
+Signal                               Gate                                                       Spare
+==================================== ========================================================== ==================
+``drain``, ``drain_sent``            the two spare ``reg_clk`` flops, D rewired                 ``spare_37_flop_2``,
+                                                                                                ``spare_37_flop_3``
+``echo_back``                        XNOR of the inverted ``echo_seen`` and ``flush``           island 37
+drain next state                     OAI21 of ``dn``, ``active_seen & echo_back & drain_sent``  island 37
+                                     and the register reset
+toggle                               ``reset_n & active_seen & echo_back & drain &              islands 37, 4, 9
+                                     ~drain_sent`` in NOR2, NAND2 and INV
+``flush`` next state                 AO22 of ``active_seen & flush & ~toggle`` and              islands 37, 9
+                                     ``~flush & toggle``
+``drain_sent`` next state            OR2 of the toggle and ``reset_n & active_seen &            islands 37, 22, 17
+                                     ~echo_back & drain_sent``
+request condition                    the AND5's pin that took ``~flush & ~echo_seen`` now       no gate
+                                     takes ``dn``
+input registers' load and hold       NAND2 of ``~core_request`` and ``dn`` to the hold buffer,  islands 4, 37
+                                     its inverse to the load buffer and seven AND2 gates
+core's echo                          ``AOI21(IDLE, ~request_seen, ~flush_echo)`` and            island 37
+                                     ``OA21(old AND4, that, reset)``
+==================================== ========================================================== ==================
+
+Island 37 had 13 free spare gates after the revision took three, which is
+too few for the fix's 19 gates, so 12 are island 37's and seven NAND2 and
+NOR2 gates come from the small islands 4, 9, 17 and 22, 10 to 61 um away. Every one of those paths is in
+the 5 ns ``reg_clk`` domain. The two gates of the core's echo are in
+island 37, next to ``u_cfg.flush_echo``.
 
 Reproducing
 -----------
 
 ::
 
-    make -k -f mk/flush_fix.mk BUILD=DIR prove-flush-fixed prove-flush-fixed-bad \
-        flush-replay-fixed bench-fixed xcheck-fixed reset-pairs reset-pairs-fixed reset-pairs-bad
+    make BUILD=DIR prove-flush prove-flush-bad prove-flush-old prove-flush-core \
+        flush-replay flush-replay-old reset-pairs reset-pairs-old reset-pairs-bad
 
-``prove-flush-fixed`` runs ``cover`` and ``register`` and passes only on
-PASS from both. Each bench target builds the bench in Verilator with four
-jobs.
+``prove-flush`` runs ``cover`` and ``register`` and passes only on PASS
+from both. ``prove-flush-core`` runs ``prove`` and fails, as a listed miss.
+Each bench target builds the bench in Verilator with four jobs.

@@ -321,8 +321,9 @@ folder with the same sources and passed its ``+test=flush_echo +seed=1
 +sync_late`` run.
 
 The check is seen to fail on both RTL versions, which have the same
-register port. It has not been seen to pass, because no fixed register port
-exists. Only RTL was simulated, and the ``prove`` trace, which needs late
+register port. It was later seen to pass on the fixed register port of
+release 1.3 (the run record Register port fix for the flush and echo, runs
+flush-fix and fix-tree-1). Only RTL was simulated, and the ``prove`` trace, which needs late
 resolution and core resets, was not replayed. The run is not in the
 design's list of bench runs, so the sign-off's bench check does not run it.
 

@@ -2,18 +2,16 @@ Release 1.3: the revision field as a metal-only change
 ======================================================
 
 Release 1.3 puts a revision into the identification word ``ID`` (0x02, the
-Graffias-MIR interface, section Top registers) as a metal-only change on
-release 1.2's layout. The partition is release 1.2's, byte for byte. The top
-is release 1.2's final top with three spare gates of the register corner's
-island wired in and eight nets routed again. The flow is ``mk/release.mk``
-(``FLOW=release``, the default), on release 1.2 rebuilt from its commit by
-``make base``.
+Graffias-MIR interface, section Top registers) and the register port fix
+for the flush and echo (the run record Register port fix for the flush and
+echo) as one metal-only change on release 1.2's layout. The partition is
+release 1.2's, byte for byte. The top is release 1.2's final top with
+spare cells wired in and the nets that they touch routed again. The flow
+is ``mk/release.mk`` (``FLOW=release``, the default), on release 1.2
+rebuilt from its commit by ``make base``.
 
-The change is built and signed off, but release 1.3 is not marked: the
-formal check of the flush handshake found a counterexample to the
-interface's promise (the run record Formal check of the flush and echo),
-and its fix (the run record Register port fix for the flush and echo) is
-not in this build.
+Dev-26 to dev-28 and clean-28 built the revision alone. Dev-29 added the
+fix, and clean-30 built both from a clean clone.
 
 Logic difference (dev-26)
 -------------------------
@@ -171,3 +169,125 @@ SS / TT / FF, a clock spread of 85.0 ps at SS and partition clock pins of
 the change, read +19.8 ps, 87.6 ps and 230.9 to 232.4 ps. The difference
 was not traced. ``eco/release_1.3_change.txt`` is clean-28's report of the
 change.
+
+The register port fix on spares (dev-29)
+----------------------------------------
+
+Dev-29 ran in /work's build on a copy of clean-28's build folder (release
+1.2 as clean-28 rebuilt it), at four threads beside other runs. With the
+fix in the tree's RTL, the top's synthesis took 26 s. The derivation first
+found 52 changed points, all but the revision's in ``u_cfg``'s captured
+request fields and its flush synchronizer, because the registers that feed
+them changed name with their enable polarity. With registers keyed by name
+without Yosys's cell-type suffix, and the register port's and the echo's
+points left to ``eco/flush_fix.json``, it found the revision's two points
+and ``eco/spare_map.py`` gave the same three spares as clean-28.
+
+The patch step applied the 21 named spares and 12 rewired pins and the
+revision's three spares, and touched 49 nets. The route then took five
+tries:
+
+======== ==================================================== ===============================================
+Try      Route passes                                         Result
+======== ==================================================== ===============================================
+1        every touched net each pass, markers as keep-outs    pass 2 stuck at 1 to 2 violations for 64
+                                                              iterations (25 min): a keep-out on a marker of
+                                                              ``net1830`` covered that net's way to a pin
+2        markers against small nets route the neighbour       22, 5, 2, 2 markers in four passes, not clean
+         again, the rest keep-outs
+3        as 2, and a neighbour's own markers keep-outs        stopped: the layer of each keep-out was
+                                                              overwritten (a loop variable), and a neighbour
+                                                              with wires up to M7 was routed again
+4        as 2, neighbours only if wired below M5              22, 5, 2, 2, 7 markers in five passes
+5        as 4, each later pass from the last splice,          22, 2, 1, 0: clean after the fourth pass
+         routing only the marked nets
+======== ==================================================== ===============================================
+
+The markers are corner-spacing ones between a routed wire and a held one,
+which the router does not check against special wires (the first pass's
+22 are all of that kind or end-of-line rules on one net). In try 5 eight
+neighbours were routed again, all on M1 to M4, and no keep-out blocked a
+pin. Try 5's change is the one that ``make signoff`` now makes. Its
+extraction and timing gave the top setup +27.0 ps and hold +7.0 ps on the
+flow's parasitics, and through the used spares setup +307.0 ps (the
+revision's path) and hold +22.0 ps (a scan path out of
+``spare_37_flop_3``). ``signoff run --only equiv,rtl,frozen,crossings`` on
+dev-29's final top passed all four: equiv and rtl 6 of 6, crossings 7 of
+7, frozen 17 of 17 with 54 nets rerouted and cells added, removed,
+resized and moved all 0.
+
+Clean-30
+--------
+
+Clean-30 built release 1.3 from a clean clone of 4318261. A clean
+rebuild of release 1.2 from a clean clone of 5501f05
+(clean-29) was at the top's global route after two hours, would not have
+ended in time, and was stopped. Clean-30 therefore took release 1.2 as
+clean-28 had rebuilt it from its commit in a clean clone: that folder
+(``build/releases/1.2``) was copied in, its final DEF and netlists checked
+again against ``eco/release_1.2.sha256`` (all four OK), and its
+``checked`` mark touched, since the copy is older than the clone's
+checksum file. The rest of the ``make signoff`` recipe then ran by hand in
+that folder: ``make clean``, ``make base`` (nothing to do), ``make
+final-part views final-top handoff THREADS=7`` (06:57 to 07:19), the two
+recorded sign-off runs one after the other at five cores, and beside them
+``signoff run --release`` at both levels at four cores, the project checks
+of the layout and, in a second make at two jobs, the checks on RTL alone.
+The targets script ran after the sign-off runs.
+
+The change came out as dev-29's try 5, with the same final DEF and netlist
+of the top (checksums equal): the revision's three spares and the fix's
+21, 49 touched nets and eight neighbours, clean after the fourth pass.
+The change's stages took 16 minutes at four threads, of which 13.5 were
+the four route passes. The ECO timing read top setup +27.0 ps and hold
++7.0 ps, and through the spares setup +307.0 ps and hold +22.0 ps.
+
+Two project checks failed in the first pass and were run again in the
+same folder after a fix to the check, not to the design:
+
+- ``check-spares``: the coverage script failed the two spare flops that
+  the fix takes as spares whose D is not tied. A spare flop always drives
+  the next flop of its chain, so the script now takes one as in use when
+  its D is off the tie cells (1fc7324). Run again, it passed at both
+  levels, with 296 spares left at the top (1.76% of the cell area, 76
+  flops), and ``check-spares-bad`` still failed as it must.
+- ``scan-shift``: the top's Verilator build crashed in the compiler
+  (``internal compiler error: Bus error``) under the load of both
+  sign-off streams. In the first rerun the build passed and all 37 chains
+  shifted, but the off-by-one run then failed on truncated headers left in
+  the object folder, which the check took as the failure that it wants.
+  The script now empties the object folder before each build, and the
+  off-by-one runs pass only on ``SCAN FAIL in N chains`` (546a812).
+  Run again at 546a812, the partition's 8 chains and all 37 of the
+  block shifted with no mismatch, and the off-by-one runs failed on the
+  shift, in 8 and in 37 chains.
+
+Every other check of the layout passed with its bad input. Flat timing
+read func setup +24.1 / +146.4 / +206.2 ps and hold +18.6 / +14.7 /
++7.0 ps at SS / TT / FF, shift setup +289.9 and +538.6 ps and hold +18.6
+and +7.0 ps, a clock spread of 85.0 ps at SS and no unannotated driver.
+The hand-off SDC agreed with the constraints at every endpoint of both
+levels and modes. ``eco-hand-bad``, left out of the first list by
+mistake, ran once the change was done and passed.
+
+Of the checks on RTL alone, ``prove-flush`` passed (cover, then the
+register task to depth 90 in 25 min 56 s), ``prove-flush-bad`` and
+``prove-flush-old`` failed as they must (steps 41 and 51), and
+``prove-flush-core`` failed at step 53, the listed miss. The replay, the
+``ID`` read and the periodic-clock probe passed on the tree and failed on
+release 1.2's RTL or the copy without the drain.
+
+All four sign-off runs passed. The recorded runs gave ``SIGNOFF PASS
+mir_part`` (27 passed, 07:19 to 07:41) and ``SIGNOFF PASS mir_top`` (29
+passed, 07:41 to 08:53), the release runs ``SIGNOFF PASS`` with 28
+(mir_part, to 07:45) and 30 passed (mir_top, 07:45 to 09:06). At the top,
+frozen passed 17 of 17 with 54 nets rerouted and cells added, removed,
+resized and moved all 0, equiv and rtl 6 of 6, with 3,039 registers (two
+more than clean-28: the spare flops taken as ``drain`` and
+``drain_sent``), and drc and lvs passed. Setup was +26.6 ps at SS and
+hold +7.6 ps at FF, 270.2 mW for the block, clock slew 33.1 ps and port
+register skew 23.1 ps. The targets script then gave 34 ok and 0 failed,
+with static drop summed over both levels at 1.864% (VDD) and 1.936% (VSS).
+``make signoff``'s list of failures ended with the RTL checks, for
+``prove-flush-core``, and the layout checks, for the first pass of
+``check-spares`` and ``scan-shift`` described above.

@@ -15,111 +15,116 @@ The picture is the routed block of clean-26 (release 1.2), with the
 partition's layout in its four places, the SRAMs drawn as outlines and the
 154 spare islands marked as squares (`scripts/picture.py`, which `make
 picture` runs, a generated file, from clean-26's final databases of commit
-4b82d3c). Release 1.3's change, three spare gates and eight nets, is not
-visible at this scale, and the picture was not drawn again.
+4b82d3c). Release 1.3's change, 24 spare cells and 54 nets rerouted, is
+not visible at this scale, and the picture was not drawn again.
 
 ## Targets and results
 
-The table gives release 1.1. Every figure
-comes from clean-21, the `make signoff` build of commit a6dd997 from a
-clean clone, which rebuilt release 1.0 from its commit and put the register
-port ECO on its top: its sign-off runs, its release sign-off runs (`signoff
-run --release`), flat timing and the project's checks on its final
-databases. The figures of release 1.2 (clean-26) and of release 1.3 in
-progress (clean-28) are under Status.
+The table gives release 1.3. Every figure comes from clean-30 (commit
+4318261, runs/release_1_3.rst, section Clean-30): its sign-off and release
+sign-off runs, flat timing and the project's checks on its final
+databases. The partition and the floorplan are release 1.2's.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 1.1 GHz (909 ps), SS and FF | setup +19.3 ps, hold +7.3 ps, extracted, all modes and corners | clean-21, release sign-off |
-| Core clock, top | 1.1 GHz | setup +13.4 ps, hold +5.6 ps (release 1.0: +12.4 and +1.4 ps), extracted, all modes and corners | clean-21, release sign-off |
-| Core clock, flat | 1.1 GHz, every mode and corner | func: setup +19.3 / +124.9 / +179.3 ps, hold +14.9 / +13.6 / +5.6 ps at SS / TT / FF; shift: setup +89.6 and +390.3 ps, hold +33.3 and +9.2 ps at SS and FF | clean-21, flat timing |
-| Clock slew | at most 60 ps at TT | 48.3 ps (top), 53.5 ps (partition) | clean-21, release sign-off |
-| Port register skew | within 45.5 ps of the mean (5% of the period) | 32.2 ps (top), 8.1 ps (partition) | clean-21, release sign-off |
-| Electrical | Liberty's slew, capacitance and fanout | met at both levels | clean-21, release sign-off |
+| Core clock, partition | 1.1 GHz (909 ps), SS and FF | setup +24.1 ps, hold +8.1 ps, extracted, all modes and corners | clean-30, release sign-off |
+| Core clock, top | 1.1 GHz | setup +26.6 ps, hold +7.6 ps, extracted, all modes and corners | clean-30, release sign-off |
+| Core clock, flat | 1.1 GHz, every mode and corner | func: setup +24.1 / +146.4 / +206.2 ps, hold +18.6 / +14.7 / +7.0 ps at SS / TT / FF; shift: setup +289.9 and +538.6 ps, hold +18.6 and +7.0 ps at SS and FF | clean-30, flat timing |
+| Clock slew | at most 60 ps at TT | 33.1 ps (top), 51.5 ps (partition) | clean-30, release sign-off |
+| Port register skew | within 45.5 ps of the mean (5% of the period) | 23.1 ps (top), 8.7 ps (partition) | clean-30, release sign-off |
+| Electrical | Liberty's slew, capacitance and fanout | met at both levels | clean-30, release sign-off |
 | Trigger acceptance | 8 per cycle | 8.000 | `mir_top_tb +test=workload` |
 | Mirror output | up to 2 per cycle (goal 1.99) | 2.000 | `mir_top_tb +test=workload` |
 | Trigger to descriptor | at most 8 cycles | 7 in every run | `mir_part_tb`, all runs |
-| First access after a register reset | its own data at any clock ratio | 486 resets over `clk` 0.909 to 50 ns and `reg_clk` 5 to 50 ns, no miss in the bench; the formal check finds a counterexample with two register resets close together, so the target is not met (open, see Status) | `mir_top_tb +test=reg_reset_ratio`; `make prove-flush` |
-| Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none in 18 netlists and DEFs | `scripts/check_no_withdrawn.sh` on clean-21's build folders, hand-off views included |
+| First access after a register reset | its own data at any clock ratio | register resets: bounded proof to depth 90 passes, the replay and 60,000 periodic-clock trials pass; with core resets the formal check fails at step 53 (open, see Status) | `make prove-flush flush-replay reset-pairs`; `make prove-flush-core` |
+| Withdrawn macro | no `fakeram_256x128` in any netlist or DEF | none in 24 netlists and DEFs | `scripts/check_no_withdrawn.sh` on clean-30's build folders, hand-off views included |
 | Macros | 30 | 30 (6 per partition, 6 at the top) | doc/macro_map.rst |
-| Die area | partition at most 12,120 um2, block at most 74,600 um2 | 12,111 um2 and 74,590 um2 | clean-21, sign-off goals |
-| Placed cells | about 96,000 | 4 x 33,239 + 16,472 = 149,428 with clock trees, hold buffers and tie cells | clean-21, release sign-off |
-| Clock insertion | at most 595 ps from the corner pin | 472.1 ps, SS | clean-21, flat timing |
-| Clock skew | at most 100 ps across the hierarchy (90 aimed at) | 80.3 ps at SS, 77.2 ps at TT | clean-21, flat timing |
-| Partition clock pins | at most 250 ps, within 10 ps of each other | 223.7 to 226.0 ps at SS, 2.3 ps apart | clean-21, flat timing |
-| Channels | at most 12 um | 9.98 to 10.03 um | `make check-floorplan`, clean-21 (release 1.0's placement) |
-| Pin edges | triggers south, mirrors north, register port west | as specified, unchanged by the ECO (frozen check) | `make check-floorplan`, clean-21 |
-| Routing layers | partition to M6, top to M7, grid M8 and M9 | as specified | sign-off routing checks |
-| SLVT share | at most 35% | 2.2% of the block (2.5% at the top) | clean-21, `make check-targets` |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.450%, top 1.411% (VDD) and 1.483% (VSS), summed 1.861% and 1.936% | clean-21, sign-off and `make check-targets` |
-| Power | for information | partition 56.0 mW (its smoke test), block 268.4 mW on the workload | clean-21, release sign-off |
+| Die area | partition at most 12,120 um2, block at most 74,600 um2 | 12,111 um2 and 74,590 um2 | clean-30, sign-off goals |
+| Placed cells | about 96,000 | 4 x 33,826 + 16,975 = 152,279 with clock trees, hold buffers, spares and tie cells | clean-30, release sign-off |
+| Clock insertion | at most 595 ps from the corner pin | 476.8 ps, SS | clean-30, flat timing |
+| Clock skew | at most 100 ps across the hierarchy (90 aimed at) | 85.0 ps at SS, 79.0 ps at TT | clean-30, flat timing |
+| Partition clock pins | at most 250 ps, within 10 ps of each other | 224.7 to 226.3 ps at SS, 1.6 ps apart | clean-30, flat timing |
+| Channels | at most 12 um | 9.98 to 10.03 um | `make check-floorplan`, clean-30 (release 1.2's placement) |
+| Pin edges | triggers south, mirrors north, register port west | as specified, unchanged by the ECO (frozen check) | `make check-floorplan`, clean-30 |
+| Routing layers | partition to M6, top to M7, grid M8 and M9 | as specified; the ECO changed only M1 to M4 and V1 to V3 | sign-off routing and frozen checks |
+| SLVT share | at most 35% | 2.4% of the block (3.8% at the top) | clean-30, `make check-targets` |
+| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | partition 0.450%, top 1.414% (VDD) and 1.486% (VSS), summed 1.864% and 1.936% | clean-30, sign-off and `make check-targets` |
+| Power | for information | partition 56.1 mW (its smoke test), block 270.2 mW on the workload | clean-30, release sign-off |
 
 ## Status
 
-**Release 1.3** is in progress and not marked. It is release 1.2's layout
-with the identification word's revision (0x02) put in as a metal-only
-change from three spare gates of the top (doc/eco_1_3.rst, review row C6).
-Figures are from **clean-28**: release 1.2 rebuilt from its commit in a
-clean clone (`make base`, matched its checksums), then the rest of the
-`make signoff` recipe at commit **8bdbb7b** in the same folder, with the
-checks on RTL alone run separately on the same commits (runs/release_1_3.rst,
-section Clean-28).
+**Release 1.3** is built and signed off but not marked, because one
+listed miss stands (below). It is release 1.2's layout with two changes
+made from spare cells on the top as one metal-only change
+(doc/eco_1_3.rst): the identification word's revision, 0x02 (review row
+C6), and the register port fix for the flush handshake (row C7). The
+code is commit **4318261**, run **clean-30**: a clean clone of that
+commit, with release 1.2 as clean-28 rebuilt it from its commit in a clean
+clone (copied, its checksums checked again), then the `make signoff`
+recipe by hand in that folder, with `signoff run --release` beside the
+recorded runs (runs/release_1_3.rst, section Clean-30). `make
+release-1.3` rebuilds it from its commit and checks it against
+`eco/release_1.3.sha256`.
 
 - Partition: release 1.2's, byte for byte (final DEF and netlist);
-  **SIGNOFF PASS mir_part** (27 passed), setup +24.1 ps at SS, hold
-  +8.1 ps at FF.
-- Top: the change uses `spare_37_nand2_0`, `spare_37_and2_0` and
-  `spare_37_ao21_0` of island 37 and reroutes 8 nets, with no cell added,
-  removed, resized or moved (`eco/release_1.3_change.txt`); clean after
-  the router's second pass; through the spares setup +307.2 ps and hold
-  +48.5 ps. **SIGNOFF PASS mir_top** (29 passed), with frozen 17 of 17
-  (ports, pins, placement, base layers and clock tree held against release
-  1.2's final top, V4 to M9 unchanged, 8 nets rerouted), equiv and rtl
-  passed; setup +26.6 ps at SS and hold +7.6 ps at FF, as release 1.2;
-  270.2 mW for the block.
-- Spares left: 317 at the top (1.86% of the cell area), 13 free gates and
-  all four flops in island 37; the partition's 580 (1.37%).
-- Flat timing, every mode and corner passed: func setup +24.1 / +146.2 /
+  **SIGNOFF PASS mir_part** (27 passed) and `signoff run --release` PASS
+  (28 passed); setup +24.1 ps at SS, hold +8.1 ps at FF.
+- Top: 24 spare cells used (the revision's three gates, the fix's 19
+  gates and two flops) and 54 nets rerouted, with no cell added, removed,
+  resized or moved (`eco/release_1.3_change.txt`); clean after the
+  router's fourth pass; only M1 to M4 and V1 to V3 changed. Through the
+  spares setup +307.0 ps and hold +22.0 ps; the core's echo, the one
+  changed path on `clk`, +396.8 ps. **SIGNOFF PASS mir_top** (29 passed),
+  with frozen 17 of 17 (ports, pins, placement, base layers and clock tree
+  held against release 1.2's final top, V4 to M9 unchanged), equiv and rtl
+  passed against release 1.3's RTL, 3,039 registers; setup +26.6 ps at SS
+  and hold +7.6 ps at FF, as release 1.2; 270.2 mW for the block.
+  `signoff run --release` PASS (30 passed).
+- Spares left at the top: 296 (1.76% of the cell area, 76 flops); island
+  37 keeps one gate and its two `clk` flops.
+- Flat timing, every mode and corner passed: func setup +24.1 / +146.4 /
   +206.2 ps and hold +18.6 / +14.7 / +7.0 ps at SS / TT / FF; shift setup
-  +290.0 and +538.6 ps, hold +18.6 and +7.0 ps. Clock spread 85.0 ps at SS,
-  partition clock pins 224.7 to 226.4 ps. These differ from clean-26's on
-  the same partition (87.6 ps, 230.9 to 232.4 ps); the cause was not
-  traced.
-- Every project check of the layout passed, each with its bad input; the
-  targets script gave 34 ok and 0 failed, with static drop summed over
-  both levels at 1.864% (VDD) and 1.936% (VSS) against 2.5%.
-  `signoff run --release` was not run, since release 1.3 is not marked.
+  +289.9 and +538.6 ps, hold +18.6 and +7.0 ps; clock spread 85.0 ps at SS.
+- Every project check of the layout passed with its bad input, two of
+  them after a fix to the check and a rerun in the same folder (the spare
+  coverage of used spare flops at 1fc7324, and the scan shift's build at
+  546a812; neither commit changes the design or the flow). The targets
+  script gave 34 ok and 0 failed.
+  On RTL, every check passed or failed as it must except
+  `prove-flush-core`, the listed miss below.
 
-The formal check of the register port (runs/flush_proof.rst) found that
-the first access after two register resets close together can be
-answered with the data of an access that the second reset cut off, on the
-RTL of releases 1.1 to 1.3 (review row C7). Its replay in the top
-testbench fails the same way. A register reset probe with periodic clocks
-(run pairs-1) finds a second miss on the same RTL, a write given only
-while the reset held the port taking effect, with `clk` slower than about
-0.7 times `reg_clk`, and no miss in 40,000 trials at the specified periods.
-All three are listed misses of `make signoff` and stand in
-`signoff/pending`.
+The fix (runs/flush_fix.rst): `flush` becomes a toggle that a register
+reset does not reset, and the port raises no request and holds its input
+registers until a toggle sent after the reset has come back. It is in the
+tree's RTL and in the layout, from both spare `reg_clk` flops and 12 gates
+of the register corner's island 37 and 7 gates of the small islands 4, 9,
+17 and 22 (`eco/flush_fix.json`, written from the RTL difference, since
+the derivation cannot take new registers or non-cube next states). On
+this RTL the bounded formal check passes to depth 90 with register
+resets (`make prove-flush`), a copy without the drain and release 1.2's
+RTL fail it, and the counterexample's replay, the periodic-clock probe and
+the `ID` read pass and fail the same way (run fix-tree-1).
 
-- The fix is `eco/flush_fix.patch` (runs/flush_fix.rst, run flush-fix):
-  `flush` becomes a toggle that a register reset does not reset, and the
-  port raises no request and holds its input registers until a toggle sent
-  after the reset has come back. On a copy of the tree with the patch, the
-  formal check passes as a bounded proof to depth 90 (110 in a longer
-  run) with no core reset after power-on (k-induction is undecided), the replay, every bench run
-  and 60,000 trials of the probe pass, and the four-state check passes
-  (`make -f mk/flush_fix.mk`; `make signoff` runs these targets too).
-- Open: the fix still fails the formal check when core resets come between
-  a register reset and the first access, and when core resets come alone
-  (as release 1.2's RTL does). It assumes both resets together for eight
-  cycles of each clock at power-on, which the interface does not yet ask
-  for.
-- Open: the fix is not in the layout. It needs both spare `reg_clk` flops
-  of the register corner's island, new enables for 49 input registers and
-  a hold term in the core's echo, and the ECO flow's logic derivation
-  cannot take such a change yet (54 points differ, none as a cube).
-- Open: the bench's clock stretch is cleared right after each toggle, so
-  its phase sweep of the clock ratio runs is weaker than it looks.
+Open:
+- The fix fails the formal check with core resets free (`make
+  prove-flush-core`, a listed miss in `signoff/pending`): a core reset
+  clears the echo and the flush while a drain toggle is on its way. Core
+  resets alone fail it as on release 1.2's RTL (runs/flush_proof.rst).
+  `make signoff` therefore ends failed on this miss, and release 1.3 is
+  not marked.
+- The proof is bounded (k-induction undecided), and it needs both resets
+  together at power-on, which the interface now asks for (at least 16
+  periods of the slower clock). The top bench's power-on holds them for
+  four `reg_clk` periods and passes.
+- Clean-30 did not rebuild release 1.2 itself: a rebuild from a clean
+  clone of 5501f05 (clean-29) was stopped during the top's global route,
+  since it could not have ended in time. Release 1.2 was rebuilt from
+  clean clones twice before (rebuild-3, clean-28), each matching its
+  checksums.
+- The flush echo probe counts blocking cases but does not check that the
+  echo stays put, and the bench's clock stretch is still cleared right
+  after each toggle, so its phase sweep is weaker than it looks.
+- The layout picture is still clean-26's.
 
 **Release 1.2** (spare cell islands at both levels, a new layout of
 release 1.1's RTL) is commit **4b82d3c**, run **clean-26**: `make signoff
@@ -212,8 +217,6 @@ Open:
 - the block is 4 x 33,826 + 16,975 placed cells (clean-26) against the
   planned 96,000; most of the difference is logic (doc/plan.rst, section
   Size)
-- the targets table above still gives release 1.1; release 1.2's figures
-  are the ones in this section
 - earlier items stand: the targets script's VSS figure (three digits of the
   log against sign-off's own), 36 against 32 unloaded drivers, Liberty
   VDD/VSS as plain pins, the top Liberty needs propagated clocks, capture
@@ -265,8 +268,10 @@ release-1.2`) and checks it against its checksums, copies its partition as
 it is, and makes release 1.3's change on its final top (mk/release.mk):
 the logic difference of the two syntheses (`eco/derive_change.py`), its
 gates on spare cells (`eco/spare_map.py`, `eco/spare_trial.tcl`), the
-route of the touched nets only with the router's checker, extraction and
-the timing of the paths through the used spares (`eco/timing.tcl`). It then
+register port fix on named spares (`eco/flush_fix.json`), the route of the
+touched nets only with the router's checker, in passes that route again
+the nets of its markers, extraction and the timing of the paths through
+the used spares (`eco/timing.tcl`). It then
 builds the hand-off views, runs `signoff` on the partition and the top
 (recording `runs/signoff.csv`), and the project's own checks: the
 floorplan and withdrawn-shape checks, the scan shift simulation through
@@ -276,11 +281,15 @@ macro map's refusal of the withdrawn shape, the reading of the hand-off SDC
 (`make handoff-sdc`), the spare islands' coverage, area and hookup (`make
 check-spares`), the shift mode's unconstrained endpoints (`make
 shift-endpoints`), the `ID` read on the RTL of releases 1.2 and 1.3 (`make
-id-revision-old id-revision`), the formal check of the flush and echo and
-its replay in the top bench (`make prove-flush flush-replay`, both listed
-misses), and the same on the fixed copy (mk/flush_fix.mk), each also on
-its bad input. It fails at the end with a list of what failed, so at
-this commit it fails on the listed misses of the flush handshake.
+id-revision-old id-revision`), the bounded formal check of the flush and echo with
+register resets (`make prove-flush`, also on release 1.2's RTL and on a
+copy without the drain), the same check with core resets (`make
+prove-flush-core`, a listed miss), the counterexample's replay in the top
+bench (`make flush-replay`) and the periodic-clock reset probe (`make
+reset-pairs`), each also on its bad input, and the ECO's own bad inputs
+(`make eco-logic-bad eco-hand-bad`). It fails at the end with a list of
+what failed, so at this commit it fails on the listed miss of the core
+resets.
 
 `make signoff FLOW=full` runs release 1.2's flow instead, every stage of
 both levels from RTL (mk/full.mk): synthesis, floorplan and grid, global
@@ -289,8 +298,9 @@ global and detailed route, extraction, the timing ECO and, at the top, the
 slew ECO and its two later passes, then the final files and merged GDS.
 Clean-26 took 3 h 25 min at 7 threads that way. `make ci` uses this flow.
 
-`make release-1.0`, `make release-1.1` and `make release-1.2` rebuild each
-release from its commit and check it against its checksums. `make trial-part`
+`make release-1.0`, `make release-1.1`, `make release-1.2` and `make
+release-1.3` rebuild each release from its commit and check it against its
+checksums (release 1.3's rebuilds release 1.2 inside its folder first). `make trial-part`
 and `make trial-top` make the trial metal-only change on the final
 databases (runs/spare_trial.rst); they are not part of `make signoff`.
 
@@ -316,8 +326,8 @@ Each stage is redone only when the content of its inputs changes.
 | `tb/` | the partition and top benches, and the register reset probe |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
-| `mk/` | make rules of the release 1.3 flow, the full flow, the hand-off views, the earlier releases, the trial change, the formal check and the flush fix |
-| `eco/` | checksums and manifest of the earlier releases, the metal-only change's scripts (logic difference, spare mapping, patch and route, timing), the trial change and the flush fix patch |
+| `mk/` | make rules of the release 1.3 flow, the full flow, the hand-off views, the releases, the trial change, the formal check, the replay and the reset probe |
+| `eco/` | checksums and manifests of the releases, release 1.3's change report, the metal-only change's scripts (logic difference, spare mapping, patch and route, timing), the register port fix on named spares, and the trial change |
 | `formal/` | SymbiYosys check of the register port's flush and echo |
 | `scripts/` | CI, floorplan, withdrawn-shape, four-state, scan shift, flush echo, flat timing, targets, spare coverage, shift endpoints, pin access probe, macro map, size and picture scripts |
 | `tests/` | inputs of the project's own checks |
