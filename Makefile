@@ -58,9 +58,9 @@ $(PLATFORM):
 	tclsh flow/platform.tcl $@
 $(eval $(call hashed,$(PLATFORM),flow/platform.tcl))
 
-# Which flow builds the levels: release (the default) rebuilds release 1.2
+# Which flow builds the levels: release (the default) rebuilds release 1.3
 # from its commit, checks it against its checksums and puts the change of
-# release 1.3 on its top from spare cells (mk/release.mk); full runs every
+# release 1.4 on its top from spare cells (mk/release.mk); full runs every
 # stage from RTL, as release 1.2 was built (mk/full.mk). Earlier releases
 # are rebuilt from their own commits (mk/releases.mk).
 FLOW ?= release
@@ -84,7 +84,7 @@ $(eval $(call hashed,$(TOP)/1_synth.v,flow/synth.tcl flow/config.tcl $(PLATFORM)
 # Sign-off
 # Every level from a clean checkout to GDS, then the sign-off command on
 # the partition and the top, and the project's own checks. The release
-# flow's base, release 1.2 rebuilt from its commit, is made first.
+# flow's base, release 1.3 rebuilt from its commit, is made first.
 # A failing verdict does not stop the project's checks; the target fails
 # at the end and build/so/failed lists what failed.
 signoff:
@@ -99,7 +99,8 @@ signoff:
 	@echo "make signoff: every level signed off and every project check passed"
 
 signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad handoff-sdc handoff-sdc-bad check-spares check-spares-bad shift-endpoints shift-endpoints-bad id-revision id-revision-old \
-	prove-flush prove-flush-bad prove-flush-old prove-flush-core flush-replay flush-replay-old reset-pairs reset-pairs-old reset-pairs-bad $(FLOW_CHECKS)
+	prove-flush prove-flush-bad prove-flush-old prove-flush-core flush-replay flush-replay-old reset-pairs reset-pairs-old reset-pairs-bad \
+	reset-short reset-short-old $(FLOW_CHECKS)
 
 scan-shift: $(PART)/3_place.odb $(SCAN_TOP_DB) $(PART_REPORTS)
 	bash scripts/scan_shift.sh
@@ -273,3 +274,4 @@ include mk/id_revision.mk
 include mk/formal.mk
 include mk/flush_replay.mk
 include mk/reset_pairs.mk
+include mk/reset_short.mk

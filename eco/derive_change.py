@@ -109,6 +109,7 @@ def main():
 
     # Points left to the change on named spares
     hand_points = []
+    left_to_hand = []
     if arguments.hand:
         with open(arguments.hand) as hand:
             hand_points = json.load(hand)["points"]
@@ -120,6 +121,7 @@ def main():
         for point in matched:
             old_points.pop(point, None)
             new_points.pop(point, None)
+        left_to_hand.extend(matched)
     if set(old_points) != set(new_points):
         failures.append(f"points only in the old synthesis: {sorted(set(old_points) - set(new_points))[:10]}, "
                         f"only in the new: {sorted(set(new_points) - set(old_points))[:10]}")
@@ -204,9 +206,11 @@ def main():
         if old_value is None:
             failures.append(f"{point}: the old value is not constant where the difference is true")
 
-    if not changed:
+    # Points left to the change on named spares count as changed
+    if not changed and not left_to_hand:
         failures.append("no point differs")
-    return finish("derive_change", lines, failures, {"changed": results}, arguments.out, arguments.report)
+    return finish("derive_change", lines, failures, {"changed": results, "left_to_hand": left_to_hand},
+                  arguments.out, arguments.report)
 
 
 if __name__ == "__main__":

@@ -139,8 +139,10 @@ def main():
         lines.append(f"spare_map: {flop}/D: old D {old_net} is {old_value} under the difference; cover {cover_text}; "
                      f"gates {' + '.join(gate['master'] for gate in gates)}")
 
-    if not points and not failures:
+    if not points and not failures and not change.get("left_to_hand"):
         failures.append("nothing to map")
+    if not points and change.get("left_to_hand"):
+        lines.append(f"spare_map: no derived point, {len(change['left_to_hand'])} left to the change on named spares")
     return finish("spare_map", lines, failures, {"points": points}, arguments.out, arguments.report)
 
 

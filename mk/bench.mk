@@ -20,3 +20,10 @@ define release_1_2_rtl
 	git archive -o $(1).tar 4b82d3c rtl sim
 	tar -x -f $(1).tar -C $(1)
 endef
+
+# Release 1.3's RTL and macro models from its commit: $(call release_1_3_rtl,DIR)
+define release_1_3_rtl
+	rm -rf $(1) && mkdir -p $(1)
+	git archive -o $(1).tar 4318261 rtl sim
+	tar -x -f $(1).tar -C $(1)
+endef

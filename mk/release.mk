@@ -1,12 +1,13 @@
-# Release 1.3: release 1.2's layout with the identification word's
-# revision put in as a metal-only change from spare cells on the top.
-# Release 1.2 is rebuilt from its own commit (mk/releases.mk) and checked
-# against its checksums. Its partition is copied as it is; the top's
+# Release 1.4: release 1.3's layout with the register port's answer held
+# back from a withdrawn request, put in as a metal-only change from spare
+# cells on the top. Release 1.3 is rebuilt from its own commit (mk/releases.mk,
+# which rebuilds release 1.2 inside it first) and checked against its
+# checksums. Its partition, release 1.2's, is copied as it is; the top's
 # change starts from its final top.
 
 .PHONY: base final-part views final-top part top eco-top eco-logic eco-logic-bad eco-hand-bad
 
-BASE := $(RELEASES)/1.2
+BASE := $(RELEASES)/1.3
 BASE_BUILD := $(BASE)/build
 BASE_CHECKED := $(BASE)/checked
 base: $(BASE_CHECKED)
@@ -24,40 +25,44 @@ views: $(PART)/mir_part.lef $(PART)/6_final.lef $(PART_VIEWS)
 part: final-part
 
 # Top, as released: its synthesis and final netlist for the logic
-# difference, its final database for the change, its placement and chains
-# for the floorplan and target checks
-TOP_RELEASED := 1_synth.v 3_place.odb 6_final.odb 6_final.v reports/scan_chains.txt reports/scan_chains.lst
-$(addprefix $(TOP)/release_1.2/,$(TOP_RELEASED)): $(TOP)/release_1.2/%: $(BASE_CHECKED)
+# difference, its final database for the change, and release 1.2's
+# placement and chains, which release 1.3 kept, for the floorplan and target
+# checks
+TOP_RELEASED := 1_synth.v 6_final.odb 6_final.v
+TOP_PLACEMENT := 3_place.odb reports/scan_chains.txt reports/scan_chains.lst
+$(addprefix $(TOP)/release_1.3/,$(TOP_RELEASED)): $(TOP)/release_1.3/%: $(BASE_CHECKED)
 	mkdir -p $(@D)
 	cp $(BASE_BUILD)/mir_top/$* $@
-$(TOP)/reports/scan_chains.txt: $(TOP)/release_1.2/reports/scan_chains.txt
+$(addprefix $(TOP)/release_1.3/,$(TOP_PLACEMENT)): $(TOP)/release_1.3/%: $(BASE_CHECKED)
+	mkdir -p $(@D)
+	cp $(BASE_BUILD)/mir_top/release_1.2/$* $@
+$(TOP)/reports/scan_chains.txt: $(TOP)/release_1.3/reports/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 
 # Logic difference between the two syntheses, and its gates
 ECO_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
-# The register port fix for the flush and echo is made on named spares
-# (eco/flush_fix.json), written from the RTL difference: its new flops,
-# rewired enables and non-cube next states are beyond the derivation. The
-# derivation leaves those points to it.
+# The register port's answer is changed on named spares
+# (eco/answer_fix.json), written from the RTL difference, because its next
+# states are not cubes. The derivation leaves those points to it.
 ECO := $(TOP)/eco
-ECO_HAND := eco/flush_fix.json
+ECO_HAND := eco/answer_fix.json
 $(ECO)/change.json:
 	mkdir -p $(ECO)/reports
-	python3 eco/derive_change.py --old $(TOP)/release_1.2/1_synth.v --new $(TOP)/1_synth.v --liberty $(ECO_LIBERTY) \
+	python3 eco/derive_change.py --old $(TOP)/release_1.3/1_synth.v --new $(TOP)/1_synth.v --liberty $(ECO_LIBERTY) \
 		--hand $(ECO_HAND) --out $@ --report $(ECO)/reports/change.txt
-$(eval $(call hashed,$(ECO)/change.json,$(TOP)/1_synth.v $(TOP)/release_1.2/1_synth.v eco/derive_change.py eco/netlist_logic.py $(ECO_HAND)))
+$(eval $(call hashed,$(ECO)/change.json,$(TOP)/1_synth.v $(TOP)/release_1.3/1_synth.v eco/derive_change.py eco/netlist_logic.py $(ECO_HAND)))
 $(ECO)/patch.json:
-	python3 eco/spare_map.py --change $(ECO)/change.json --final $(TOP)/release_1.2/6_final.v --liberty $(ECO_LIBERTY) \
+	python3 eco/spare_map.py --change $(ECO)/change.json --final $(TOP)/release_1.3/6_final.v --liberty $(ECO_LIBERTY) \
 		--out $@ --report $(ECO)/reports/patch.txt
-$(eval $(call hashed,$(ECO)/patch.json,$(ECO)/change.json $(TOP)/release_1.2/6_final.v eco/spare_map.py eco/netlist_logic.py))
+$(eval $(call hashed,$(ECO)/patch.json,$(ECO)/change.json $(TOP)/release_1.3/6_final.v eco/spare_map.py eco/netlist_logic.py))
 eco-logic: $(ECO)/patch.json
 
 # Two equal syntheses must give no difference, and the derivation must fail
-eco-logic-bad: $(TOP)/release_1.2/1_synth.v
+eco-logic-bad: $(TOP)/release_1.3/1_synth.v
 	mkdir -p $(ECO)/bad
-	python3 eco/derive_change.py --old $(TOP)/release_1.2/1_synth.v --new $(TOP)/release_1.2/1_synth.v --liberty $(ECO_LIBERTY) \
+	python3 eco/derive_change.py --old $(TOP)/release_1.3/1_synth.v --new $(TOP)/release_1.3/1_synth.v --liberty $(ECO_LIBERTY) \
 		--out $(ECO)/bad/change.json --report $(ECO)/bad/change.txt > $(ECO)/bad/change.log 2>&1; \
 	status=$$?; \
 	[ $$status -ne 0 ] && grep -q 'derive_change: FAIL, no point differs' $(ECO)/bad/change.log \
@@ -77,25 +82,25 @@ ECO_FLOW := eco/spare_trial.tcl flow/config.tcl flow/common.tcl $(PLATFORM) $(SD
 eco_step = mkdir -p $(ECO)/logs && LEVEL=mir_top TRIAL_STEP=$(1) TRIAL_DIR=$(abspath $(ECO)) THREADS=$(ECO_THREADS) $(2) \
 	openroad -no_init -no_splash -exit -threads $(ECO_THREADS) eco/spare_trial.tcl 2>&1 | tee $(ECO)/logs/$(3).log > /dev/null
 $(ECO)/1_change.odb:
-	$(call eco_step,patch,TRIAL_SOURCE=$(abspath $(TOP)/release_1.2/6_final.odb) ECO_PATCH=$(abspath $(ECO)/patch.json) \
+	$(call eco_step,patch,TRIAL_SOURCE=$(abspath $(TOP)/release_1.3/6_final.odb) ECO_PATCH=$(abspath $(ECO)/patch.json) \
 		ECO_HAND=$(abspath $(ECO_HAND)),1_patch)
 	grep '^patch:' $(ECO)/logs/1_patch.log
-$(eval $(call hashed,$(ECO)/1_change.odb,$(ECO)/patch.json $(ECO_HAND) $(TOP)/release_1.2/6_final.odb $(ECO_FLOW)))
+$(eval $(call hashed,$(ECO)/1_change.odb,$(ECO)/patch.json $(ECO_HAND) $(TOP)/release_1.3/6_final.odb $(ECO_FLOW)))
 $(ECO)/1_change.def $(ECO)/touched.txt: $(ECO)/1_change.odb ;
 
 # The change on named spares must stop on a pin that is not where the file
 # says, and on a gate that is not a spare
 eco-hand-bad: $(ECO)/patch.json
 	mkdir -p $(ECO)/bad
-	sed 's/"old_net": "u_reg_port._112_"/"old_net": "u_reg_port._111_"/' $(ECO_HAND) > $(ECO)/bad/moved_pin.json
-	sed 's/"inst": "spare_37_xnor2_0"/"inst": "u_reg_port._572_"/' $(ECO_HAND) > $(ECO)/bad/not_spare.json
+	sed 's/"old_net": "u_reg_port._77_"/"old_net": "u_reg_port._83_"/' $(ECO_HAND) > $(ECO)/bad/moved_pin.json
+	sed 's/"inst": "spare_8_nand2_0"/"inst": "u_reg_port._572_"/' $(ECO_HAND) > $(ECO)/bad/not_spare.json
 	for case in moved_pin not_spare; do \
 	  ! cmp -s $(ECO_HAND) $(ECO)/bad/$$case.json || exit 1; \
-	  LEVEL=mir_top TRIAL_STEP=patch TRIAL_DIR=$(abspath $(ECO))/bad/$$case TRIAL_SOURCE=$(abspath $(TOP)/release_1.2/6_final.odb) \
+	  LEVEL=mir_top TRIAL_STEP=patch TRIAL_DIR=$(abspath $(ECO))/bad/$$case TRIAL_SOURCE=$(abspath $(TOP)/release_1.3/6_final.odb) \
 	    ECO_PATCH=$(abspath $(ECO)/patch.json) ECO_HAND=$(abspath $(ECO))/bad/$$case.json THREADS=$(ECO_THREADS) \
 	    openroad -no_init -no_splash -exit -threads $(ECO_THREADS) eco/spare_trial.tcl > $(ECO)/bad/$$case.log 2>&1; \
 	done; \
-	grep -q 'patch: u_reg_port.flush$$_SDFFE_PN1P_/D is not on u_reg_port._111_' $(ECO)/bad/moved_pin.log \
+	grep -q 'patch: u_reg_port._592_/B is not on u_reg_port._83_' $(ECO)/bad/moved_pin.log \
 		&& grep -q 'patch: u_reg_port._572_ is not a spare cell' $(ECO)/bad/not_spare.log \
 		&& ! test -e $(ECO)/bad/moved_pin/1_change.odb && ! test -e $(ECO)/bad/not_spare/1_change.odb \
 		&& echo "eco-hand-bad: the moved pin and the gate that is not a spare were rejected" \
@@ -117,10 +122,10 @@ $(eval $(call hashed,$(ECO)/6_trial.odb,$(ECO)/1_change.def $(ECO)/touched.txt $
 $(ECO)/6_trial.def $(ECO)/6_trial.v $(ECO)/6_trial.gds: $(ECO)/6_trial.odb ;
 eco-top: $(ECO)/6_trial.odb
 
-# Short report of the change, committed with each release as eco/release_1.3_change.txt
+# Short report of the change, committed with each release as eco/release_VERSION_change.txt
 $(ECO)/reports/summary.txt: $(ECO)/6_trial.odb
 	{ \
-		echo "# Metal-only change of release 1.3 on release 1.2's top, written by mk/release.mk"; \
+		echo "# Metal-only change of release 1.4 on release 1.3's top, written by mk/release.mk"; \
 		grep '^patch: cells_added' $(ECO)/logs/1_patch.log | sed 's/^patch: //'; \
 		echo "spare cells used (cell, master, island):"; sed 's/^/  /' $(ECO)/spares_used.txt; \
 		grep '^patch: .* on eco_' $(ECO)/logs/1_patch.log | sed 's/^patch: /  /'; \
@@ -153,12 +158,13 @@ top: final-top
 
 # The scan shift runs on the final database, whose chains are release 1.2's
 SCAN_TOP_DB := $(TOP)/6_final.odb
-# The withdrawn-shape check reads release 1.2's build folder, not the copy
-# of its sources, whose bad cases hold the shape on purpose
-WITHDRAWN_ROOTS := $(PART) $(TOP) $(BASE_BUILD) $(wildcard $(BUILD)/handoff)
-TOP_PLACED := $(TOP)/release_1.2/3_place.odb
-# The change leaves the top's floorplan and placement as release 1.2 made
+# The withdrawn-shape check reads the build folders of releases 1.3 and 1.2,
+# not the copies of their sources, whose bad cases hold the shape on purpose
+WITHDRAWN_ROOTS := $(PART) $(TOP) $(BASE_BUILD)/mir_part $(BASE_BUILD)/mir_top $(BASE_BUILD)/releases/1.2/build \
+	$(wildcard $(BUILD)/handoff)
+TOP_PLACED := $(TOP)/release_1.3/3_place.odb
+# The changes leave the top's floorplan and placement as release 1.2 made
 # them, so the floorplan check reads release 1.2's placed top
-FLOORPLAN_TOP_DB := $(TOP)/release_1.2/3_place.odb
-FLOORPLAN_TOP_CHAINS := $(TOP)/release_1.2/reports/scan_chains.lst
+FLOORPLAN_TOP_DB := $(TOP)/release_1.3/3_place.odb
+FLOORPLAN_TOP_CHAINS := $(TOP)/release_1.3/reports/scan_chains.lst
 PART_REPORTS := $(PART)/reports/floorplan.txt $(PART)/reports/scan_chains.txt $(PART)/reports/scan_chains.lst

@@ -8,22 +8,30 @@ top = "mir_top_tb"
 files = ["model/mir_model_pkg.sv", "tb/mir_top_tb.sv"]
 plusargs = ["+test=flush_echo +seed=1"]
 
-# The synthesis is of release 1.3's RTL, with the revision in the
-# identification word and the register port fix for the flush and echo;
-# the layout is release 1.2's with both changes made from spare cells
-# (mk/release.mk).
+# A short register reset while an answer is on its way, with the master
+# reset at the pin and its next access at the first edge after the release
+[[extra_bench]]
+top = "mir_top_tb"
+files = ["model/mir_model_pkg.sv", "tb/mir_top_tb.sv"]
+plusargs = ["+test=reg_reset_short +seed=5"]
+
+# The synthesis is of release 1.4's RTL: the revision in the identification
+# word, the register port fix for the flush and echo, and the port's answer
+# held back from a withdrawn request. The layout is release 1.2's with the
+# first two changes made from spare cells (release 1.3) and the third made
+# from spare cells on release 1.3's top (mk/release.mk).
 [files]
 synth = "build/mir_top/1_synth.v"
 odb = "build/mir_top/6_final.odb"
 gds = "build/mir_top/6_final.gds"
 
-# Held against release 1.2's final top, rebuilt from its commit and checked
+# Held against release 1.3's final top, rebuilt from its commit and checked
 # against its checksums. The change reconnects spare cells and reroutes only
 # the nets whose pins changed, on M1 to M4, so M1 to M4 and V1 to V3 are not
 # held. The netlist is not held because spare cells are reconnected, and
 # logic is not held because the function changes.
 [frozen]
-start = "build/releases/1.2/build/mir_top/6_final.odb"
+start = "build/releases/1.3/build/mir_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 

@@ -137,6 +137,7 @@ module mir_top_tb;
   mir_top_model model;
   mir_stream_checker monitor [8];
   int errors;
+  int error_limit = 20;
   longint edge_count;
 
   // Printed with every error while set
@@ -147,7 +148,7 @@ module mir_top_tb;
     $display("ERROR edge %0d: %s", edge_count, message);
     if (trial_note != "")
       $display("ERROR   in %s", trial_note);
-    if (errors >= 20) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL");
       $finish;
     end
@@ -287,6 +288,11 @@ module mir_top_tb;
     if (data[7:0] !== expected[7:0])
       fail($sformatf("ID revision (bits 7:0) expected 0x%02h, read 0x%02h", expected[7:0], data[7:0]));
   endfunction
+
+  // A pulse that falls and rises between two reg_clk edges is never seen
+  // low by the monitor below, but still resets the port at the third edge.
+  always @(negedge reg_rst_n)
+    reg_reset_edges = 0;
 
   // Register port monitor and acknowledge handling
   always @(posedge reg_clk) begin
@@ -1486,6 +1492,221 @@ module mir_top_tb;
       check_register(reads[$urandom_range(reads.size() - 1)]);
   endtask
 
+  // Register resets shorter than one reg_clk period, with the master reset
+  // at the same pin. Each trial raises an older read twice at the same phase
+  // of the two clocks: once without a reset, to find the reg_clk edge that
+  // gives its csr_ack, then with a reset pulse between edges E0 and E1 that
+  // leaves the answer due at E1, E2, E3 or E4. The master drops csr_req at
+  // the fall and raises its next access, on LIMIT0, just after E1.
+  int short_due [4];
+  int short_misses [4];
+  int short_raised [2];
+  int short_reads;
+  int short_writes;
+
+  task automatic test_reg_reset_short();
+    bit [15:0] older_reads [$] = '{top_address(TOP_ID), top_address(TOP_ENCAP + 13'd17),
+                                   top_address(TOP_ENCAP + 13'd99)};
+    int trials = 160;
+    realtime first_ns;
+    int clk_ps;
+    int reg_ps;
+    int divisor;
+    int remainder;
+    int repeat_cycles;
+
+    encap_serial = 600;
+    write_encap(8'd17);
+    write_encap(8'd99);
+
+    // Periods as generated, in whole ps. The phase between the clocks
+    // repeats after clk_ps / gcd reg_clk periods (91 at the rated clocks).
+    @(posedge clk);
+    first_ns = $realtime;
+    @(posedge clk);
+    clk_ps = $rtoi(($realtime - first_ns) * 1000.0 + 0.5);
+    @(posedge reg_clk);
+    first_ns = $realtime;
+    @(posedge reg_clk);
+    reg_ps = $rtoi(($realtime - first_ns) * 1000.0 + 0.5);
+    divisor = reg_ps;
+    remainder = clk_ps;
+    while (remainder != 0) begin
+      int next = divisor % remainder;
+      divisor = remainder;
+      remainder = next;
+    end
+    repeat_cycles = clk_ps / divisor;
+    if (repeat_cycles > 200) begin
+      fail($sformatf("clk %0d ps and reg_clk %0d ps repeat their phase only after %0d reg_clk periods", clk_ps,
+                     reg_ps, repeat_cycles));
+      return;
+    end
+
+    // every trial is judged, so a miss does not end the run
+    error_limit = 20 + 3 * trials;
+    for (int t = 1; t <= trials; t++)
+      short_trial(t, older_reads, repeat_cycles, reg_ps / 1000.0);
+    trial_note = "";
+    write_register(top_address(TOP_LIMIT), 32);
+
+    $display("reg_reset_short: %0d trials, %0d first reads and %0d first writes of LIMIT0", trials, short_reads,
+             short_writes);
+    $display("reg_reset_short: older answer due at E1 in %0d, E2 in %0d, E3 in %0d, E4 in %0d trials",
+             short_due[0], short_due[1], short_due[2], short_due[3]);
+    $display("reg_reset_short: failed trials with the answer due at E1 %0d, E2 %0d, E3 %0d, E4 %0d",
+             short_misses[0], short_misses[1], short_misses[2], short_misses[3]);
+    $display("reg_reset_short: csr_ack raised for the withdrawn read at E1 in %0d, at E2 in %0d trials",
+             short_raised[0], short_raised[1]);
+    for (int d = 0; d < 2; d++)
+      if (short_due[d] < trials / 8)
+        fail($sformatf("only %0d of %0d trials with the older answer due at E%0d", short_due[d], trials, d + 1));
+  endtask
+
+  task automatic short_trial(int trial, bit [15:0] older_reads [$], int repeat_cycles, real reg_period);
+    bit [15:0] older;
+    bit [15:0] limit_address;
+    bit [31:0] value;
+    bit new_write;
+    bit [31:0] new_value;
+    bit [31:0] data;
+    int due;
+    int answer_edge;
+    int first_edge;
+    int raised_at;
+    int start;
+    int errors_before;
+    bit ack_low;
+    real width_ns;
+    real offset_ns;
+    realtime raised_ns;
+    realtime phase_ns;
+    realtime edge_ns;
+    realtime fall_ns;
+    realtime rise_ns;
+
+    errors_before = errors;
+    limit_address = top_address(TOP_LIMIT);
+    repeat ($urandom_range(15)) @(negedge reg_clk);
+
+    // draw of the trial
+    older = older_reads[$urandom_range(older_reads.size() - 1)];
+    value = $urandom_range(255, 1);
+    if (value == model.limit[0])
+      value = value % 255 + 1;
+    new_write = $urandom_range(1);
+    new_value = $urandom_range(254, 1);
+    if (new_value >= value)
+      new_value++;
+    case ($urandom_range(19)) inside
+      [0:6]: due = 1;
+      [7:13]: due = 2;
+      [14:16]: due = 3;
+      default: due = 4;
+    endcase
+    width_ns = 0.2 + (reg_period - 0.4) * $urandom_range(1000) / 1000.0;
+    offset_ns = 0.05 + (reg_period - 0.1 - width_ns) * $urandom_range(1000) / 1000.0;
+    trial_note = $sformatf("reg_reset_short seed %0d trial %0d: LIMIT0 at 0x%02h, read of 0x%04h", seed, trial,
+                           value, older);
+    write_register(limit_address, value);
+
+    // reference read
+    @(negedge reg_clk);
+    raised_ns = $realtime;
+    phase_ns = raised_ns - clk_rise_ns;
+    start = ack_count;
+    raise_request(0, older, 0);
+    answer_edge = 0;
+    while (csr_ack !== 1'b1 && answer_edge < 100) begin
+      @(posedge reg_clk);
+      answer_edge++;
+      #0.01;
+    end
+    complete_access(older, start, data);
+    first_edge = answer_edge - due;
+    trial_note = {trial_note, $sformatf(" answered at reg_clk edge %0d after its raise", answer_edge)};
+    trial_note = {trial_note, $sformatf(", reset of %0.3f ns falling %0.3f ns after edge %0d", width_ns, offset_ns,
+                                        first_edge)};
+    trial_note = {trial_note, $sformatf(" (answer due at E%0d), then a %s of LIMIT0", due, access_kind(new_write))};
+    if (new_write)
+      trial_note = {trial_note, $sformatf(" with 0x%02h", new_value)};
+    if (first_edge < 1) begin
+      fail($sformatf("no edge E0 after the raise: the older read was answered at edge %0d", answer_edge));
+      return;
+    end
+
+    // the same read at the same phase
+    while ($realtime < raised_ns + repeat_cycles * reg_period - reg_period / 4.0)
+      @(negedge reg_clk);
+    if ($realtime - raised_ns > repeat_cycles * reg_period + 0.0005 ||
+        ($realtime - clk_rise_ns) - phase_ns > 0.0005 || phase_ns - ($realtime - clk_rise_ns) > 0.0005) begin
+      fail($sformatf("older read not raised again at the phase of its reference (%0.3f ns, now %0.3f ns)",
+                     phase_ns, $realtime - clk_rise_ns));
+      return;
+    end
+    raise_request(0, older, 0);
+    repeat (first_edge) @(posedge reg_clk);
+    edge_ns = $realtime;
+
+    // reset pulse between E0 and E1, with the master reset at the same pin
+    #(offset_ns);
+    ack_low = csr_ack === 1'b0;
+    fall_ns = $realtime;
+    reg_rst_n = 0;
+    csr_req = 0;
+    access_active = 0;
+    #(width_ns);
+    reg_rst_n = 1;
+    rise_ns = $realtime;
+    if (!(fall_ns > edge_ns && rise_ns < edge_ns + reg_period))
+      fail($sformatf("reset pulse from %0.3f to %0.3f ns not between E0 at %0.3f and E1 at %0.3f ns", fall_ns,
+                     rise_ns, edge_ns, edge_ns + reg_period));
+    if (!ack_low) begin
+      fail("older read answered before the reset, so the next access cannot follow at E1");
+      while (csr_ack !== 1'b0)
+        @(negedge reg_clk);
+    end
+    @(posedge reg_clk);
+
+    // next access just after E1
+    #0.01;
+    if (new_write)
+      short_writes++;
+    else
+      short_reads++;
+    start = ack_count;
+    raise_request(new_write, limit_address, new_value);
+    fork
+      begin
+        raised_at = csr_ack === 1'b1 ? 1 : 0;
+        @(posedge reg_clk);
+        #0.01;
+        if (raised_at == 0 && csr_ack === 1'b1)
+          raised_at = 2;
+        @(posedge reg_clk);
+        #0.01;
+        if (csr_ack !== 1'b0)
+          fail("csr_ack high after E3, where the register reset has reached the port");
+      end
+      complete_access(limit_address, start, data);
+    join
+    if (new_write) begin
+      csr(0, limit_address, 0, data, 0, 0);
+      if (data !== new_value)
+        fail($sformatf("write of 0x%08h to 0x%04h lost, read back 0x%08h", new_value, limit_address, data));
+    end
+
+    // csr_ack after the fall can only be the older answer
+    if (raised_at != 0) begin
+      short_raised[raised_at - 1]++;
+      if (raised_at != due)
+        fail($sformatf("csr_ack raised at E%0d after the reset, the older answer was due at E%0d", raised_at, due));
+    end
+    short_due[due - 1]++;
+    if (errors != errors_before)
+      short_misses[due - 1]++;
+  endtask
+
   // Counterexample of the formal check of the flush and echo (its replay
   // task), driven through the whole top. Trace step k is k - 1 steps of
   // 2.5 ns after the first clk edge. Both clocks toggle at every step except
@@ -2006,6 +2227,7 @@ module mir_top_tb;
       "reg_reset": test_reg_reset();
       "reg_reset_ratio": test_reg_reset_ratio();
       "flush_echo": test_flush_echo();
+      "reg_reset_short": test_reg_reset_short();
       "flush_replay": test_flush_replay();
       "encap": test_encap();
       "fairness": test_fairness();

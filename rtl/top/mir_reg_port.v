@@ -7,7 +7,12 @@
 // runs on through register resets: the port toggles flush, and the core copies it to
 // the echo only when it sees no request and has no access open. After a register
 // reset no request is raised, and the input registers hold the last command, until a
-// toggle made after the reset has come back, whatever the clock ratio.
+// toggle made after the reset has come back, whatever the clock ratio. An answer
+// is passed to the master only while csr_req is high both at the edge that
+// takes it and at the edge before, so that an access that the master withdrew
+// when it was reset gets no csr_ack: the port still runs for two edges after
+// the register reset falls at the pin, and the master may raise its next access
+// at the first of them.
 module mir_reg_port (
   input  wire        reg_clk,
   input  wire        reset_n,
@@ -68,6 +73,7 @@ module mir_reg_port (
   wire echo_back = echo_seen == flush;
   wire ready = ~drain & active_seen & ~busy_seen & ~acknowledge_seen;
   wire answer = (state == WAIT) & acknowledge_seen & active_seen;
+  wire requested = csr_req & request_in;
 
   // Handshake
   always @(posedge reg_clk) begin
@@ -102,11 +108,17 @@ module mir_reg_port (
             core_request <= 1'b1;
           end
         end
+        // The core's answer ends the access. It is discarded when the master
+        // has withdrawn the request.
         WAIT: begin
           if (answer) begin
-            state <= DONE;
             core_request <= 1'b0;
-            csr_ack <= 1'b1;
+            if (requested) begin
+              state <= DONE;
+              csr_ack <= 1'b1;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
         default: begin
