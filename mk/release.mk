@@ -27,7 +27,7 @@ part: final-part
 # Top, as released: its synthesis and final netlist for the logic
 # difference, its final database for the change, and release 1.2's
 # placement and chains, which release 1.3 kept, for the floorplan and target
-# checks
+# checks. Those come from release 1.2's build inside release 1.3's folder.
 TOP_RELEASED := 1_synth.v 6_final.odb 6_final.v
 TOP_PLACEMENT := 3_place.odb reports/scan_chains.txt reports/scan_chains.lst
 $(addprefix $(TOP)/release_1.3/,$(TOP_RELEASED)): $(TOP)/release_1.3/%: $(BASE_CHECKED)
@@ -35,7 +35,7 @@ $(addprefix $(TOP)/release_1.3/,$(TOP_RELEASED)): $(TOP)/release_1.3/%: $(BASE_C
 	cp $(BASE_BUILD)/mir_top/$* $@
 $(addprefix $(TOP)/release_1.3/,$(TOP_PLACEMENT)): $(TOP)/release_1.3/%: $(BASE_CHECKED)
 	mkdir -p $(@D)
-	cp $(BASE_BUILD)/mir_top/release_1.2/$* $@
+	cp $(BASE_BUILD)/releases/1.2/build/mir_top/$* $@
 $(TOP)/reports/scan_chains.txt: $(TOP)/release_1.3/reports/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
