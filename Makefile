@@ -99,7 +99,7 @@ signoff:
 	@echo "make signoff: every level signed off and every project check passed"
 
 signoff-checks: check-floorplan check-floorplan-bad check-withdrawn scan-shift xcheck flat-timing flat-timing-bad check-targets-bad check-targets macro-map-bad handoff-sdc handoff-sdc-bad check-spares check-spares-bad shift-endpoints shift-endpoints-bad id-revision id-revision-old \
-	prove-flush prove-flush-bad prove-flush-old prove-flush-core flush-replay flush-replay-old reset-pairs reset-pairs-old reset-pairs-bad \
+	prove-flush prove-flush-bad prove-flush-old prove-flush-1.3 prove-flush-core prove-flush-core-ratio flush-replay flush-replay-old reset-pairs reset-pairs-old reset-pairs-bad \
 	reset-short reset-short-old $(FLOW_CHECKS)
 
 scan-shift: $(PART)/3_place.odb $(SCAN_TOP_DB) $(PART_REPORTS)

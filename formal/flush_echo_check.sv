@@ -103,24 +103,40 @@ module flush_echo_check (
   end
 `endif
 
-  // Master, four-phase while the register reset is released
+  // Master
+  // The master is reset at the pin, so csr_req falls at the next step while
+  // the port still runs for two reg_clk edges. Out of reset it keeps the
+  // four-phase rules on the values it samples at each reg_clk rise.
   reg        csr_req = 1'b0;
   reg        csr_write;
   reg [15:0] csr_addr;
   reg [31:0] csr_wdata;
+  reg        answer_taken = 1'b0;
   wire       csr_ack;
   wire [31:0] csr_rdata;
 
-  always @(posedge reg_clk) begin
-    csr_req <= req_next;
-    csr_write <= write_next;
-    csr_addr <= addr_next;
-    csr_wdata <= wdata_next;
+  wire master_sample = reg_clk_rise & reg_rst_n;
+  wire master_raise = master_sample & ~csr_req & req_next;
+  wire master_take = master_sample & csr_req & ~answer_taken & csr_ack;
+
+  always @(posedge formal_clock) begin
+    if (reg_clk_rise) begin
+      csr_write <= write_next;
+      csr_addr <= addr_next;
+      csr_wdata <= wdata_next;
+    end
+    if (!reg_rst_n) begin
+      csr_req <= 1'b0;
+      answer_taken <= 1'b0;
+    end else if (reg_clk_rise) begin
+      csr_req <= req_next;
+      answer_taken <= req_next & csr_req & (answer_taken | csr_ack);
+    end
   end
 
   always @* begin
-    if (register_reset_n) begin
-      if (csr_req && !csr_ack)
+    if (master_sample) begin
+      if (csr_req && !answer_taken && !csr_ack)
         assume (req_next);
       if (!csr_req && csr_ack)
         assume (!req_next);
@@ -237,30 +253,39 @@ module flush_echo_check (
   );
 
   // Events at the next formal clock edge, from the values that the flops sample
-  wire port_waiting = u_reg_port.state == 2'd1;
-  wire port_raise = reg_clk_rise & register_reset_n & (u_reg_port.state == 2'd0) & u_reg_port.request_in & u_reg_port.ready;
-  wire port_answer = reg_clk_rise & register_reset_n & u_reg_port.answer;
   wire core_start = clk_rise & core_reset_n & u_cfg.start;
   wire data_write = clk_rise & (((u_cfg.state == 3'd1) & ~u_cfg.partition_target & ~u_cfg.encap_target)
                                 | ((u_cfg.state == 3'd2) & u_cfg.part_ack)
                                 | (u_cfg.state == 3'd6));
+  wire data_capture = reg_clk_rise & u_reg_port.answer;
+  wire port_answer = reg_clk_rise & register_reset_n & u_reg_port.answer;
 
   // Ownership
-  // An access belongs to the port's open request when the core starts it
-  // while the port waits, with address, direction and data held still. The
-  // read data belongs to it when that access wrote it. A new request takes
-  // ownership away from everything that the core holds.
-  reg access_owned = 1'b0;
-  reg data_owned = 1'b0;
+  // An access in the core belongs to the master's open access when the core
+  // starts it with that access's address, direction and data. The read data
+  // belongs to it when an owned access wrote it, and csr_rdata when the port
+  // took it from there. A write is done once an owned access has completed
+  // out of core reset. The master's next access takes every mark away.
+  wire command_held = core_write == csr_write && core_address == csr_addr && core_write_data == csr_wdata;
+  reg  access_owned = 1'b0;
+  reg  data_owned = 1'b0;
+  reg  answer_owned = 1'b0;
+  reg  write_done = 1'b0;
 
   always @(posedge formal_clock) begin
     if (core_start)
-      access_owned <= port_waiting;
+      access_owned <= csr_req & ~answer_taken & command_held;
     if (data_write)
       data_owned <= access_owned;
-    if (port_raise) begin
+    if (data_write & core_reset_n & access_owned)
+      write_done <= 1'b1;
+    if (data_capture)
+      answer_owned <= data_owned;
+    if (master_raise) begin
       access_owned <= 1'b0;
       data_owned <= 1'b0;
+      answer_owned <= 1'b0;
+      write_done <= 1'b0;
     end
   end
 
@@ -283,35 +308,30 @@ module flush_echo_check (
   end
 `endif
 
-  // First answer after a register reset
-  // Power-on counts as a register reset. With EVERY_ANSWER the register
-  // reset pin stays high after power-on and every answer is checked, so
-  // that core resets alone are tried against the handshake.
-  reg first_answer = 1'b0;
-
-  always @(posedge formal_clock) begin
-    if (reg_clk_rise & ~register_reset_n)
-      first_answer <= 1'b1;
-    else if (port_answer)
-      first_answer <= 1'b0;
-  end
-
-`ifdef EVERY_ANSWER
+  // Answers checked
+  // Every answer that the master takes after power-on is checked, not only
+  // the first after a register reset. With EVERY_ANSWER the register reset
+  // pin stays high after power-on, so that core resets alone are tried.
   wire checked = powered;
 
+`ifdef EVERY_ANSWER
   always @* begin
     if (powered)
       assume (reg_rst_n);
   end
-`else
-  wire checked = powered & first_answer;
 `endif
 
-`ifndef REPLAY
-  // The answer carries the read data of the port's own access
+  // The answer stays until csr_req falls
   always @* begin
-    if (checked && port_answer)
-      assert (data_owned);
+    if (checked && master_sample && csr_req && answer_taken)
+      answer_held: assert (csr_ack);
+  end
+
+`ifndef REPLAY
+  // The master's answer is its own access's
+  always @* begin
+    if (checked && master_take)
+      answer_own: assert (csr_write ? write_done : answer_owned);
   end
 `else
   // Replay variant
@@ -340,35 +360,59 @@ module flush_echo_check (
   end
 
   reg [15:0] data_address;
+  reg [15:0] answer_address;
 
   always @(posedge formal_clock) begin
     if (data_write)
       data_address <= u_cfg.access_address;
+    if (data_capture)
+      answer_address <= data_address;
   end
 
   always @* begin
-    if (checked && port_answer && !core_write)
-      assert (data_address == core_address);
+    if (checked && master_take && !csr_write)
+      answer_address_read: assert (answer_address == csr_addr);
   end
 `endif
 
-  // Register resets met by an older echo
-  // The first cover is a register reset while the port sees the echo high
-  // and flush low, the second one while an echo is still on its way to the
-  // port. Each must be followed by an answer.
+  // Covers
+  // A register reset reaching the port while it sees the echo high and flush
+  // low, and one while an echo is still on its way to the port. The third
+  // is a register reset pulse after which, before it reaches the port, the
+  // core answers the access that the reset withdrew and the master raises
+  // its next one. Each is followed by an answer that the master takes.
   reg second_reset = 1'b0;
   reg echo_on_its_way = 1'b0;
+  reg reset_on_its_way = 1'b0;
+  reg early_access = 1'b0;
+  reg withdrawn_answer = 1'b0;
+  reg withdrawn_case = 1'b0;
 
   always @(posedge formal_clock) begin
     if (powered & reg_clk_rise & ~register_reset_n & ~u_reg_port.flush & u_reg_port.echo_seen)
       second_reset <= 1'b1;
     if (powered & reg_clk_rise & ~register_reset_n & (u_reg_port.echo_seen != core_flush_echo))
       echo_on_its_way <= 1'b1;
+
+    if (powered & ~reg_rst_n)
+      reset_on_its_way <= 1'b1;
+    if (master_raise & reset_on_its_way)
+      early_access <= 1'b1;
+    if (port_answer & reset_on_its_way & ~csr_req)
+      withdrawn_answer <= 1'b1;
+    if (~register_reset_n) begin
+      if (early_access & withdrawn_answer)
+        withdrawn_case <= 1'b1;
+      reset_on_its_way <= 1'b0;
+      early_access <= 1'b0;
+      withdrawn_answer <= 1'b0;
+    end
   end
 
   always @* begin
-    cover (second_reset & port_answer);
-    cover (echo_on_its_way & port_answer);
+    cover (second_reset & master_take);
+    cover (echo_on_its_way & master_take);
+    cover (withdrawn_case & master_take);
   end
 
 endmodule
