@@ -185,13 +185,18 @@ row gives the case that made the plan as first written fail.
    * - C6
      - The identification word read 0x4D495201 in releases 1.0, 1.1 and 1.2, so software could not tell a block with the flush handshake (release 1.1 on) from release 1.0 and had to keep release 1.0's settle wait after a register reset on every part. The testbench's ``ID`` read, with its block code and revision checked apart, fails on release 1.2's RTL on the revision.
      - low
-     - Bits 7:0 of ``ID`` hold a revision, 0x02 from release 1.3 on, raised by every later release that changes what software sees. Bits 31:8 keep the block code 0x4D4952 (the Graffias-MIR interface, section Register map). Release 1.3 takes it as a metal-only ECO from spare cells on release 1.2's layout.
+     - Bits 7:0 of ``ID`` hold a revision, 0x02 in releases 1.3 and 1.4, raised by a later release that changes the register map or what software must do. Bits 31:8 keep the block code 0x4D4952 (the Graffias-MIR interface, section Register map). Release 1.3 takes it as a metal-only ECO from spare cells on release 1.2's layout.
      - ``mir_top_tb +test=csr`` on the RTL of releases 1.2 and 1.3 (``make id-revision-old id-revision``); the run record Revision field of the identification word
    * - C7
      - Two short register resets close together: the port takes the echo of the flush before as the answer to its new one, raises its first request while the core is still starting the access that the second reset cut off, and answers a read of ``ID`` with ``LIMIT0``'s data. The cut-off read also runs as a write of ``LIMIT0``, because the port's input registers follow the master during the reset. Found by the formal check of releases 1.1 to 1.3, against the Graffias-MIR interface, section Resets.
      - high
-     - Release 1.3: ``flush`` becomes a toggle that a register reset does not reset, and a drain holds requests and the input registers until a toggle sent after the reset has come back (the Graffias-MIR interface, section Resets). Put on release 1.2's routed top from spare cells, with two spare ``reg_clk`` flops for the drain. It passes a bounded proof with register resets only. With core resets the formal check still fails, so that case stays open.
-     - ``make prove-flush prove-flush-bad prove-flush-old`` (bounded, register resets), ``make prove-flush-core`` (fails), ``make flush-replay flush-replay-old``, ``make reset-pairs reset-pairs-old``; the run records Formal check of the flush and echo, and Register port fix for the flush and echo
+     - Release 1.3: ``flush`` becomes a toggle that a register reset does not reset, and a drain holds requests and the input registers until a toggle sent after the reset has come back (the Graffias-MIR interface, section Resets). Put on release 1.2's routed top from spare cells, with two spare ``reg_clk`` flops for the drain. It passes a bounded proof with register resets only. With core resets the formal check still fails with free clocks and with two ``clk`` rises in every ``reg_clk`` cycle, and finds no failure to depth 120 with three, so that case stays open.
+     - ``make prove-flush prove-flush-bad prove-flush-old`` (bounded, register resets), ``make prove-flush-core`` (fails), ``make prove-flush-core-ratio`` (bounded, three ``clk`` rises per ``reg_clk`` cycle), ``make flush-replay flush-replay-old``, ``make reset-pairs reset-pairs-old``; the run records Formal check of the flush and echo, and Register port fix for the flush and echo
+   * - C8
+     - A register reset shorter than one ``reg_clk`` period while an access's answer is on its way, with the master reset at the same pin: the master drops ``csr_req`` at once, the port, which sees the reset only at the third edge, raises ``csr_ack`` with the withdrawn access's data, and the master's next access, raised at the first edge after the release, takes that as its answer. A read of ``LIMIT0`` returned the ``ID`` word, and a write was acknowledged but not done. The formal check's master kept the handshake rules whenever the port's internal reset was high, so it never showed this.
+     - high
+     - Release 1.4: the port gives ``csr_ack`` only while ``csr_req`` is high at the edge that takes the core's answer and at the edge before, and otherwise discards the answer and returns to idle (the Graffias-MIR interface, section Resets). Put on release 1.3's routed top from spare cells. The formal check's master now follows the reset pin and is judged on ``csr_ack`` and ``csr_rdata``.
+     - ``mir_top_tb +test=reg_reset_short`` on the RTL of releases 1.3 and 1.4 (``make reset-short-old reset-short``), also in sign-off's bench; ``make prove-flush prove-flush-1.3``; the run record Register port answer after a short register reset
 
 Spare cells
 -----------

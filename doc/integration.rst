@@ -242,11 +242,11 @@ so it needs this one joint reset to start from a known state.
 
 The core reset is seen from the fifth edge after ``rst_n`` falls. From then
 until its release, triggers are ignored and not counted, ``mirror<k>_valid``
-is low, credits are ignored and the outstanding counts are 0. The packet
-buffer must therefore drop its mirror entries from this block and reset its
-view of the outstanding words when ``rst_n`` asserts. It must not return
-credits for the words it dropped, because a credit that finds the count at
-0 is ignored and sets ``CREDIT_ERROR<k>``.
+is low, credits are ignored and the outstanding counts are 0. From the fall
+of ``rst_n``, the packet buffer drops every word that arrives until the reset
+ends and returns no credit for any word that it dropped, and it resets its
+view of the outstanding words. A credit that finds the count at 0 is ignored
+and sets ``CREDIT_ERROR<k>``.
 
 After a core reset, software rewrites the limit registers and the session,
 bucket and encapsulation tables before it enables a stream. The memories
@@ -258,9 +258,12 @@ and commits nothing.
 
 A register reset alone leaves the core's configuration in place. While
 ``reg_rst_n`` is asserted, ``csr_ack`` is low and ``csr_req`` is ignored. An
-access that had reached the core completes there and its acknowledgement is
-discarded, and the first access after the reset is answered with its own
-data.
+access that had reached the core completes there while the ``clk`` period
+is at most the ``reg_clk`` period, and its acknowledgement is discarded. At
+a slower ``clk`` a write that the reset cut off can be lost, so software
+that runs the core clock slower than ``reg_clk`` reads back a write that a
+register reset may have met. The first access after the reset is answered
+with its own data.
 
 Identification word
 -------------------
@@ -273,8 +276,16 @@ Revision      Releases      After a register reset
 ============= ============= ==============================================================
 0x01          1.0 to 1.2    settle wait before the first access, unless ``clk`` is much
                             faster than ``reg_clk``
-0x02 or above 1.3 and later no precaution, the register port has the flush handshake
+0x02 or above 1.3 and later a master reset with the port waits four ``reg_clk`` edges after
+                            the release before its first access
 ============= ============= ==============================================================
+
+Release 1.3's port can give ``csr_ack`` with the data of an access that the
+master withdrew when it was reset, after a register reset shorter than three
+``reg_clk`` periods, and a master that raises its next access at once takes
+that as its answer. Release 1.4 holds such an answer back, but keeps
+revision 0x02, so the wait applies to both. A master that is not reset with
+the port needs no wait on either.
 
 Releases 1.1 and 1.2 have an earlier form of the flush handshake, which
 two register resets close together can defeat (the Graffias-MIR design
@@ -294,7 +305,8 @@ Software set-up
 1. Write the limit registers to the packet buffer's room per output (they
    reset to 32).
 2. Write every session word (four writes each, word 3 last), every bucket
-   word (burst tokens and the current unit time) and the encapsulation table.
+   word (burst tokens, and the current unit time at a ``TIME_SCALE`` of 0 or
+   1) and the encapsulation table.
 3. Choose ``TIME_SCALE`` per stream so that ``burst <= 4096 * rate`` for
    each session, then set the stream enables.
 

@@ -152,7 +152,9 @@ output register holds one more. A trigger sampled at edge 0 whose descriptor fin
 the queue and output register empty gives ``desc_<dir>_valid`` high after
 edge 7, so its latency is 7 cycles. The latency bound is 8 cycles. Time spent
 waiting behind earlier descriptors, or for ``desc_<dir>_ready``, is not part
-of it.
+of it. A descriptor is dropped when, at edge 7 after its trigger, the queue
+holds ``DESC_QUEUE_DEPTH`` descriptors, one that moves on at that edge
+included.
 
 Each stream keeps its descriptors in order. At the top, a stream's
 descriptors may leave on either mirror output, so the packet buffer sees them
@@ -212,7 +214,9 @@ never by more than it has earned. When ``burst <= 4096 * rate`` for every
 session, which software can arrange with ``TIME_SCALE``, a long-idle session
 is refilled to its burst, whatever tokens its bucket held. The core reset sets every age to 3. A register
 write of a bucket word sets that session's age to 0, so software writes the
-current unit time with it.
+current unit time with it. From ``TIME_SCALE`` 2 on, ``U[10:0]`` holds bits
+of the wrap count, which software cannot read, so the first refill after
+such a bucket write is undefined.
 
 ``TIME_SCALE`` is changed only while the stream is disabled. Buckets written
 under another scale give undefined refills until their next write.
@@ -227,7 +231,14 @@ stream is an idle slot for configuration work (see
 `Session table and bucket access`_), whether its trigger valid is high or
 not. A trigger accepted after the acknowledgement of a write to ``CTRL`` is
 handled under the new enable. Triggers in the 8 cycles before it may be
-handled under either value.
+handled under either value. A trigger in the cycle of ``cfg_ack`` counts as
+accepted before the acknowledgement.
+
+At the top, where only ``csr_ack`` is seen, a ``CTRL``, commit or ``SEED``
+write takes effect at one point between the rise of ``csr_req`` and the
+rise of ``csr_ack``. Triggers before that point use the old value and later
+ones the new, and after a ``SEED`` write the first trigger after it draws
+the state 32 steps after the seed.
 
 Merge and mirror outputs
 ------------------------
@@ -238,7 +249,11 @@ each mirror output that has room, round-robin from a pointer that moves past
 the last grant. Each output takes at most one descriptor per cycle, and each
 stream gives at most one. Two streams are never granted to one output in
 the same cycle. While both outputs have room, a stream that requests in every
-cycle waits at most three cycles between grants.
+cycle waits at most three cycles between grants. Beyond the three-cycle
+bound, the order of grants and the time from the skid buffer to the mirror
+output are free. An output has room while fewer than 64 granted words wait
+in its queue, so a stopped output holds 66 words with its output register
+and buffer.
 
 A granted descriptor reads the output's copy of the encapsulation table at
 its session. The pointer is bits 15:0 of the entry for an ingress descriptor
@@ -272,7 +287,8 @@ Register map
 ``csr_addr[15:13]`` selects the target: partition 0 to 3, or the top (4).
 Values 5 to 7 select nothing: a read returns 0 and a write is ignored, and
 both are acknowledged. ``csr_addr[12:0]`` is the word address inside the
-target. In each map, an address not listed reads 0 and ignores writes. Writes
+target. In each map, an address not listed reads 0 and ignores writes. Bits
+not listed read 0 and ignore writes, except in the session words. Writes
 to read-only registers are ignored. Counters are 32 bits, clear at reset and
 wrap. Status bits are sticky and cleared by writing 1 to them.
 
@@ -300,7 +316,8 @@ Address       Name                   Access Reset        Bits
 ============= ====================== ====== ============ =====================================================
 
 After draining, ``SAMPLED = POLICED + DROPPED + DESCRIPTORS`` for each
-stream.
+stream. A counter read counts every event of a trigger sampled at least 10
+edges before the edge that samples ``cfg_req``.
 
 The 128-bit session word, four register words:
 
@@ -334,13 +351,18 @@ The identification word ``ID``:
 Bits  Width Field
 ===== ===== ==============================================================
 31:8  24    block code, 0x4D4952
-7:0   8     revision, 0x01 in releases 1.0 to 1.2, 0x02 from release 1.3
+7:0   8     revision, 0x01 in releases 1.0 to 1.2, 0x02 in releases 1.3 and 1.4
 ===== ===== ==============================================================
 
 Release 1.3 is the first whose revision tells software that the register
 port has the flush handshake (see `Resets`_). Releases 1.1 and 1.2 have an
 earlier form of it, which two register resets close together can defeat.
-Every later release that changes what software can see raises the revision.
+Release 1.3 can give ``csr_ack`` for an access that a master reset with the
+port has withdrawn, after a register reset shorter than three ``reg_clk``
+periods. Release 1.4 mends that and keeps revision 0x02, so software cannot
+tell the two apart (the integration notes give the precaution). A later
+release raises the revision when it changes the register map or what
+software must do.
 
 Session table and bucket access
 -------------------------------
@@ -360,7 +382,8 @@ the stream: a cycle with no valid trigger, or any cycle while the stream is
 disabled. Until then every trigger and register read of that session uses
 the pending word in place of the macro data. A trigger accepted after the
 commit's acknowledgement uses the new word. A trigger accepted in the 8
-cycles before may use either word.
+cycles before may use either word, and one in the cycle of ``cfg_ack``
+counts as accepted before it.
 
 Session table reads, bucket reads and writes, and a commit that finds the
 pending buffer full each wait for an idle slot and then run as one operation
@@ -370,7 +393,9 @@ before refill. A bucket write replaces tokens and last-update time, and the
 next trigger of that session sees it. When no idle slot comes within 4,096
 cycles of the access reaching the partition, the access ends without effect:
 a read returns 0, the stream's time-out bit is set, and the access is
-acknowledged. The register port is therefore never held for long.
+acknowledged. The 4,096 cycles count from the edge that samples
+``cfg_req``, so an idle slot sampled up to 4,096 edges later still serves
+the access. The register port is therefore never held for long.
 
 An encapsulation table write takes one allocation cycle from both outputs
 and writes both copies. A descriptor granted in a later cycle reads the new
@@ -384,7 +409,8 @@ Register port protocol
 ----------------------
 
 The master raises ``csr_req`` with ``csr_addr``, ``csr_write`` and
-``csr_wdata`` stable. The block raises ``csr_ack`` with ``csr_rdata`` valid.
+``csr_wdata`` stable. It changes ``csr_req`` only just after a ``reg_clk``
+edge, except that a master reset with the port drops it at once. The block raises ``csr_ack`` with ``csr_rdata`` valid.
 The master then lowers ``csr_req``, and the block lowers ``csr_ack``. The
 master raises the next ``csr_req`` only after it has seen ``csr_ack`` low.
 The block holds ``csr_ack`` high until ``csr_req`` falls, whatever happens in
@@ -401,28 +427,48 @@ from edge 5 and the partitions accept triggers sampled at edge 7 and later.
 At the partition's own port, a trigger sampled at the edge after the first
 edge at which ``rst_n`` is seen high is accepted.
 
-While the core reset is asserted, that is from the fifth edge after
-``rst_n`` falls at the pin until the release above:
+A core reset of any length takes effect, from the fifth edge after the
+fall. While the core reset is asserted, that is from that edge until the
+release above:
 
 - triggers are ignored and not counted,
 - ``mirror<k>_valid`` is low, credits are ignored and the outstanding counts
-  are 0, so the packet buffer must drop its mirror entries when ``rst_n``
-  asserts,
+  are 0. From the fall of ``rst_n``, the packet buffer drops every word that
+  arrives until the reset ends and returns no credit for any word that it
+  dropped,
 - every core register returns to its reset value, and descriptors, skid
   buffers, output queues, staging registers and pending words are lost. The
   memories keep their contents but a pending word is lost, so software
-  rewrites the session, bucket and encapsulation tables after a core reset,
+  rewrites the session, bucket and encapsulation tables after a core reset.
+  A bucket update of a trigger still in the pipeline when the core reset
+  takes effect may or may not be written,
 - ``csr_ack`` stays low for an access that has not been acknowledged, and
   that access is issued to the core again once the core reset ends. A
   reissued commit finds its staging flags cleared and sets the staging error
   instead of committing. An access already acknowledged keeps ``csr_ack``
-  high until ``csr_req`` falls.
+  high until ``csr_req`` falls. An access that the core answered just before
+  its reset took effect can still be acknowledged on ``csr_ack``, with its
+  effect undone by the reset. Otherwise it is issued again.
 
 While the register reset is asserted, ``csr_ack`` is low and ``csr_req`` is
 ignored. The reset reaches the port on the third ``reg_clk`` edge after
 ``reg_rst_n`` falls at the pin, and until then the port runs on. An access
-that had reached the core, or was still on its way there, completes with
-its own address, direction and data, and its acknowledgement is discarded.
+is on its way once the port has passed it to the core, which it does at the
+``reg_clk`` edge after it samples ``csr_req`` high unless a drain or the
+previous access still holds it back. One that the register reset reaches
+before that is dropped with the reset. An access on its way completes with
+its own address, direction and data while the ``clk`` period is at most the
+``reg_clk`` period, and its acknowledgement is discarded. At a slower
+``clk`` a write that the reset cut off can be lost.
+
+The port gives ``csr_ack`` only for a request that is still high, at the
+``reg_clk`` edge that takes the core's answer and at the edge before.
+A master that is reset with the port drops ``csr_req`` at once, so the
+answer of the access that it withdrew is discarded, even when the master
+raises its next access at the first ``reg_clk`` edge after a reset shorter
+than one period. A ``csr_req`` that is still high when the register reset
+ends is served as a new access.
+
 After ``reg_rst_n`` is released, the block sends no new access to the core
 until the core has finished the old one, so the first access after the
 register reset is answered with its own data. This holds for any ratio of
@@ -448,11 +494,13 @@ At power-on, ``rst_n`` and ``reg_rst_n`` must be asserted together, with
 both clocks running, for at least 16 periods of the slower clock, so that
 the handshake starts from a known state. A core reset clears the echo, and
 the port clears its flush level while it sees the core in reset. The
-promise for the first access after a register reset is proved, to a
-bounded depth, for register resets with no core reset after power-on. With
-core resets it is not proved, and a trace is known in which it fails (the
-Graffias-MIR design review, row C7). Core registers and memories are not
-affected by the register reset.
+promise that every answer is the access's own is proved, to a bounded
+depth, for register resets with no core reset after power-on. With core
+resets it holds, as far as the bounded check shows, while every
+``reg_clk`` cycle holds at least three rising edges of ``clk`` (the rated
+clocks give 5.5). With two, or with free clocks, a trace is known in which
+it fails (the Graffias-MIR design review, row C7). Core registers and
+memories are not affected by the register reset.
 
 Test mode
 ---------

@@ -632,10 +632,20 @@ Release 1.3 is release 1.2's layout with two changes put in from spare
 cells on the top (doc/eco_1_3.rst): the revision of the identification word
 (design review row C6), and the register port fix for the flush handshake
 (row C7), which makes the flush a toggle and adds a drain after a register
-reset. ``make signoff`` rebuilds release 1.2 from its commit, checks it
-against its checksums and makes the change on its final top. It was built
-from commit 4318261 (run clean-30), and ``make release-1.3`` rebuilds it
+reset. At its commit, 4318261, ``make signoff`` rebuilds release 1.2,
+checks it against its checksums and makes the change on its final top. It
+was built in run clean-30, and ``make release-1.3`` rebuilds it
 and checks its final DEF and netlists against ``eco/release_1.3.sha256``.
 The fix is proved to a bounded depth for register resets only. With core
 resets the formal check still fails (review row C7), so release 1.3 is
 not marked.
+
+Release 1.4 is release 1.3's layout with one more change from spare cells
+on the top (doc/eco_1_4.rst): the register port gives ``csr_ack`` only
+while ``csr_req`` is still high (review row C8). ``make signoff`` now
+rebuilds release 1.3 from its commit, which rebuilds release 1.2 inside
+it, checks both against their checksums and makes the change on release
+1.3's final top. It was built in run clean-31, with the code of commit
+5bd9053, and ``make release-1.4`` rebuilds it and checks its final DEF and
+netlists against ``eco/release_1.4.sha256``. It passes sign-off at both
+levels but is not marked, for the same listed miss as release 1.3.

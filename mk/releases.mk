@@ -9,14 +9,15 @@
 # manifests (build/handoff/MANIFEST.txt), written by
 #   awk '/^database/ {print $4"  "$2}' build/handoff/MANIFEST.txt
 # Release 1.2's holds the final DEF and netlist of each level of clean-26
-# (commit 4b82d3c) instead, and release 1.3's those of clean-30 (commit
-# 4318261), because the partition's database file is not
+# (commit 4b82d3c) instead, release 1.3's those of clean-30 (commit
+# 4318261) and release 1.4's those of clean-31, because the partition's
+# database file is not
 # the same from one build to the next: the object order inside it varies
 # while every view written from it is the same. Their hand-off manifests are
-# kept as eco/release_1.2_manifest.txt and eco/release_1.3_manifest.txt.
-# Release 1.3's make rebuilds release 1.2 inside its own folder first.
+# kept as eco/release_VERSION_manifest.txt. Release 1.3's make rebuilds
+# release 1.2 inside its own folder first, and release 1.4's release 1.3.
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
 
 RELEASES := $(BUILD)/releases
 
@@ -38,3 +39,4 @@ $(eval $(call release,1.0,34b3405))
 $(eval $(call release,1.1,a6dd997))
 $(eval $(call release,1.2,4b82d3c))
 $(eval $(call release,1.3,4318261))
+$(eval $(call release,1.4,5bd9053))

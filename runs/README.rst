@@ -130,6 +130,11 @@ dev-29        ID and flush fix on spares     final      +27.0    0.0      +7.0  
 clean-29      make base, clean clone         base       n/a      n/a      n/a       n/a      n/a   n/a       n/a
 clean-30      1.3 at 4318261, part (1.2's)   sign-off   +24.1    0.0      +8.1      0        0     33,826    4,794
 clean-30      top, ID and flush fix          sign-off   +26.6    0.0      +7.6      0        0     16,975    2,403
+short-1       short register reset, bench    RTL bench  n/a      n/a      n/a       n/a      n/a   n/a       n/a
+pin-proof-1   master at the reset pin        formal     n/a      n/a      n/a       n/a      n/a   n/a       n/a
+clean-31      1.4, part (1.2's)              sign-off   +24.1    0.0      +8.1      0        0     33,826    4,794
+clean-31      top, six spares (18597f6)      final      +27.0    0.0      +7.0      0        0     16,975    2,403
+clean-31      top, ten spares (d153439)      sign-off   +26.6    0.0      +7.6      0        0     16,975    2,403
 ============= ============================== ========== ======== ======== ========= ======== ===== ========= ==========
 
 The cell counts are the placed standard cells of one level (a partition
@@ -191,6 +196,14 @@ flush and echo). pairs-1 is the register reset probe with periodic clocks
 a broken copy of it, in the same record. clean-28 is release 1.3 built from
 a clean clone, release 1.2 rebuilt first (the run record Release 1.3: the
 revision field as a metal-only change, section Clean-28).
+
+short-1 is the top testbench's short register reset run on the RTL of
+releases 1.3 and 1.4, pin-proof-1 the formal check of the register port
+with its master reset at the pin, and clean-31 release 1.4 on release 1.3
+rebuilt from its commit: the first try of the change, whose figures are the
+flow's on extracted parasitics since its sign-off was stopped on a slew
+failure, and the second, signed off at both levels (the run record
+Register port answer after a short register reset).
 
 fix-tree-1 is the register port fix taken into the tree's RTL, with its
 formal, bench and probe checks moved onto the tree and sign-off's function
@@ -268,6 +281,8 @@ The records of the runs that decided something are in this folder:
   dev-28, the change on spare cells, rebuild-3, release 1.2 rebuilt from
   its commit, clean-28, dev-29, the register port fix on spares, and
   clean-30.
+- Register port answer after a short register reset: short-1, pin-proof-1
+  and clean-31, release 1.4 with its change on release 1.3's top.
 - Register port fix for the flush and echo: flush-fix and fix-tree-1, the
   fix that passes the formal check with register resets, the designs that
   failed, and its gates on spare cells.

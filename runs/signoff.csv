@@ -19,12 +19,12 @@ mir_top,core_area_um2,73349.7
 mir_top,die_area_um2,74590.2
 mir_top,excepted_endpoints,970
 mir_top,exceptions,24
-mir_top,hold_slack_ns,0.0076
+mir_top,hold_slack_ns,0.007566
 mir_top,max_delays_ns,0.909
 mir_top,multicycles,3
 mir_top,period_ns,0.909
-mir_top,power_mw,270.176
-mir_top,setup_slack_ns,0.026609
-mir_top,synth_cells,10001
+mir_top,power_mw,270.177
+mir_top,setup_slack_ns,0.026621
+mir_top,synth_cells,10006
 mir_top,timed_endpoints,15067
-mir_top,wire_length_um,307833
+mir_top,wire_length_um,308517
