@@ -127,9 +127,9 @@ Run pin-proof-1 tried the other tasks on this tree's RTL in a folder of
 its own: with core resets free and two ``clk`` rises in every ``reg_clk``
 cycle (task ``ratio``) the check fails at step 84 (311 s), and with core
 resets alone and free clocks (task ``every``) at step 69 (437 s). With core
-resets alone and two rises per cycle (task ``every_ratio2``) it had reached
-step 115 without a failure after three and a half hours and had not ended
-when this record was written, so that case is undecided. The ``replay``
+resets alone and two rises per cycle (task ``every_ratio2``, depth 120 at
+that time) it checked 117 steps without a failure and then reached its
+four-hour time-out, so that case is undecided. The ``replay``
 task, whose trace the top testbench replays, still passes (58 min). On
 release 1.3's RTL the register task fails on ``answer_own`` at step 55,
 and the fixed RTL passes it.

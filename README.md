@@ -126,8 +126,8 @@ Open:
   rises in every `reg_clk` cycle it finds no failure to depth 120 (`make
   prove-flush-core-ratio`), and with two it fails; the rated clocks give
   5.5. Core resets alone fail at step 69 with free clocks; with two rises
-  per cycle the run had not ended after three and a half hours (run
-  pin-proof-1), so that case is undecided.
+  per cycle the run checked 117 steps without a failure and then reached
+  its four-hour time-out (run pin-proof-1), so that case is undecided.
 - The proofs are bounded (k-induction undecided), and they need both
   resets together at power-on, which the interface asks for (at least 16
   periods of the slower clock). The top bench's power-on holds them for
