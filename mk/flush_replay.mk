@@ -1,5 +1,8 @@
 # Replay of the flush and echo counterexample in the top testbench
-# The formal check's replay trace is driven through mir_top. On this tree's
+# The trace is the one that the formal check's replay task gave before its
+# master followed the reset pin (that master keeps csr_req high through its
+# reset, which the present harness does not do); it is driven through
+# mir_top. On this tree's
 # RTL the target passes only on BENCH PASS. On release 1.2's RTL the bench
 # must fail with the read of ID answered with LIMIT0's data.
 

@@ -128,8 +128,10 @@ its own: with core resets free and two ``clk`` rises in every ``reg_clk``
 cycle (task ``ratio``) the check fails at step 84 (311 s), and with core
 resets alone and free clocks (task ``every``) at step 69 (437 s). With core
 resets alone and two rises per cycle (task ``every_ratio2``, depth 120 at
-that time) it checked 117 steps without a failure and then reached its
-four-hour time-out, so that case is undecided. The ``replay``
+that time) it found no failure through step 117 and then reached its
+four-hour time-out, so that case is undecided; the task now stands at depth
+110, which was not run on its own. A copy of ``core_ratio3`` at depth 140
+passed in 3 h 50 min. The ``replay``
 task, whose trace the top testbench replays, still passes (58 min). On
 release 1.3's RTL the register task fails on ``answer_own`` at step 55,
 and the fixed RTL passes it.

@@ -126,7 +126,7 @@ Open:
   rises in every `reg_clk` cycle it finds no failure to depth 120 (`make
   prove-flush-core-ratio`), and with two it fails; the rated clocks give
   5.5. Core resets alone fail at step 69 with free clocks; with two rises
-  per cycle the run checked 117 steps without a failure and then reached
+  per cycle the run found no failure through step 117 and then reached
   its four-hour time-out (run pin-proof-1), so that case is undecided.
 - The proofs are bounded (k-induction undecided), and they need both
   resets together at power-on, which the interface asks for (at least 16
