@@ -132,7 +132,8 @@ that time) it found no failure through step 117 and then reached its
 four-hour time-out, so that case is undecided; the task now stands at depth
 110, which was not run on its own. A copy of ``core_ratio3`` at depth 140
 passed in 3 h 50 min. The ``replay``
-task, whose trace the top testbench replays, still passes (58 min). On
+task still passes (58 min), but no longer gives the trace that the top
+testbench replays, whose master keeps ``csr_req`` high through its reset. On
 release 1.3's RTL the register task fails on ``answer_own`` at step 55,
 and the fixed RTL passes it.
 
